@@ -1,0 +1,297 @@
+Havel-TRK interface
+===================
+
+This is what the block's neighbours see: the ADC lanes, the ranging MAC, the
+host MCU and the tester. Function and number formats are in the
+specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - core clock, 124.8 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``clk_lane_i``, ``clk_lane_q``
+     - in
+     - 1
+     - 
+     - forwarded lane clocks, 124.8 MHz
+   * - ``rst_lane_i_n``, ``rst_lane_q_n``
+     - in
+     - 1
+     - async
+     - lane resets, active low
+   * - ``lane_i_data``, ``lane_q_data``
+     - in
+     - 24
+     - lane rising edge
+     - four 6-bit samples, ``[5:0]`` earliest; valid 1.5 ns either side of the
+       rising edge at the pins
+   * - ``sts_start``
+     - in
+     - 1
+     - ``clk_core``
+     - one-cycle start of an STS
+   * - ``sts_valid``, ``sts_ready``
+     - in, out
+     - 1
+     - ``clk_core``
+     - polarity handshake; a byte moves when both are high at an edge
+   * - ``sts_data``
+     - in
+     - 8
+     - ``clk_core``
+     - eight pulse polarities, bit 0 first, 1 for +1
+   * - ``cir_valid``, ``cir_ready``
+     - out, in
+     - 1
+     - ``clk_core``
+     - CIR handshake; a word moves when both are high at an edge
+   * - ``cir_data``
+     - out
+     - 64
+     - ``clk_core``
+     - one tap, ``[31:0]`` I and ``[63:32]`` Q
+   * - ``cir_last``
+     - out
+     - 1
+     - ``clk_core``
+     - high with the last tap
+   * - ``trk_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - one cycle per loop update
+   * - ``trk_ppm``
+     - out
+     - 16
+     - ``clk_core``
+     - offset after the update, ``P[23:8]``; holds between updates
+   * - ``trk_lock``
+     - out
+     - 1
+     - ``clk_core``
+     - loop in lock
+   * - ``clk_host``
+     - in
+     - 1
+     - 
+     - host clock, 32 MHz
+   * - ``rst_host_n``
+     - in
+     - 1
+     - async
+     - host reset, active low
+   * - ``host_req``, ``host_ack``
+     - in, out
+     - 1
+     - ``clk_host``
+     - four-phase request and acknowledge
+   * - ``host_we``
+     - in
+     - 1
+     - ``clk_host``
+     - 1 for a write
+   * - ``host_addr``
+     - in
+     - 8
+     - ``clk_host``
+     - word address
+   * - ``host_wdata``, ``host_rdata``
+     - in, out
+     - 32
+     - ``clk_host``
+     - write and read data
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test: every clear follows its reset pin
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 1 to shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - per chain
+     - chains 0 to 4 core, 5 lane I, 6 lane Q, 7 host
+
+Every output is driven from a flip-flop. Outputs of the ``clk_core`` domain are
+low while the core is in reset. ``scan_out`` is 0 until chains are stitched.
+
+MAC timing
+----------
+
+- ``sts_start`` is taken in one cycle. It is accepted when the tracker is
+  armed and idle; otherwise it is counted in IGNORED.
+- ``sts_ready`` rises at the earliest in the cycle after an accepted
+  ``sts_start``. The MAC may send every polarity byte of the STS from then
+  on, and must send byte ``j`` before its first pulse is due, that is before
+  STS cycle ``(8 j L) / 4`` of its segment, counted as the specification
+  states.
+- ``cir_valid`` holds with ``cir_data`` and ``cir_last`` until ``cir_ready``
+  takes the word. ``cir_ready`` may stay low for any time; the combiner then
+  stops.
+- ``trk_valid`` pulses once per snapshot.
+
+Host access
+-----------
+
+The host raises ``host_req`` with ``host_we``, ``host_addr`` and
+``host_wdata`` stable, and holds them until ``host_ack`` rises. It then drops
+``host_req``, and the block drops ``host_ack`` after it. ``host_rdata`` is
+valid while ``host_ack`` is high after a read. An access takes about 4 host
+cycles plus 3 core cycles each way. ``host_ack`` never rises while the core or
+the host side is in reset. A write takes effect at one core edge. A read
+returns the register as it was at one core edge.
+
+Registers
+---------
+
+Word addresses. Unlisted addresses read 0 and ignore writes. Fields not listed
+read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x00
+     - ID
+     - RO
+     - ``[31:8]`` 0x485452 ("HTR"), ``[7:0]`` TAPS
+     - 0x48545220
+   * - 0x01
+     - CTRL
+     - WO
+     - ``[0]`` ARM, ``[1]`` DISARM, ``[2]`` CLEAR sticky bits and IGNORED,
+       ``[3]`` CAPTURE lane words; a 1 acts once, reads 0
+     - 0
+   * - 0x02
+     - STATUS
+     - RO
+     - ``[0]`` ARMED, ``[1]`` STS_BUSY, ``[2]`` CIR_BUSY, ``[3]`` LOCK,
+       ``[4]`` LANE_I_ERR, ``[5]`` LANE_Q_ERR, ``[6]`` UNDERRUN,
+       ``[7]`` CIR_BAD, ``[8]`` ARM_REFUSED, ``[9]`` FIFO_ERR,
+       ``[10]`` LANE_I_RESET, ``[11]`` LANE_Q_RESET; bits 4 to 6, 8 and 9 are
+       sticky
+     - 0
+   * - 0x03
+     - STS_CFG
+     - RW
+     - ``[1:0]`` NSEG - 1, ``[7:2]`` NSB - 1, ``[11:8]`` GAP,
+       ``[14:12]`` SPACING (2 to 6; other values act as 3)
+     - 0x31FF
+   * - 0x04
+     - CHANNEL
+     - RW
+     - ``[4:0]`` Nc
+     - 13
+   * - 0x05
+     - LOOP_GAIN
+     - RW
+     - ``[3:0]`` KTHETA, ``[7:4]`` KFREQ, ``[11:8]`` KTIME (15 turns the timing
+       term off)
+     - see below
+   * - 0x06
+     - PPM_INIT
+     - RW
+     - ``[23:0]`` initial ``P``
+     - 0
+   * - 0x07
+     - PROMPT
+     - RW
+     - ``[4:0]`` prompt tap K, 1 to TAPS - 2 (others act as 8)
+     - 8
+   * - 0x08
+     - Q_OFFSET
+     - RW
+     - ``[1:0]`` two's complement, -1, 0 or +1 (2 acts as 0)
+     - 0
+   * - 0x09
+     - LOCK_MIN
+     - RW
+     - ``[15:0]`` minimum prompt magnitude for lock
+     - 256
+   * - 0x0A
+     - IGNORED
+     - RO
+     - ``[15:0]`` ignored ``sts_start`` count, saturating
+     - 0
+   * - 0x0B
+     - CHIP0
+     - RO
+     - ``[15:0]`` I word index of chip 0 of the last STS (chip 0 is sample 0
+       of that word)
+     - 0
+   * - 0x0C
+     - LANE_I_WORD
+     - RO
+     - ``[23:0]`` I word captured by CAPTURE
+     - 0
+   * - 0x0D
+     - LANE_Q_WORD
+     - RO
+     - ``[23:0]`` Q word paired with it
+     - 0
+   * - 0x0E
+     - PPM
+     - RO
+     - ``[23:0]`` present ``P``
+     - 0
+   * - 0x0F
+     - LEVEL
+     - RO
+     - ``[4:0]`` I FIFO level, ``[12:8]`` Q FIFO level
+     - 0
+
+The STS_CFG reset value selects four segments of 64 sub-blocks, a gap of one
+sub-block and a spacing of 8 (0x31FF). LOOP_GAIN resets to KTHETA 1, KFREQ 4,
+KTIME 15 (0x0F41).
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - CLEAR in the cycle that hardware sets a sticky bit
+     - the bit stays set
+   * - ARM and ``sts_start`` at the same edge
+     - ``sts_start`` sees the state before the write, so it is ignored and
+       counted if the tracker was not armed
+   * - DISARM during an STS
+     - the STS runs to ``cir_last``; the next ``sts_start`` is ignored
+   * - ``sts_start`` during an STS or while the CIR is sent
+     - ignored and counted; the STS in progress is unchanged
+   * - a configuration write during an STS
+     - taken at once; STS_CFG, CHANNEL, PROMPT and the gains are read when
+       used, so the host should not change them during an STS
+   * - lane reset and ARM at the same edge
+     - the lane reset wins; ARM is refused
+   * - CAPTURE while the FIFOs are empty
+     - the words read as zeros and FIFO_ERR is set
+   * - two writes from the host
+     - cannot meet, since the handshake passes one access at a time

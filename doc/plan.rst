@@ -1,0 +1,403 @@
+Havel-TRK specification
+=======================
+
+Havel-TRK tracks the sampling clock and the carrier phase of an 802.15.4z UWB
+ranging receiver during the scrambled timestamp sequence (STS). It takes the I
+and Q lanes of the on-die ADC, resamples and derotates them, correlates them
+against the pulse polarities that the ranging MAC supplies, and returns one
+combined channel impulse response (CIR) to the MAC. It is one flat block in
+IHP SG13G2, top module ``havel_trk``, with a core clock of 124.8 MHz
+(8.0128 ns).
+
+The ports and registers are in the interface description. This document
+gives the function in enough detail for a bit-exact model, then the timeline,
+clocks, resets and modes, the latency budgets, and the floorplan and clocking.
+
+Normal operation
+----------------
+
+1. After every reset the host programs the configuration registers, sets the
+   Q word offset by the bring-up procedure of the integration notes, and arms
+   the tracker (``CTRL.ARM``). The tracker stays armed until it is disarmed by
+   the host or a lane reset is seen.
+2. The MAC raises ``sts_start`` for one cycle and then streams the pulse
+   polarities on ``sts_data``.
+3. The block resamples, derotates and correlates the STS. At the end of every
+   512-chip sub-block the tap window becomes a snapshot. The tracker updates
+   its loop from each snapshot and reports every update on ``trk_``.
+4. After the last sub-block the combiner derotates every snapshot by its own
+   residual phase, sums them to one CIR, and sends it on ``cir_``.
+5. The MAC may raise ``sts_start`` again once ``cir_last`` has been sent.
+
+Parameters
+----------
+
+``TAPS`` is the top parameter (24, 28 or 32; 32 is built). It sets the number
+of correlator taps and of snapshot macros (``TAPS/4``).
+
+Number formats
+--------------
+
+All samples are two's complement. "Unit" is the value of one LSB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Unit
+   * - ADC sample (``lane_*_data``)
+     - 6 bits signed
+     - 1 ADC LSB
+   * - Resampler output
+     - 8 bits signed
+     - 1/2 ADC LSB
+   * - Rotator output
+     - 9 bits signed
+     - 1/2 ADC LSB
+   * - Tap accumulator, snapshot tap
+     - 16 + 16 bits signed (I, Q)
+     - rotator unit
+   * - Offset state ``P``
+     - 24 bits signed
+     - 2^-30 input samples per chip
+   * - ``trk_ppm``
+     - 16 bits signed, ``P[23:8]``
+     - 2^-22 (0.238 ppm)
+   * - Fractional position ``mu``
+     - 28 bits unsigned
+     - 2^-28 sample
+   * - Carrier phase ``theta``
+     - 32 bits unsigned
+     - 2^-32 turn
+   * - Phase error, phase estimate
+     - 16 bits signed
+     - 2^-16 turn
+   * - CIR tap
+     - 32 + 32 bits signed (I, Q)
+     - see combiner
+
+Shifts written ``>>>`` are arithmetic (towards minus infinity). All sums wrap
+at the stated width unless saturation is stated.
+
+Sample stream
+-------------
+
+Each lane writes one 24-bit word per rising edge of its clock. Bits
+``[6k+5:6k]`` of a word hold sample ``k`` (k = 0 to 3), and sample 0 is the
+earliest. Lane words are counted from the first word that the lane captures
+after its reset is released (word 0), including words that are later
+flushed. The I sample index is ``n = 4w + k`` for I word ``w``.
+
+The read controller pairs I word ``w`` with Q word ``w + o``, where ``o`` is
+the Q word offset register (-1, 0 or +1). It does so by delaying I words by
+one word and Q words by ``1 - o`` words behind the FIFO read, so both FIFOs
+are always read in lockstep and the offset never moves a read pointer. The
+complex input sample is ``x[n] = i[n] + j q[n + 4o]``.
+
+STS timeline
+------------
+
+``sts_start`` is accepted at the rising edge of core cycle ``t0`` when it is
+high and the tracker is armed and idle. STS cycle ``c`` is core cycle
+``t0 + 32 + c``. The resampler produces chips ``4c`` to ``4c + 3`` in STS
+cycle ``c``. Chip 0 is the I sample at the window base in STS cycle 0, and the
+``CHIP0`` register reports the index of its I word.
+
+An STS has ``NSEG`` segments (1 to 4) of ``NSB`` sub-blocks (1 to 64) each.
+Segments are separated by ``GAP`` sub-blocks (0 to 15) in which nothing is
+correlated. A sub-block is 512 chips, that is 128 STS cycles. Segment ``g``
+starts at STS cycle ``128 g (NSB + GAP)``. Snapshot ``s`` is the sub-block
+``b`` of segment ``g`` with ``s = g NSB + b``, and ``c_s`` is the STS cycle
+of its last chip. ``S = NSEG NSB`` snapshots are taken (at most 256).
+
+The loop update from snapshot ``s`` takes effect in STS cycle
+``u_s = c_s + 36``. The STS ends after STS cycle ``u_last`` of the last
+snapshot, so the resampler and rotator run for ``u_last + 1`` STS cycles.
+
+Resampler
+---------
+
+The window holds 16 samples of each lane: the previous, current, next and
+next-but-one FIFO words. ``ofs`` (0 to 3) points at the base sample in the
+current word, so ``x(m)`` with ``m = ofs + k`` is addressable for ``m`` from
+-4 to 11. In STS cycle ``c`` the four outputs are, for ``k`` = 0 to 3 and each
+of I and Q separately, with ``M = mu[27:20]``::
+
+    a2 = x(m+2) - x(m+1) - x(m) + x(m-1)
+    a1 = -x(m+2) + 3 x(m+1) - x(m) - x(m-1)
+    t  = (a2 * M) >>> 8
+    w  = ((t + a1) * M) >>> 8
+    y  = sat8(w + 2 x(m))
+
+This is the piecewise-parabolic Farrow interpolator with alpha = 1/2 at
+fraction ``M/256``, scaled by two. ``sat8`` clips to -128 .. 127.
+
+Rate accumulator, evaluated every cycle with ``R = P`` during an STS and
+``R = 0`` otherwise (``R`` sign-extended to 30 bits)::
+
+    sum = mu + R
+    if sum >= 2^28:  adv = 5, mu' = sum - 2^28
+    elif sum < 0:    adv = 3, mu' = sum + 2^28
+    else:            adv = 4, mu' = sum
+    ofs' = (ofs + adv) mod 4,  words read = (ofs + adv) div 4
+
+``mu`` and ``ofs`` are cleared in STS cycle 0, before use, and again in the
+cycle after the STS ends. Outside an STS the window therefore advances
+exactly one word a cycle, and chip 0 always lies at sample 0 of an I word.
+
+Rotator
+-------
+
+The table ``T[i] = floor(127 sin(pi i / 512) + 0.5)`` for ``i`` = 0 to 256
+gives a sine and cosine of 1024 points a turn by symmetry::
+
+    sin(p) = T[p]        for p in 0..256,   T[512 - p] for p in 257..511,
+           = -sin(p - 512) for p in 512..1023
+    cos(p) = sin((p + 256) mod 1024)
+
+With ``D = 4 Nc P`` (wrapping at 32 bits), chip ``4c + k`` has phase
+``phi = theta_c + k D`` and index ``p = phi[31:22]``. For an input
+``(x, y)``::
+
+    I = (x cos(p) + y sin(p)) >>> 7
+    Q = (y cos(p) - x sin(p)) >>> 7
+
+``theta_0 = 0``. Then ``theta_{c+1} = theta_c + 4 D_c``, plus
+``dtheta_s << 16`` when ``c + 1 = u_s``. ``Nc`` is the CHANNEL register.
+
+Correlator
+----------
+
+Chips are counted from the start of each segment, ``n`` = 0 to ``512 NSB - 1``.
+With pulse spacing ``L = 2^SPACING`` (4 to 64), chip ``n`` carries pulse
+``n / L`` of the segment when ``n mod L = 0``. Pulses are numbered through the
+whole STS, ``pulse = g (512 NSB / L) + n / L``, and pulse ``p`` takes bit
+``p mod 8`` of polarity byte ``p div 8``. The weight is ``w[n] = +1`` for a 1,
+``-1`` for a 0, ``0`` between pulses, for ``n < 0``, and for every pulse of a
+byte that was missing when its first pulse was due. Tap ``k`` of sub-block
+``b`` is::
+
+    A_k = sum over n in [512 b, 512 b + 511] of r[n] w[n - k]
+
+for I and Q separately, in 16 bits. It cannot overflow, since at most 128
+pulses of at most 254 fall into one sub-block.
+
+Snapshot memory
+---------------
+
+Macro ``m`` holds taps ``4m`` to ``4m + 3``. Snapshot ``s`` is written at word
+``2s`` (taps ``4m``, ``4m + 1``) and word ``2s + 1`` (taps ``4m + 2``,
+``4m + 3``). A word holds, from bit 0, I and Q of the lower tap, then I and Q
+of the upper tap, 16 bits each.
+
+Tracker
+-------
+
+From each snapshot the tracker reads the early, prompt and late taps
+``E = A_{K-1}``, ``Pr = A_K``, ``L = A_{K+1}``, with ``K`` from the PROMPT
+register.
+
+Magnitude: ``mag(z) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``, 17 bits unsigned.
+
+Timing error: ``tau = mag(L) - mag(E)``.
+
+Phase error ``phi_s`` by CORDIC in vectoring mode, on 19-bit signed ``x``,
+``y``, with the 16-bit angle ``z`` wrapping::
+
+    x, y, z = I(Pr), Q(Pr), 0
+    if x < 0:  x, y, z = -x, -y, 32768
+    for i in 0 .. 13:
+        if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
+        else:       x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
+    phi_s = z, read as signed
+
+``ATAN[i] = floor(65536 atan(2^-i) / (2 pi) + 0.5)``.
+
+Loop update, with the three shifts of the LOOP_GAIN register::
+
+    dtheta_s = phi_s >>> KTHETA
+    P'       = P + ((phi_s * 32) >>> KFREQ) + sign(tau) * 2^KTIME
+
+``P'`` saturates at the 24-bit range. ``P`` is loaded from PPM_INIT when an
+STS is accepted, so ``P_c = PPM_INIT`` until ``u_0``, and ``P_c = P'`` of
+snapshot ``s`` from ``u_s`` to ``u_{s+1} - 1``. ``phi_s`` is written to word
+``s`` of the phase memory. It is the residual phase of the prompt tap after
+the rotator, which is what the combiner removes.
+
+Lock: a counter of 0 to 15 counts the updates in a row with
+``|phi_s| < 4096`` and ``mag(Pr) >= LOCK_MIN``, and any other update clears
+it. ``trk_lock`` is high while the counter is 4 or more. It is cleared at an
+accepted ``sts_start`` and when a lane reset is seen, and holds its value
+after the STS.
+
+Each update raises ``trk_valid`` for one cycle, in the core cycle of STS cycle
+``u_s``, with ``trk_ppm = P'[23:8]``.
+
+Combiner
+--------
+
+The combiner starts after the last phase estimate is written. For each tap
+pair ``q`` = 0 to ``TAPS/2 - 1`` (taps ``2q`` and ``2q + 1``) it reads, for
+``s`` = 0 to ``S - 1``, word ``2s + (q mod 2)`` of macro ``q div 2`` and word
+``s`` of the phase memory. Each tap ``(x, y)`` is derotated with the rotator's
+table at ``p = phi_s[15:6]``::
+
+    accI += x cos(p) + y sin(p)
+    accQ += y cos(p) - x sin(p)
+
+in 34-bit accumulators. Tap ``t`` leaves as one word, ``cir_data[31:0] =
+accI[33:2]`` and ``cir_data[63:32] = accQ[33:2]``, in order of ``t``, with
+``cir_last`` on tap ``TAPS - 1``.
+
+Polarity stream
+---------------
+
+``sts_ready`` is high only between an accepted ``sts_start`` and the STS's
+last polarity byte, while the buffer has room and the core is out of reset.
+The buffer holds eight bytes. A byte is due when its first pulse is taken by
+the correlator's reference. A byte missing then sets the sticky underrun
+error and marks the CIR bad, and its pulses weigh 0. When it arrives later it
+is accepted and dropped, so later bytes keep their pulse positions. The buffer
+is emptied at the end of every STS and at every accepted ``sts_start``.
+
+Lane FIFOs and the read controller
+----------------------------------
+
+Each lane captures its word in flops at the pins and writes it to a 16-word
+FIFO at every edge, like the ADC it cannot be stopped. Its 16-bit write
+pointer crosses into the core as a Gray code through two-stage
+synchronizers, so the core knows the lane word index of every word it reads.
+The core reads both FIFOs in lockstep, as many words as the resampler asks
+for. A level of 13 words or more, which leaves no room for the pointer lag, is an overflow: the core flushes both FIFOs and
+sets the sticky FIFO error.
+
+While no STS runs the controller centres the pair: every eight cycles it
+compares the I level with 6 words and reads 0 or 2 words instead of 1 when
+the level is above or below 6, in both FIFOs alike. During an STS the level is
+never corrected. A read from an empty FIFO returns zeros and sets the sticky
+FIFO error.
+
+A lane reset, seen in the core through a two-stage synchronizer, flushes both
+FIFOs (the read pointers take the synchronized write pointers), sets that
+lane's sticky error, clears ``trk_lock``, disarms the tracker and marks a CIR
+in progress bad. An STS in progress still runs to ``cir_last``.
+
+Arming
+------
+
+ARM is refused, and sets the sticky ARM_REFUSED bit, unless both lanes are out
+of reset as seen in the core and both FIFOs hold at least 4 words. An STS may
+be started only while armed and idle (no STS running and no CIR being sent).
+Any other ``sts_start`` is counted in IGNORED and does nothing else.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Pins
+   * - ``clk_core``
+     - 8.0128 ns
+     - synthesizer divided by 4
+     - north
+   * - ``clk_lane_i``, ``clk_lane_q``
+     - 8.0128 ns
+     - forwarded by each sub-ADC, asynchronous
+     - east
+   * - ``clk_host``
+     - 31.25 ns
+     - host MCU, asynchronous
+     - south
+
+Every domain has its own reset pin, asserted asynchronously and released
+through a two-stage synchronizer of that domain, as described in
+*Reset Synchronizers: Async Assert, Sync Deassert*. A domain's flops are
+cleared only by its own reset. Another domain's reset enters only as a
+synchronized level that acts at an edge (*Reset Across Clock Domains, the
+Reset Tree and Scan*, "Reset crossing between domains").
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Domain
+     - Effect
+   * - core
+     - every core register, the FIFO read side and all status clear; ports
+       ``sts_ready``, ``cir_valid``, ``trk_valid`` and ``host_ack`` stay low
+       until it has left reset
+   * - lane I or Q
+     - the lane stops writing; the core flushes both FIFOs, sets the lane's
+       sticky error, clears ``trk_lock``, disarms, and marks a CIR in progress
+       bad
+   * - host
+     - host-side handshake flops clear; a register access already passed to
+       the core finishes there, and no new one starts; core registers keep
+       their values
+
+Modes are ``func`` and ``shift``. In ``shift`` all four clocks run at 40 ns
+from their pins with ``scan_en = 1`` and ``test_mode = 1``. ``test_mode``
+drives every clear straight from its domain's reset pin, bypassing the
+synchronizers and the cross-domain clears. Eight scan chains, each within one
+clock domain: five in the core, one per lane and one in the host domain.
+
+Units and their timing
+----------------------
+
+``t(c)`` is the core cycle of STS cycle ``c``, that is ``t0 + 32 + c``. Every
+unit works in the core domain except the capture half of the lane receivers.
+Latencies are fixed in the package (``havel_trk_pkg``), and nothing in the
+pipeline stalls during an STS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (instance)
+     - Timing at its boundary
+   * - Lane receiver (``u_lane_i``, ``u_lane_q``)
+     - capture flop at the pins, write at the next lane edge; ``wr_ptr`` is
+       the 16-bit write pointer after Gray crossing; ``rd_data_a`` and
+       ``rd_data_b`` are the words at ``rd_addr_a`` and ``rd_addr_b``, read
+       without a clock; ``lane_in_reset`` is the lane's synchronized reset
+       after two core stages
+   * - Read controller (``u_lane_read``)
+     - ``feed_i0``, ``feed_i1`` (and Q) are the next two words of each
+       lane's stream after the offset delay, ``feed_index`` the I word index
+       of ``feed_i0``; ``pop`` (0 to 2) in a cycle consumes them at its end
+   * - Resampler (``u_resampler``)
+     - rate accumulator and ``ofs`` in ``t(c)``, with ``rate`` as it is in
+       ``t(c)``; outputs of STS cycle ``c`` in ``t(c) + 3``; ``chip0_word``
+       latched in ``t(0)``
+   * - Rotator (``u_rotator``)
+     - ``theta`` accumulator at the resampler's timing: ``theta_c`` is in the
+       register in ``t(c)``, ``ppm`` as it is in ``t(c)`` gives ``D_c``, and
+       ``dtheta_en`` in ``t(c)`` adds ``dtheta << 16`` into ``theta_{c+1}``;
+       ``theta`` is held at 0 while ``sts_run`` is low; outputs of STS cycle
+       ``c`` in ``t(c) + 6``
+   * - Sequencer (``u_sequencer``)
+     - ``sts_accept`` one cycle after ``t0``; ``sts_run`` high from ``t(0)``
+       to ``t(u_last)``; ``corr_*`` describe STS cycle ``c`` in ``t(c) + 6``;
+       ``comb_start`` one cycle after ``sts_run`` falls
+   * - Correlator (``u_correlator``)
+     - accumulates chips of STS cycle ``c`` taken in ``t(c) + 6``;
+       ``snap_valid`` and the hold register in ``t(c_s) + 8``; writes the two
+       snapshot words in the next two cycles
+   * - Tracker (``u_tracker``)
+     - ``loop_dtheta_en`` in ``t(u_s) - 1``; ``loop_ppm`` takes ``P'`` at the
+       edge that starts ``t(u_s)``; ``trk_valid`` in ``t(u_s)``; ``phase_s``
+       written before ``t(u_s)``
+   * - Snapshot and phase memories
+     - a request in cycle ``t`` is taken by falling-edge flops, the macro is
+       clocked at the end of ``t``, and read data are in capture flops in
+       ``t + 2``
+   * - Combiner (``u_combiner``)
+     - starts on ``comb_start``; one macro read a cycle; stops while
+       ``cir_valid`` is high and ``cir_ready`` low with its output buffer full
+   * - Registers (``u_regs``)
+     - host side in ``clk_host``; a request crosses as a level through two
+       stages, is carried out at one core edge, and the acknowledge returns
+       through two host stages
