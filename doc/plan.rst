@@ -85,9 +85,10 @@ Sample stream
 
 Each lane writes one 24-bit word per rising edge of its clock. Bits
 ``[6k+5:6k]`` of a word hold sample ``k`` (k = 0 to 3), and sample 0 is the
-earliest. Lane words are counted from the first word that the lane captures
-after its reset is released (word 0), including words that are later
-flushed. The I sample index is ``n = 4w + k`` for I word ``w``.
+earliest. Lane words are counted from word 0, the word at the pins at the third
+rising lane edge after ``rst_lane_*_n`` rises (the lane's reset synchronizer
+releases at the second), and every later edge gives the next word, including
+words that are later flushed. The I sample index is ``n = 4w + k`` for I word ``w``.
 
 The read controller pairs I word ``w`` with Q word ``w + o``, where ``o`` is
 the Q word offset register (-1, 0 or +1). It does so by delaying I words by
