@@ -402,3 +402,77 @@ pipeline stalls during an STS.
      - host side in ``clk_host``; a request crosses as a level through two
        stages, is carried out at one core edge, and the acknowledge returns
        through two host stages
+
+Latency budgets
+---------------
+
+Both budgets count core cycles from the FIFO read of the chip in question,
+which is two cycles before its STS cycle, since the window holds the next two
+words ahead of the base. The FIFO's own residence is outside them.
+
+.. list-table:: Loop update, from the FIFO read of a sub-block's last chip
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - window ahead of the base
+     - 2
+   * - resampler
+     - 3
+   * - rotator
+     - 3
+   * - correlator, last sum into the hold register
+     - 2
+   * - magnitudes, CORDIC, loop filter, phase write
+     - 27
+   * - distribution to resampler and rotator, first use with ``trk_valid``
+     - 1
+   * - total, against 48
+     - 38
+
+.. list-table:: CIR, from the FIFO read of the STS's last chip, ``cir_ready`` high
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - last update and phase write (``u_last``)
+     - 38
+   * - combiner start after the STS ends
+     - 2
+   * - 16 tap pairs x 256 reads at TAPS = 32
+     - 4,096
+   * - memory read, derotation, accumulation, output register
+     - about 7
+   * - total, against 4,200
+     - about 4,143
+
+Throughput is four chips a cycle out of the resampler, which takes
+``4 (1 + P 2^-30)`` input samples a cycle on average. At 50 ppm over the
+longest STS (131,072 chips) the FIFO level drifts 6.6 samples, 1.7 words.
+The pointers cross with about two words of lag each way, so a 16-word FIFO
+centred at 6 words leaves at least 3 words of margin both ways.
+
+Timing budgets
+--------------
+
+- Lane capture. The data are valid 1.5 ns either side of the rising edge at
+  the pins, so the constraints put them at -max 6.5128 ns and -min 1.5 ns
+  against the lane clock at its pin. With clock insertion ``L`` to the
+  capture flop and data delay ``d``, setup needs ``d - L`` under 1.26 ns less
+  the flop's setup time, and hold needs ``L - d`` under 1.45 ns less its hold
+  time. With flops at the pins (``d`` about 0.15 ns) and 5% OCV, hold at the
+  slow corner needs ``L`` under about 1.5 ns, so each lane tree is planned for
+  about 1.2 ns with a spread under 0.5 ns.
+- SRAM read. Clock to output is 6.42 to 6.56 ns at the slow corner, 6.89 ns
+  with the 5% derate, which leaves about 0.7 ns for wire and skew. Read data
+  are therefore captured in flops at the macro's pins, and the macro's clock
+  pin is balanced with those flops.
+- SRAM inputs. Hold on address and data reaches 1.38 ns at the slow corner,
+  while setup is negative. The wrappers launch them from falling-edge flops,
+  which gives half a cycle of hold and about 2.4 ns of setup.
+- MAC and host ports are registered at the pins. Port delays count from the
+  mean clock arrival at the registers, so a MAC input has about 3.6 ns inside
+  the block, a MAC output about 4.1 ns and the host port about 13 ns.
+- The rate accumulator, its wrap and ``ofs`` form a one-cycle recurrence. The
+  window mux is driven from the registered ``ofs``, so the loop holds only the
+  28-bit add and the wrap decision.

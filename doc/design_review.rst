@@ -1,0 +1,200 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by readers who had no part in it. A second review of the plan followed
+with six more cases. Each finding below gives its failing case, the fix now in
+the specification, and the testbench run or layout run that covers it. Run
+names are the testbench's ``+test=`` values.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An 8-word FIFO with about 2 words of pointer lag each way errs above
+       about 30 ppm in the third segment, since 131,072 chips at 50 ppm drift
+       1.7 words. A 12-sample window starves at the sixth slip.
+     - serious
+     - 16-word FIFOs centred at 6 words, 0 to 2 words read a cycle, a
+       16-sample window
+     - ``workload`` (+50 ppm) and ``ppm_neg`` (-50 ppm), four full segments,
+       no FIFO error
+   * - R2
+     - With Q 7.5 ns behind I, a reset released at 1 ns pairs I[n] with
+       Q[n-4], one released at 7.8 ns pairs them correctly, and the energy
+       splits over taps four apart.
+     - serious
+     - one read controller for both FIFOs, a Q word offset register, a
+       capture of paired words for the bring-up procedure
+     - ``pairing``: lane phases and reset release times swept, offset set by
+       the procedure, a wrong offset shown to fail
+   * - R3
+     - Re-centring at ``sts_start`` happens after chip 0 is already in the
+       pipeline, so chips from about 16 on move by whole words.
+     - serious
+     - centring only while no STS runs; ``sts_start`` fixes chip 0 on the
+       read timeline
+     - ``short``: ``sts_start`` in the first cycle after arming and again
+       long after
+   * - R4
+     - A polarity on every chip adds 448 noise-only samples to each tap of a
+       BPRF sub-block, about 9 dB of correlation gain lost.
+     - serious
+     - pulse polarities only, pulse spacing register, weights -1, 0 and +1
+     - ``workload`` (spacing 8), ``short`` (16), ``spacing`` (4), with noise
+       on the chips between pulses
+   * - R5
+     - A combiner started before the last phase write meets the tracker's
+       write in the single-port phase macro, and an STS of 22 sub-blocks or
+       fewer is derotated with a stale phase.
+     - serious
+     - the combiner starts after the last phase write
+     - ``short`` (one sub-block) and ``workload`` (256), CIR equal to the
+       model's, ``cir_latency_cycles`` at most 4,200
+   * - R6
+     - ``sts_start`` while the combiner runs, or twice in one STS,
+       overwrites snapshots still being combined.
+     - serious
+     - ``sts_start`` honoured only while armed and idle, ignored starts
+       counted, the MAC waits for ``cir_last``
+     - ``busy``: both cases, the first CIR still equal to the model's
+   * - R7
+     - A lane reset alone in mid-STS leaves I ahead of Q by the centring
+       depth, and the FIFO underflows later with ``trk_lock`` and the CIR
+       still looking valid.
+     - serious
+     - a lane reset seen in the core flushes both FIFOs, sets a sticky
+       error, drops ``trk_lock``, disarms and marks the CIR bad
+     - ``lane_reset``: each lane alone in mid-STS, then ARM in the first
+       cycle after the reset ends
+   * - R8
+     - A host reset 7.8 ns into a core cycle clears the write strobe 0.2 ns
+       before the edge, so part of a register loads.
+     - serious
+     - a domain's flops are cleared only by its own reset; other resets
+       enter as synchronized levels; host hold flops have no reset
+     - ``host_reset``: host reset alone during writes at several phases,
+       register contents checked after
+   * - R9
+     - An ``sts_start`` in the first cycles after a core reset is lost, or
+       centres an empty FIFO.
+     - serious
+     - ARM refused until both lanes and the core are out of reset and both
+       FIFOs hold data; ``sts_start`` honoured only when armed
+     - ``core_reset`` and ``regs``: ARM and ``sts_start`` in the first cycle
+       after each reset ends
+   * - R10
+     - No buffer depth or underrun rule, so a gap in ``sts_valid``
+       correlates wrong polarities.
+     - minor
+     - eight bytes buffered; a byte missing when due sets a sticky underrun
+       and marks the CIR bad
+     - ``spacing``: a gap in ``sts_valid`` in mid-STS
+   * - R11
+     - Counted from the pins the loop update came to about 45 of 48 cycles.
+     - minor
+     - the budget counts from the FIFO read, the input of the loop; 38 of
+       48 cycles
+     - ``update_latency_cycles`` of ``workload``
+   * - R12
+     - In the double-spine floorplan about 580 nets from the north band had
+       to pass 177 um of gap and corridor.
+     - serious
+     - north row, spine and south row, two bands each faced by four macros,
+       a 340 um east corridor
+     - congestion map and overflow at global route of the first floorplan
+   * - R13
+     - Lane insertion was allowed up to 2.7 ns, but hold at the slow corner
+       with capture flops at the pins needs it under about 1.5 ns.
+     - minor
+     - lane trees planned for about 1.2 ns
+     - per-lane capture report at both corners
+   * - R14
+     - The MAC output budget was said to depend on core insertion.
+     - none
+     - no fault: port delays count from the mean clock arrival at the
+       registers, as sign-off measures them
+     - sign-off timing of the output delays
+   * - R15
+     - The farthest core flops are 2.85 mm from the root, not 2.5 mm, which
+       leaves about 0.3 ns of insertion margin.
+     - minor
+     - root in the north slot beside the keep-out, trunk planned, insertion
+       checked at the first tree run
+     - insertion and skew report of the first tree run
+
+Second review
+-------------
+
+Each of these cases held for the plan as it stood, and each is fixed in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Arming centred each FIFO from its own synchronized level, so an I
+       pointer seen one word later than Q's shifted the pairing by four
+       chips for the whole STS, with no error.
+     - serious
+     - both FIFOs are always read in lockstep by one decision taken on the I
+       level, and the offset is a word delay behind the read, so no event
+       moves one pointer alone
+     - ``pairing``: several arms after calibration, CIR equal to the model's
+   * - S2
+     - How long arming lasts was open. Armed for good, +50 ppm drained 1.64
+       words per STS and the fourth STS underflowed. Armed for one STS, the
+       next ``sts_start`` was ignored and the MAC waited for ever.
+     - serious
+     - the tracker stays armed; the FIFOs are centred whenever no STS runs,
+       and the resampler's rate is zero outside an STS
+     - ``restart``: three STSs at +50 ppm without re-arming
+   * - S3
+     - A late polarity byte was kept and used eight pulses late, and one
+       byte stayed in the buffer for the next STS, whose CIR was then wrong
+       without a bad mark.
+     - serious
+     - each byte is tied to its pulses and dropped when late; bytes are
+       taken only between an accepted start and the last byte; the buffer
+       empties at every start and end
+     - ``spacing`` (late byte, then a clean STS) and ``busy`` (no byte taken
+       around an ignored start)
+   * - S4
+     - A lane reset between arming and ``sts_start`` left the tracker armed,
+       and the next STS ran with unknown pairing and no bad mark.
+     - serious
+     - a lane reset seen in the core disarms the tracker
+     - ``lane_reset``: reset between ARM and ``sts_start``, start ignored
+   * - S5
+     - The stored phase estimate was not defined. Read as the loop state
+       theta, 256 aligned snapshots at 20 ppm on channel 5 were spread over
+       34 turns and summed to almost nothing, while a model with the same
+       reading agreed.
+     - serious
+     - the stored phase is the residual phase of the prompt tap after the
+       rotator
+     - ``workload``: CIR checked against the known channel at +50 ppm
+   * - S6
+     - A core reset between the host's first and third synchronizer edges
+       cleared the core's read data while the acknowledge travelled on, so
+       the host took a wrong value as a good read.
+     - serious
+     - the core's read-data hold flops have no reset, no access starts until
+       16 core cycles after a core reset, and ``host_ack`` stays low while
+       either side is in reset
+     - ``host_reset``: core reset during reads at several phases
