@@ -1,0 +1,118 @@
+import sys
+
+import havel_model as hm
+
+
+failures = []
+
+
+def check(name, got, expected):
+    if got != expected:
+        failures.append(f"{name}: got {got}, expected {expected}")
+
+
+def check_near(name, got, expected, tolerance):
+    if abs(got - expected) > tolerance:
+        failures.append(f"{name}: got {got}, expected {expected} +/- {tolerance}")
+
+
+# SINE TABLE
+table = hm.sine_quarter_table()
+check("table length", len(table), 257)
+check("T[0]", table[0], 0)
+check("T[128]", table[128], 90)
+check("T[256]", table[256], 127)
+check("T[1]", table[1], 1)
+check("sin_cos(0)", hm.sin_cos(0), (0, 127))
+check("sin_cos(256)", hm.sin_cos(256), (127, 0))
+check("sin_cos(384)", hm.sin_cos(384), (90, -90))
+check("sin_cos(512)", hm.sin_cos(512), (0, -127))
+check("sin_cos(768)", hm.sin_cos(768), (-127, 0))
+check("sin_cos(1023)", hm.sin_cos(1023), (-1, 127))
+
+# RESAMPLER
+check("farrow at M 0", hm.farrow(0, 10, 20, 30, 0), 20)
+check("farrow ramp half", hm.farrow(0, 10, 20, 30, 128), 30)
+check("farrow curve", hm.farrow(-32, 31, 31, 31, 255), 62)
+check("farrow negative", hm.farrow(31, -32, -32, 31, 128), -96)
+check("farrow floor", hm.farrow(1, 0, 0, 0, 1), -1)
+check("saturate high", hm.saturate(200, 8), 127)
+check("saturate low", hm.saturate(-200, 8), -128)
+check("rate no wrap", hm.rate_step(0, 0), (0, 4))
+check("rate wrap up", hm.rate_step((1 << 28) - 10, 20), (10, 5))
+check("rate wrap down", hm.rate_step(5, -10), ((1 << 28) - 5, 3))
+check("rate negative P", hm.rate_step(100, 0xFFFFFF), (99, 4))
+
+# ROTATOR
+check("rotate zero", hm.rotate(100, 0, 0), (99, 0))
+check("rotate quarter", hm.rotate(0, 100, 256), (99, 0))
+check("rotate floor", hm.rotate(-1, 0, 0), (-1, 0))
+check("rotate corner", hm.rotate(-128, -128, 640), (180, 0))
+check("rotate eighth", hm.rotate(-128, -128, 384), (0, 180))
+check("phase step", hm.phase_step(13, 53687), 2791724)
+check("phase step wrap", hm.phase_step(31, -1), 0xFFFFFF84)
+check("rotator index", hm.rotator_index(0xFFC00000, 0x00400000, 1), 0)
+check("theta with dtheta", hm.theta_next(0, 0x100, -1), 0xFFFF0400)
+
+# CORRELATOR
+chips = [(10, -3), (0, 0), (5, 5), (-7, 2)]
+history = [1, 0, -1, 1] + [0] * 31
+acc = hm.correlator_step([(0, 0)] * 32, chips, history)
+check("corr tap 0", acc[0], (10 - 0 + 0 - 7, -3 - 0 + 0 + 2))
+check("corr tap 1", acc[1], (0 + 0 - 5 + 0, 0 + 0 - 5 + 0))
+check("corr tap 2", acc[2], (0 + 0 + 5 + 7, 0 + 0 + 5 - 2))
+check("corr wrap", hm.correlator_step([(32767, -32768)], [(1, -1)] * 4, [0, 0, 0, 1])[0], (-32768, 32767))
+
+# TRACKER
+check("magnitude", hm.magnitude(3, -4), 5)
+check("magnitude max", hm.magnitude(-32768, -32768), 49152)
+check("ATAN[0]", hm.ATAN[0], 8192)
+check("ATAN[1]", hm.ATAN[1], 4836)
+check("ATAN[13]", hm.ATAN[13], 1)
+check_near("cordic 0", hm.cordic_phase(30000, 0), 0, 2)
+check_near("cordic 90", hm.cordic_phase(0, 30000), 16384, 2)
+check_near("cordic 45", hm.cordic_phase(20000, 20000), 8192, 2)
+check_near("cordic -135", hm.cordic_phase(-20000, -20000), -24576, 2)
+check("cordic 180", hm.cordic_phase(-30000, 0), -32767)
+check("cordic zero input", hm.cordic_phase(0, 0), sum(hm.ATAN))
+check("cordic zero sum", sum(hm.ATAN), 18181)
+check("cordic extreme", hm.cordic_phase(-32768, -32768), -24577)
+check("loop update", hm.loop_update(0, 1000, 5, 1, 4, 15), (2000, 500))
+check("loop timing", hm.loop_update(0, 1000, 5, 1, 4, 8), (2256, 500))
+check("loop timing down", hm.loop_update(0, -1000, -5, 2, 4, 8), (-2256, -250))
+check("loop saturate", hm.loop_update(8388600, 32767, 0, 1, 0, 15), (8388607, 16383))
+check("loop floor", hm.loop_update(0, -1, 0, 3, 6, 15), (-1, -1))
+check("lock count", hm.lock_step(3, 4095, 256, 256), 4)
+check("lock phase", hm.lock_step(3, -4096, 256, 256), 0)
+check("lock magnitude", hm.lock_step(3, 0, 255, 256), 0)
+check("lock saturate", hm.lock_step(15, 0, 300, 256), 15)
+
+# COMBINER
+check("derotate", hm.derotate_accumulate(0, 0, 100, 0, 0), (12700, 0))
+check("derotate quarter", hm.derotate_accumulate(5, 5, 0, 100, 256 << 6), (12705, 5))
+check("derotate wrap", hm.derotate_accumulate((1 << 33) - 1, 0, 1, 0, 0), (-(1 << 33) + 126, 0))
+check("cir word", hm.cir_word(12700, 0), 3175)
+check("cir word signs", hm.cir_word(-4, 4), (1 << 32) | 0xFFFFFFFF)
+
+# REGISTER DECODE
+cfg = hm.decode_config({})
+check("reset nseg", (cfg["nseg"], cfg["nsb"], cfg["gap"], cfg["spacing"]), (4, 64, 1, 8))
+check("reset gains", (cfg["k_theta"], cfg["k_freq"], cfg["k_time"]), (1, 4, 15))
+check("spacing default", hm.decode_config({"STS_CFG": 0x7000})["spacing"], 8)
+check("prompt default", hm.decode_config({"PROMPT": 31})["prompt"], 8)
+check("q offset 2", hm.decode_config({"Q_OFFSET": 2})["q_offset"], 0)
+check("q offset -1", hm.decode_config({"Q_OFFSET": 3})["q_offset"], -1)
+check("ppm init sign", hm.decode_config({"PPM_INIT": 0xFFFFFF})["ppm_init"], -1)
+
+# TIMELINE
+check("c_0", hm.snapshot_cycle(cfg, 0), 127)
+check("c_64", hm.snapshot_cycle(cfg, 64), 128 * 65 + 127)
+check("u_last", hm.sts_cycles(cfg), 128 * (3 * 65 + 64) - 1 + 36 + 1)
+check("bytes", hm.polarity_bytes(cfg), 2048)
+check("byte due", hm.byte_due_cycle(cfg, 512), 128 * 65)
+check("byte due 1", hm.byte_due_cycle(cfg, 1), 16)
+
+for line in failures:
+    print("FAIL", line)
+print(f"{'FAIL' if failures else 'PASS'} model unit checks, {len(failures)} failing")
+sys.exit(1 if failures else 0)
