@@ -1,4 +1,9 @@
 import math
+import os
+
+# Four threads at most on the shared machine
+os.environ.setdefault("OMP_NUM_THREADS", "4")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "4")
 
 import numpy as np
 
@@ -321,3 +326,262 @@ def snapshot_memory_words(taps):
         high = tap_bits(4 * macro + 2) | (tap_bits(4 * macro + 3) << 32)
         words[macro] = (low, high)
     return words
+
+
+# LANE WORDS
+
+def unpack_words(words):
+    words = np.asarray(words, dtype=np.int64)
+    samples = np.empty((len(words), 4), dtype=np.int64)
+    for k in range(4):
+        field = (words >> (6 * k)) & 0x3F
+        samples[:, k] = np.where(field >= 32, field - 64, field)
+    return samples.reshape(-1)
+
+
+def pack_samples(samples):
+    samples = np.asarray(samples, dtype=np.int64).reshape(-1, 4) & 0x3F
+    return samples[:, 0] | (samples[:, 1] << 6) | (samples[:, 2] << 12) | (samples[:, 3] << 18)
+
+
+# WHOLE STS, VECTORIZED
+
+_SINE_ARRAY = np.array(SINE, dtype=np.int64)
+_COSINE_ARRAY = np.array(COSINE, dtype=np.int64)
+_PAD = 64
+
+
+class _Front:
+    """Resampler and rotator over runs of STS cycles with a constant offset."""
+
+    def __init__(self, cfg, i_samples, q_samples, chip0_word, cycles):
+        self.nc = cfg["nc"]
+        self.q_shift = 4 * cfg["q_offset"]
+        self.i_samples = np.concatenate([np.zeros(_PAD, np.int64), i_samples, np.zeros(_PAD, np.int64)])
+        self.q_samples = np.concatenate([np.zeros(_PAD, np.int64), q_samples, np.zeros(_PAD, np.int64)])
+        self.position = (4 * chip0_word) << 28
+        self.theta = 0
+        self.cycle = 0
+        self.chip_i = np.zeros(4 * cycles, np.int64)
+        self.chip_q = np.zeros(4 * cycles, np.int64)
+        self.lowest = None
+        self.highest = None
+
+    def _fetch(self, samples, index):
+        index = index + _PAD
+        if index.min() < 0 or index.max() >= len(samples):
+            raise ValueError("STS reads lane words outside the stream")
+        return samples[index]
+
+    def _interpolate(self, samples, base, fraction):
+        xm1 = self._fetch(samples, base - 1)
+        x0 = self._fetch(samples, base)
+        x1 = self._fetch(samples, base + 1)
+        x2 = self._fetch(samples, base + 2)
+        a2 = x2 - x1 - x0 + xm1
+        a1 = -x2 + 3 * x1 - x0 - xm1
+        t = (a2 * fraction) >> 8
+        w = ((t + a1) * fraction) >> 8
+        return np.clip(w + 2 * x0, -128, 127)
+
+    def run(self, end, ppm, dtheta=None):
+        """Advance to STS cycle end (exclusive) at offset ppm; dtheta enters theta first."""
+        if dtheta is not None:
+            self.theta = (self.theta + ((dtheta & 0xFFFF) << 16)) & 0xFFFFFFFF
+        count = end - self.cycle
+        if count <= 0:
+            return
+        step = (4 << 28) + ppm
+        offsets = np.arange(count, dtype=np.int64)
+        position = self.position + offsets * step
+        base = (position >> 28)[:, None] + np.arange(4)
+        fraction = ((position & ((1 << 28) - 1)) >> 20)[:, None]
+        d_step = phase_step(self.nc, ppm)
+        theta = (self.theta + offsets * ((4 * d_step) & 0xFFFFFFFF)) & 0xFFFFFFFF
+        index = ((theta[:, None] + np.arange(4) * d_step) & 0xFFFFFFFF) >> 22
+
+        x = self._interpolate(self.i_samples, base, fraction)
+        y = self._interpolate(self.q_samples, base + self.q_shift, fraction)
+        sine = _SINE_ARRAY[index]
+        cosine = _COSINE_ARRAY[index]
+        rotated_i = (x * cosine + y * sine) >> 7
+        rotated_q = (y * cosine - x * sine) >> 7
+
+        first = 4 * self.cycle
+        self.chip_i[first:first + 4 * count] = rotated_i.reshape(-1)
+        self.chip_q[first:first + 4 * count] = rotated_q.reshape(-1)
+        low = int(base.min()) - 1
+        high = int(base.max()) + 2
+        self.lowest = low if self.lowest is None else min(self.lowest, low)
+        self.highest = high if self.highest is None else max(self.highest, high)
+        self.position += count * step
+        self.theta = (self.theta + count * 4 * d_step) & 0xFFFFFFFF
+        self.cycle = end
+
+
+def _correlate(front, cfg, weights, s):
+    g, b = divmod(s, cfg["nsb"])
+    taps = cfg["taps"]
+    first_chip = 4 * segment_start(cfg, g) + SUBBLOCK_CHIPS * b
+    chip_i = front.chip_i[first_chip:first_chip + SUBBLOCK_CHIPS]
+    chip_q = front.chip_q[first_chip:first_chip + SUBBLOCK_CHIPS]
+    padded = np.concatenate([np.zeros(taps, np.int64), weights[g]])
+    base = taps + SUBBLOCK_CHIPS * b
+    matrix = np.stack([padded[base - k:base - k + SUBBLOCK_CHIPS] for k in range(taps)])
+    tap_i = matrix @ chip_i
+    tap_q = matrix @ chip_q
+    return [(wrap(int(tap_i[k]), 16), wrap(int(tap_q[k]), 16)) for k in range(taps)]
+
+
+def run_sts(registers, i_words, q_words, chip0_word, pol_bytes, taps=TAPS):
+    """One STS at the core side.
+
+    registers maps register names to raw values (missing ones take their
+    reset values), i_words and q_words are lane words by lane word index,
+    chip0_word is the I word of chip 0, and pol_bytes lists the polarity
+    bytes with None for a byte missing when due.
+    """
+    cfg = decode_config(registers, taps)
+    count = snapshot_count(cfg)
+    cycles = sts_cycles(cfg)
+    front = _Front(cfg, unpack_words(i_words), unpack_words(q_words), chip0_word, cycles)
+    weights = pulse_weights(cfg, pol_bytes)
+
+    ppm = cfg["ppm_init"]
+    lock_count = 0
+    pending = None
+    snapshots = []
+    phases = []
+    updates = []
+    for s in range(count):
+        last = snapshot_cycle(cfg, s)
+        if pending is not None:
+            front.run(pending["cycle"], ppm)
+            ppm = pending["ppm"]
+            front.run(last + 1, ppm, pending["dtheta"])
+        else:
+            front.run(last + 1, ppm)
+
+        snapshot = _correlate(front, cfg, weights, s)
+        ppm_next, dtheta, phi, lock_count = tracker_update(snapshot, ppm, lock_count, cfg)
+        snapshots.append(snapshot)
+        phases.append(phi)
+        pending = {
+            "snapshot": s,
+            "cycle": update_cycle(cfg, s),
+            "ppm": ppm_next,
+            "trk_ppm": wrap(ppm_next >> 8, 16),
+            "dtheta": dtheta,
+            "phi": phi,
+            "lock": lock_count >= LOCK_COUNT,
+        }
+        updates.append(pending)
+
+    front.run(pending["cycle"], ppm)
+    front.run(cycles, pending["ppm"], pending["dtheta"])
+
+    return {
+        "config": cfg,
+        "snapshots": snapshots,
+        "phases": phases,
+        "updates": updates,
+        "lock": updates[-1]["lock"],
+        "cir": combine(snapshots, phases),
+        "underrun": any(byte is None for byte in pol_bytes[:polarity_bytes(cfg)]),
+        "cycles": cycles,
+        "sample_range": (front.lowest, front.highest),
+        "chip_i": front.chip_i,
+        "chip_q": front.chip_q,
+    }
+
+
+# WHOLE STS, CYCLE BY CYCLE
+
+def run_sts_cycles(registers, i_words, q_words, chip0_word, pol_bytes, taps=TAPS, trace=None):
+    """The same STS one STS cycle at a time from the unit functions, for cross-checks and traces."""
+    cfg = decode_config(registers, taps)
+    count = snapshot_count(cfg)
+    cycles = sts_cycles(cfg)
+    weights = pulse_weights(cfg, pol_bytes)
+    offset = cfg["q_offset"]
+
+    def sample(words, index):
+        word, k = divmod(index, 4)
+        if word < 0 or word >= len(words):
+            raise ValueError("STS reads lane words outside the stream")
+        return sample6(int(words[word]), k)
+
+    def interpolate(words, base, fraction):
+        points = [sample(words, base + d) for d in (-1, 0, 1, 2)]
+        return farrow(*points, fraction)
+
+    mu = 0
+    ofs = 0
+    word = chip0_word
+    theta = 0
+    ppm = cfg["ppm_init"]
+    lock_count = 0
+    pending = {}
+    acc = [(0, 0)] * taps
+    snapshots = []
+    phases = []
+    updates = []
+    for c in range(cycles):
+        if c in pending:
+            ppm = pending[c]["ppm"]
+
+        # RESAMPLER AND ROTATOR
+        d_step = phase_step(cfg["nc"], ppm)
+        chips = []
+        for k in range(4):
+            base = 4 * word + ofs + k
+            x = interpolate(i_words, base, mu >> 20)
+            y = interpolate(q_words, base + 4 * offset, mu >> 20)
+            chips.append(rotate(x, y, rotator_index(theta, d_step, k)))
+        if trace is not None:
+            trace.append({"cycle": c, "word": word, "ofs": ofs, "mu": mu, "theta": theta, "ppm": ppm, "chips": chips})
+
+        # CORRELATOR
+        g = c // (SUBBLOCK_CYCLES * (cfg["nsb"] + cfg["gap"]))
+        in_segment = c - segment_start(cfg, g)
+        if g < cfg["nseg"] and in_segment < SUBBLOCK_CYCLES * cfg["nsb"]:
+            n0 = 4 * in_segment
+            history = [int(weights[g][n0 + 3 - d]) if n0 + 3 - d >= 0 else 0 for d in range(taps + 3)]
+            acc = correlator_step(acc, chips, history)
+            if in_segment % SUBBLOCK_CYCLES == SUBBLOCK_CYCLES - 1:
+                snapshots.append(acc)
+                acc = [(0, 0)] * taps
+
+                # TRACKER
+                s = len(snapshots) - 1
+                ppm_next, dtheta, phi, lock_count = tracker_update(snapshots[-1], ppm, lock_count, cfg)
+                phases.append(phi)
+                update = {
+                    "snapshot": s,
+                    "cycle": update_cycle(cfg, s),
+                    "ppm": ppm_next,
+                    "trk_ppm": wrap(ppm_next >> 8, 16),
+                    "dtheta": dtheta,
+                    "phi": phi,
+                    "lock": lock_count >= LOCK_COUNT,
+                }
+                updates.append(update)
+                pending[update["cycle"]] = update
+
+        # NEXT CYCLE
+        mu, advance = rate_step(mu, ppm)
+        word += (ofs + advance) // 4
+        ofs = (ofs + advance) % 4
+        update = pending.get(c + 1)
+        theta = theta_next(theta, d_step, update["dtheta"] if update else None)
+
+    assert len(snapshots) == count
+    return {
+        "config": cfg,
+        "snapshots": snapshots,
+        "phases": phases,
+        "updates": updates,
+        "lock": updates[-1]["lock"],
+        "cir": combine(snapshots, phases),
+        "cycles": cycles,
+    }

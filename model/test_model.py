@@ -1,5 +1,7 @@
 import sys
 
+import numpy as np
+
 import havel_model as hm
 
 
@@ -111,6 +113,25 @@ check("u_last", hm.sts_cycles(cfg), 128 * (3 * 65 + 64) - 1 + 36 + 1)
 check("bytes", hm.polarity_bytes(cfg), 2048)
 check("byte due", hm.byte_due_cycle(cfg, 512), 128 * 65)
 check("byte due 1", hm.byte_due_cycle(cfg, 1), 16)
+
+# WHOLE STS AGAINST THE CYCLE MODEL
+generator = np.random.default_rng(7)
+i_words = hm.pack_samples(generator.integers(-32, 32, 4 * 2000))
+q_words = hm.pack_samples(generator.integers(-32, 32, 4 * 2000))
+for registers in (
+    {"STS_CFG": 0x3105, "PPM_INIT": 53687, "Q_OFFSET": 3, "LOOP_GAIN": 0x841},
+    {"STS_CFG": 0x2004, "PPM_INIT": -60000, "Q_OFFSET": 1, "CHANNEL": 16, "PROMPT": 30},
+):
+    cfg = hm.decode_config(registers)
+    pol_bytes = [int(b) for b in generator.integers(0, 256, hm.polarity_bytes(cfg))]
+    pol_bytes[3] = None
+    fast = hm.run_sts(registers, i_words, q_words, 100, pol_bytes)
+    slow = hm.run_sts_cycles(registers, i_words, q_words, 100, pol_bytes)
+    name = f"STS_CFG {registers['STS_CFG']:04x}"
+    check(name + " snapshots", fast["snapshots"], slow["snapshots"])
+    check(name + " updates", [(u["ppm"], u["dtheta"], u["lock"]) for u in fast["updates"]],
+          [(u["ppm"], u["dtheta"], u["lock"]) for u in slow["updates"]])
+    check(name + " CIR", fast["cir"], slow["cir"])
 
 for line in failures:
     print("FAIL", line)
