@@ -1,0 +1,71 @@
+include = "signoff/havel_trk.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/havel_trk.v"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/havel_trk_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/havel_trk_shift.sdc"]
+
+# LANE FIFOS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_i.wr_gray", "u_lane_q.wr_gray"]
+reason = "Gray-coded FIFO write pointer, one bit changes per lane edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_i.capture_valid", "u_lane_q.capture_valid"]
+reason = "lane reset level, seen in the core through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_i.storage*", "u_lane_q.storage*"]
+reason = "FIFO words are read only below the synchronized write pointer, so they hold while read"
+
+# HOST HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_level", "u_regs.ack_level"]
+reason = "four-phase request and acknowledge levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.host_running", "u_regs.settle_count"]
+reason = "host and core reset levels, each seen by the other side through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_we", "u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.read_hold"]
+reason = "address, data and read word are held by the handshake until the other side has taken them"
+
+# RESET PINS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_lane_i_n", "rst_lane_q_n", "rst_host_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own domain's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_lane_i_n", "rst_lane_q_n", "rst_host_n"]
+modes = ["shift"]
+reason = "in shift the test bypass gives each reset pin every clear of its own domain, timed from the pin"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
