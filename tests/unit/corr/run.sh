@@ -18,3 +18,18 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONA
   "$ROOT/tests/unit/corr/mem_tb.sv" > "$BUILD/mem_build.log" 2>&1
 "$BUILD/mem/Vmem_tb" | tee "$BUILD/mem_run.log"
 grep -q '^PASS memories$' "$BUILD/mem_run.log"
+
+# CORRELATOR
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  --top-module corr_tb --Mdir "$BUILD/corr" \
+  "$RTL/trk_clock_gate.sv" "$RTL/trk_correlator.sv" "$ROOT/tb/cells/sg13g2_slgcp_1.v" \
+  "$ROOT/tests/unit/corr/corr_tb.sv" > "$BUILD/corr_build.log" 2>&1
+
+failed=0
+for case in spacing4 spacing8 spacing16; do
+  python3 "$ROOT/tests/unit/corr/corr_case.py" write "$case" "$BUILD/$case.stim"
+  rm -f "$BUILD/$case.out"
+  "$BUILD/corr/Vcorr_tb" +stim="$BUILD/$case.stim" +out="$BUILD/$case.out" > "$BUILD/$case.log" 2>&1 || failed=1
+  python3 "$ROOT/tests/unit/corr/corr_case.py" check "$case" "$BUILD/$case.out" || failed=1
+done
+exit $failed
