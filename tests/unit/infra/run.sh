@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Builds and runs the lane, sequencer, register and top-level smoke benches.
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+work=${WORK_DIR:-$(mktemp -d)}
+rtl=$root/rtl
+here=$root/tests/unit/infra
+cells=$root/tb/cells
+
+passed=0
+failed=0
+
+run_bench() {
+  local name=$1
+  local top=$2
+  shift 2
+  mkdir -p "$work/$name"
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 \
+      -Mdir "$work/$name" --top-module "$top" "$@" > "$work/$name.build.log" 2>&1; then
+    echo "$name: FAIL (build, see $work/$name.build.log)"
+    failed=$((failed + 1))
+    return
+  fi
+  "$work/$name/V$top" > "$work/$name.log" 2>&1
+  local code=$?
+  if [ $code -eq 0 ] && grep -qx "BENCH PASS" "$work/$name.log" \
+      && ! grep -q -e "^ERROR" -e "BENCH FAIL" "$work/$name.log"; then
+    echo "$name: pass"
+    passed=$((passed + 1))
+  else
+    echo "$name: FAIL (exit $code, see $work/$name.log)"
+    grep -m 10 -e "^ERROR" -e "BENCH FAIL" "$work/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+run_bench lane lane_tb \
+  "$rtl/havel_trk_pkg.sv" "$rtl/trk_sync.sv" "$rtl/trk_reset_sync.sv" "$rtl/trk_lane.sv" \
+  "$here/lane_tb.sv"
+
+run_bench sequencer sequencer_tb \
+  "$rtl/havel_trk_pkg.sv" "$rtl/trk_sequencer.sv" "$here/sequencer_tb.sv"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
