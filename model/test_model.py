@@ -3,6 +3,7 @@ import sys
 import numpy as np
 
 import havel_model as hm
+import stimulus
 
 
 failures = []
@@ -132,6 +133,21 @@ for registers in (
     check(name + " updates", [(u["ppm"], u["dtheta"], u["lock"]) for u in fast["updates"]],
           [(u["ppm"], u["dtheta"], u["lock"]) for u in slow["updates"]])
     check(name + " CIR", fast["cir"], slow["cir"])
+
+# LOCK AND CHANNEL AT BOTH ENDS OF THE OFFSET RANGE
+for ppm, start_ppm, nc, seed in ((50, 47, 13, 11), (-50, -52, 16, 12)):
+    registers = {"CHANNEL": nc, "LOOP_GAIN": 0x0F71, "PPM_INIT": stimulus.offset_from_ppm(start_ppm) & 0xFFFFFF}
+    cfg = hm.decode_config(registers)
+    pol_bytes = stimulus.polarities(seed, hm.polarity_bytes(cfg))
+    channel = stimulus.Channel([8, 11, 15], [1.0, 0.6, 0.4], [0.1, 0.45, 0.8])
+    sts = stimulus.Transmission(registers, pol_bytes, 4 * 500, 0.3)
+    signal = stimulus.received(4 * 34000, [sts], channel, ppm * 1e-6, nc, 11.0, 2.5, seed)
+    i_words, q_words = stimulus.lane_words(signal, 0, 256)
+    result = hm.run_sts(registers, i_words, q_words, 500, pol_bytes)
+    name = f"{ppm:+d} ppm"
+    check(name + " lock", result["lock"], True)
+    check(name + " channel", stimulus.channel_errors(result, channel), [])
+    check_near(name + " offset", result["updates"][-1]["ppm"], stimulus.offset_from_ppm(ppm), 1100)
 
 for line in failures:
     print("FAIL", line)
