@@ -122,6 +122,62 @@ def resampler_vectors(rng, path):
     print(f"resampler: {len(lines)} cycles, {len(expected)} checked, {counts}, ofs {sorted(ofs_seen)}")
 
 
+# ROTATOR
+# ppm, Nc and the correction change at random every cycle, which is harsher
+# than the tracker, to show that each is taken in the cycle the timing names.
+
+def rotator_vectors(rng, path):
+    stories = [
+        (13, 400, 0.02),
+        (16, 300, 0.3),
+        (None, 300, 0.5),
+    ]
+    lines = []
+    expected = {}
+    samples = {}
+    for nc_fixed, length, correction_rate in stories:
+        gap = rng.randrange(8, 20)
+        for _ in range(gap):
+            lines.append({"run": 0, "ppm": rng.getrandbits(24), "nc": rng.getrandbits(5),
+                          "dtheta": rng.getrandbits(16), "en": rng.getrandbits(1)})
+        theta = 0
+        start = len(lines)
+        for c in range(length):
+            ppm = rng.choice([(1 << 23) - 1, 1 << 23, rng.getrandbits(24), rng.getrandbits(12)])
+            nc = nc_fixed if nc_fixed is not None else rng.getrandbits(5)
+            en = 1 if rng.random() < correction_rate else 0
+            dtheta = rng.getrandbits(16)
+            lines.append({"run": 1, "ppm": ppm, "nc": nc, "dtheta": dtheta, "en": en})
+            d_step = hm.phase_step(nc, hm.wrap(ppm, 24))
+            x = [rng.choice([-128, 127, rng.randrange(-128, 128)]) for _ in range(4)]
+            y = [rng.choice([-128, 127, rng.randrange(-128, 128)]) for _ in range(4)]
+            samples[start + c + 3] = (pack(x, 8), pack(y, 8))
+            chips = [hm.rotate(x[k], y[k], hm.rotator_index(theta, d_step, k)) for k in range(4)]
+            expected[start + c + 6] = (pack([i for i, _ in chips], 9), pack([q for _, q in chips], 9))
+            theta = hm.theta_next(theta, d_step, dtheta if en else None)
+    for _ in range(10):
+        lines.append({"run": 0, "ppm": 0, "nc": 0, "dtheta": 0, "en": 0})
+
+    with open(path, "w") as handle:
+        for t, line in enumerate(lines):
+            in_i, in_q = samples.get(t, (rng.getrandbits(32), rng.getrandbits(32)))
+            check = 1 if t in expected else 0
+            out_i, out_q = expected.get(t, (0, 0))
+            handle.write(f"{line['run']:x} {line['ppm']:06x} {line['nc']:02x} {line['dtheta']:04x} {line['en']:x} "
+                         f"{in_i:08x} {in_q:08x} {check:x} {out_i:09x} {out_q:09x}\n")
+    print(f"rotator: {len(lines)} cycles, {len(expected)} checked")
+
+
+# SINE TABLE
+
+def sine_vectors(path):
+    with open(path, "w") as handle:
+        for p in range(1024):
+            sine, cosine = hm.sin_cos(p)
+            handle.write(f"{p:03x} {sine & 0xFF:02x} {cosine & 0xFF:02x}\n")
+    print("sine table: 1024 indices")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("work")
@@ -129,6 +185,8 @@ def main():
     arguments = parser.parse_args()
     rng = random.Random(arguments.seed)
     resampler_vectors(rng, os.path.join(arguments.work, "resampler.txt"))
+    rotator_vectors(rng, os.path.join(arguments.work, "rotator.txt"))
+    sine_vectors(os.path.join(arguments.work, "sine_table.txt"))
 
 
 if __name__ == "__main__":

@@ -30,5 +30,7 @@ bench() {
 }
 
 bench resampler "$rtl/trk_resampler.sv"
+bench sine_table "$rtl/trk_sine_table.sv"
+bench rotator "$rtl/trk_sine_table.sv" "$rtl/trk_rotator.sv"
 
 echo "PASS front units (seed $seed)"
