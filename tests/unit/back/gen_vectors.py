@@ -88,14 +88,13 @@ def write_tracker(path, sts_count, rng):
 
 
 # COMBINER SETS
-def write_combiner(path, rng, counts):
+def write_combiner(path, rng, sets):
     with open(path, "w") as out:
-        out.write(f"{len(counts)}\n")
-        for count in counts:
+        out.write(f"{len(sets)}\n")
+        for count, stall in sets:
             snapshots = [[random_tap(rng) for _ in range(TAPS)] for _ in range(count)]
             phases = [rng.randint(-32768, 32767) for _ in range(count)]
             words = hm.combine(snapshots, phases)
-            stall = rng.choice([0, 0, 1, 2])
             out.write(f"{count} {stall}\n")
             for s in range(count):
                 memory = hm.snapshot_memory_words(snapshots[s])
@@ -115,7 +114,8 @@ def main():
     rng = random.Random(args.seed)
     write_cordic(os.path.join(args.folder, "cordic.txt"), 100000, rng)
     write_tracker(os.path.join(args.folder, "tracker.txt"), 60, rng)
-    write_combiner(os.path.join(args.folder, "combiner.txt"), rng, [1, 2, 3, 5, 8, 256, 37, 1, 130, 6])
+    write_combiner(os.path.join(args.folder, "combiner.txt"), rng,
+                   [(1, 0), (2, 1), (3, 2), (5, 0), (7, 0), (256, 0), (256, 2), (37, 1), (1, 2), (130, 0), (6, 1), (37, 3), (256, 3)])
 
 
 if __name__ == "__main__":

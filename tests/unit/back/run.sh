@@ -32,5 +32,6 @@ bench() {
 
 bench cordic "$root/rtl/trk_cordic.sv"
 bench tracker "$root/rtl/trk_cordic.sv" "$root/rtl/trk_tracker.sv"
+bench combiner "$root/rtl/trk_sine_table.sv" "$root/rtl/trk_combiner.sv"
 
 echo "PASS back units (seed $seed)"
