@@ -1,0 +1,62 @@
+# The router's and the viewer's command lines come from the tools include.
+PNR ?= openroad -exit -no_init
+OPENROAD ?= openroad -exit -no_init
+
+PNR_RESULTS ?= build/pnr
+PNR_NETLIST ?= build/synth/havel_trk.v
+PNR_AREA ?= build/synth/area.txt
+PNR_SDC ?= constraints/havel_trk_func.sdc
+PNR_OUTLINE ?= flow/outline.tcl
+PNR_THREADS ?= 4
+
+PNR_ENV = FLOW_NETLIST=$(abspath $(PNR_NETLIST)) FLOW_AREA=$(abspath $(PNR_AREA)) \
+  FLOW_SDC=$(abspath $(PNR_SDC)) FLOW_OUTLINE=$(abspath $(PNR_OUTLINE)) \
+  FLOW_RESULTS=$(abspath $(PNR_RESULTS)) FLOW_THREADS=$(PNR_THREADS)
+PNR_COMMON = flow/config.tcl flow/common.tcl
+
+# Each stage reads the database of the one before and writes its own, with a log.
+define pnr_stage
+	@mkdir -p $(PNR_RESULTS)/logs
+	$(PNR_ENV) $(PNR) $(1) > $(PNR_RESULTS)/logs/$(2).log 2>&1 || (tail -20 $(PNR_RESULTS)/logs/$(2).log; exit 1)
+endef
+
+.PHONY: pnr-outline pnr-floorplan pnr-place pnr-check pnr-picture pnr-clean
+
+# The outline is frozen with the RTL, so it is written only on request.
+pnr-outline: $(PNR_NETLIST) $(PNR_AREA)
+	$(call pnr_stage,flow/make_outline.tcl,0_outline)
+	@tail -3 $(PNR_RESULTS)/logs/0_outline.log
+
+$(PNR_RESULTS)/1_1_floorplan.odb: flow/1_1_floorplan.tcl $(PNR_COMMON) $(PNR_OUTLINE) $(PNR_NETLIST) $(PNR_SDC)
+	$(call pnr_stage,$<,1_1_floorplan)
+
+$(PNR_RESULTS)/1_2_macros.odb: flow/1_2_macros.tcl $(PNR_COMMON) $(PNR_RESULTS)/1_1_floorplan.odb
+	$(call pnr_stage,$<,1_2_macros)
+
+$(PNR_RESULTS)/1_3_pins.odb: flow/1_3_pins.tcl $(PNR_COMMON) $(PNR_RESULTS)/1_2_macros.odb
+	$(call pnr_stage,$<,1_3_pins)
+
+$(PNR_RESULTS)/1_4_scan.odb: flow/1_4_scan.tcl $(PNR_COMMON) $(PNR_RESULTS)/1_3_pins.odb
+	$(call pnr_stage,$<,1_4_scan)
+
+$(PNR_RESULTS)/1_5_pdn.odb: flow/1_5_pdn.tcl $(PNR_COMMON) $(PNR_RESULTS)/1_4_scan.odb
+	$(call pnr_stage,$<,1_5_pdn)
+
+$(PNR_RESULTS)/2_place.odb: flow/2_place.tcl $(PNR_COMMON) $(PNR_RESULTS)/1_5_pdn.odb $(PNR_SDC)
+	$(call pnr_stage,$<,2_place)
+
+pnr-floorplan: $(PNR_RESULTS)/1_5_pdn.odb
+
+pnr-place: $(PNR_RESULTS)/2_place.odb
+	@cat $(PNR_RESULTS)/reports/2_place_slack.rpt
+
+pnr-check: $(PNR_RESULTS)/2_place.odb
+	FLOW_CHECK_DEF=$(abspath $(PNR_RESULTS))/2_place.def $(PNR_ENV) $(PNR) scripts/check_floorplan.tcl
+
+$(PNR_RESULTS)/layout.png: flow/picture.tcl $(PNR_RESULTS)/2_place.odb
+	QT_QPA_PLATFORM=offscreen $(PNR_ENV) $(OPENROAD) flow/picture.tcl > $(PNR_RESULTS)/logs/picture.log 2>&1
+
+pnr-picture: $(PNR_RESULTS)/layout.png
+
+pnr-clean:
+	rm -rf $(PNR_RESULTS)
