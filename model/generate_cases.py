@@ -137,6 +137,8 @@ FIRST_START = 1400
 IDLE_WORDS = 600
 W_SPAN = 6
 CHIP0_BEHIND = 6
+AMPLITUDE = 11.0
+NOISE = 2.5
 PATH_OFFSETS = (0, 3, 7)
 PATH_AMPLITUDES = (1.0, 0.6, 0.4)
 SIZE_LIMIT = 3 * 1024 * 1024
@@ -289,7 +291,9 @@ def build_case(name, case):
 
     transmissions = [stimulus.Transmission(p["registers"], p["pol_bytes"], 4 * p["w_nom"],
                                            p["carrier_phase"], p["channel"]) for p in plans]
-    signal = stimulus.received(4 * lane_words, transmissions, eps, 11.0, 2.5, case["seed"] + 1000)
+    amplitude = case.get("amplitude", AMPLITUDE)
+    noise = case.get("noise", NOISE)
+    signal = stimulus.received(4 * lane_words, transmissions, eps, amplitude, noise, case["seed"] + 1000)
     i_words, q_words = stimulus.lane_words(signal, case["q_shift"], RAMP_WORDS)
 
     files = {}

@@ -140,14 +140,30 @@ for ppm, start_ppm, nc, seed in ((50, 47, 13, 11), (-50, -52, 16, 12)):
     cfg = hm.decode_config(registers)
     pol_bytes = stimulus.polarities(seed, hm.polarity_bytes(cfg))
     channel = stimulus.Channel([8, 11, 15], [1.0, 0.6, 0.4], [0.1, 0.45, 0.8])
-    sts = stimulus.Transmission(registers, pol_bytes, 4 * 500, 0.3)
-    signal = stimulus.received(4 * 34000, [sts], channel, ppm * 1e-6, nc, 11.0, 2.5, seed)
+    sts = stimulus.Transmission(registers, pol_bytes, 4 * 500, 0.3, channel)
+    signal = stimulus.received(4 * 34000, [sts], ppm * 1e-6, 11.0, 2.5, seed)
     i_words, q_words = stimulus.lane_words(signal, 0, 256)
     result = hm.run_sts(registers, i_words, q_words, 500, pol_bytes)
     name = f"{ppm:+d} ppm"
     check(name + " lock", result["lock"], True)
     check(name + " channel", stimulus.channel_errors(result, channel), [])
     check_near(name + " offset", result["updates"][-1]["ppm"], stimulus.offset_from_ppm(ppm), 1100)
+
+# CYCLE MODEL WITH A LOCKING SIGNAL
+registers = {"STS_CFG": 0x2007, "LOOP_GAIN": 0x0871, "PPM_INIT": stimulus.offset_from_ppm(45)}
+cfg = hm.decode_config(registers)
+pol_bytes = stimulus.polarities(21, hm.polarity_bytes(cfg))
+channel = stimulus.Channel([8, 11, 15], [1.0, 0.6, 0.4], [0.6, 0.2, 0.9])
+sts = stimulus.Transmission(registers, pol_bytes, 4 * 200, 0.7, channel)
+signal = stimulus.received(4 * 2600, [sts], 50e-6, 11.0, 2.5, 22)
+i_words, q_words = stimulus.lane_words(signal, 0, 64)
+fast = hm.run_sts(registers, i_words, q_words, 200, pol_bytes)
+slow = hm.run_sts_cycles(registers, i_words, q_words, 200, pol_bytes)
+check("signal snapshots", fast["snapshots"], slow["snapshots"])
+check("signal updates", [(u["ppm"], u["dtheta"], u["lock"]) for u in fast["updates"]],
+      [(u["ppm"], u["dtheta"], u["lock"]) for u in slow["updates"]])
+check("signal CIR", fast["cir"], slow["cir"])
+check("signal lock", fast["lock"], True)
 
 for line in failures:
     print("FAIL", line)
