@@ -255,12 +255,12 @@ foreach bterm [$block getBTerms] {
     if {abs($x0 - $die_x0) < 0.001} {set at west}
     if {abs($y1 - $die_y1) < 0.001} {set at north}
     if {abs($y0 - $die_y0) < 0.001} {set at south}
-    set ok [expr {$at eq $side && ![overlaps [list $x0 $y0 $x1 $y1] $keepout]}]
-    if {$side eq "south" && $x0 < $south_row_east} {
-      set ok 0
-    }
-    if {!$ok} {
-      lappend wrong_side "$name at $at, wanted $side"
+    if {$at ne $side} {
+      lappend wrong_side "$name on the $at edge, wanted $side"
+    } elseif {[overlaps [list $x0 $y0 $x1 $y1] $keepout]} {
+      lappend wrong_side "$name in the keep-out"
+    } elseif {$side eq "south" && $x0 < $south_row_east} {
+      lappend wrong_side "$name below the south row"
     }
     if {[string match *lane_i* $name]} {
       set lane_i_low [expr {min($lane_i_low, $y0)}]
