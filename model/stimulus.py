@@ -37,11 +37,12 @@ class Channel:
 class Transmission:
     """One STS as sent; chip0_sample is the input sample of chip 0 at the correlator's tap 0."""
 
-    def __init__(self, registers, pol_bytes, chip0_sample, carrier_phase):
+    def __init__(self, registers, pol_bytes, chip0_sample, carrier_phase, channel):
         self.cfg = hm.decode_config(registers)
         self.pol_bytes = pol_bytes
         self.chip0_sample = chip0_sample
         self.carrier_phase = carrier_phase
+        self.channel = channel
 
     def pulses(self):
         cfg = self.cfg
@@ -58,13 +59,14 @@ class Transmission:
         return np.array(chips, dtype=np.float64), np.array(signs)
 
 
-def received(length, transmissions, channel, eps, nc, amplitude, noise, seed):
+def received(length, transmissions, eps, amplitude, noise, seed):
     """Complex baseband at the ADC, one value per input sample, before quantization."""
     generator = np.random.default_rng(seed)
     signal = np.zeros(length, dtype=np.complex128)
     for sts in transmissions:
         chips, signs = sts.pulses()
-        for delay, gain in zip(channel.delays, channel.gains()):
+        nc = sts.cfg["nc"]
+        for delay, gain in zip(sts.channel.delays, sts.channel.gains()):
             centre = sts.chip0_sample + (chips + delay) * (1 + eps)
             nearest = np.floor(centre).astype(np.int64)
             for step in range(-PULSE_REACH, PULSE_REACH + 1):
