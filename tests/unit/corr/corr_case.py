@@ -12,9 +12,9 @@ TAPS = 32
 LAT_SNAP = 8
 
 # spacing code, NSEG, NSB, GAP, missing byte, cycles from its due cycle to its arrival, seed
-# The byte of the first case arrives in the very cycle that it is taken, too late.
+# The byte of the first case is taken at the pins one cycle before it is due, too late.
 CASES = {
-    "spacing4": (2, 2, 2, 1, 20, 6, 1),
+    "spacing4": (2, 2, 2, 1, 20, 5, 1),
     "spacing8": (3, 2, 2, 0, 9, 7, 2),
     "spacing16": (4, 3, 1, 2, 5, 20, 3),
 }
@@ -103,6 +103,7 @@ def check(case, path):
     seen_writes = []
     underruns = []
     ready_late = []
+    done = False
     for line in open(path):
         words = line.split()
         if not words:
@@ -116,9 +117,12 @@ def check(case, path):
         elif words[0] == "READY_AFTER_END":
             ready_late.append(int(words[1]))
         elif words[0] == "DONE":
-            pass
+            done = True
         else:
             errors.append(f"unparsed line: {line.strip()}")
+
+    if not done:
+        errors.append("the testbench stopped before its end")
 
     # snapshot strobe, index and taps
     if len(seen_snaps) != count:
