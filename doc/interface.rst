@@ -143,9 +143,9 @@ MAC timing
   armed and idle; otherwise it is counted in IGNORED.
 - ``sts_ready`` rises at the earliest in the cycle after an accepted
   ``sts_start``. The MAC may send every polarity byte of the STS from then
-  on, and must send byte ``j`` before its first pulse is due, that is before
-  STS cycle ``(8 j L) / 4`` of its segment, counted as the specification
-  states.
+  on, and must send byte ``j`` before its first pulse is due. That pulse is
+  ``8j``, in segment ``g = 8j div (512 NSB / L)``, and its STS cycle is
+  ``128 g (NSB + GAP) + (8j - g 512 NSB / L) L / 4``.
 - ``cir_valid`` holds with ``cir_data`` and ``cir_last`` until ``cir_ready``
   takes the word. ``cir_ready`` may stay low for any time; the combiner then
   stops.
@@ -266,8 +266,11 @@ read 0.
      - 0
 
 The STS_CFG reset value selects four segments of 64 sub-blocks, a gap of one
-sub-block and a spacing of 8 (0x31FF). LOOP_GAIN resets to KTHETA 1, KFREQ 4,
-KTIME 15 (0x0F41).
+sub-block and a spacing of 8 (0x31FF). LOOP_GAIN resets to KTHETA 1, KFREQ 7,
+KTIME 15 (0x0F71). With the phase gain of 1/2, KFREQ 4 gives a frequency gain
+of about Nc/16 per update, far above critical damping, and the model's loop
+slips cycles from a phase error of half a turn. KFREQ 7 locks within about 13
+updates at 50 ppm and pulls in from 20 ppm off.
 
 Requests that meet
 ------------------

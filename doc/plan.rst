@@ -220,13 +220,13 @@ Loop update, with the three shifts of the LOOP_GAIN register::
     dtheta_s = phi_s >>> KTHETA
     P'       = P + ((phi_s * 32) >>> KFREQ) + sign(tau) * 2^KTIME
 
-``P'`` saturates at the 24-bit range. ``P`` is loaded from PPM_INIT when an
+``P'`` saturates at the 24-bit range. KTIME = 15 turns the timing term off. ``P`` is loaded from PPM_INIT when an
 STS is accepted, so ``P_c = PPM_INIT`` until ``u_0``, and ``P_c = P'`` of
 snapshot ``s`` from ``u_s`` to ``u_{s+1} - 1``. ``phi_s`` is written to word
 ``s`` of the phase memory. It is the residual phase of the prompt tap after
 the rotator, which is what the combiner removes.
 
-Lock: a counter of 0 to 15 counts the updates in a row with
+Lock: a counter that stops at 15 counts the updates in a row with
 ``|phi_s| < 4096`` and ``mag(Pr) >= LOCK_MIN``, and any other update clears
 it. ``trk_lock`` is high while the counter is 4 or more. It is cleared at an
 accepted ``sts_start`` and when a lane reset is seen, and holds its value
