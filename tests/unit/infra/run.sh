@@ -42,5 +42,9 @@ run_bench lane lane_tb \
 run_bench sequencer sequencer_tb \
   "$rtl/havel_trk_pkg.sv" "$rtl/trk_sequencer.sv" "$here/sequencer_tb.sv"
 
+run_bench regs regs_tb \
+  "$rtl/havel_trk_pkg.sv" "$rtl/trk_sync.sv" "$rtl/trk_reset_sync.sv" "$rtl/trk_clock_gate.sv" \
+  "$cells/sg13g2_slgcp_1.v" "$rtl/trk_regs.sv" "$here/regs_tb.sv"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

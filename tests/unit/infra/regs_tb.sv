@@ -1,0 +1,414 @@
+// Unit bench of the register block: register map, handshake and resets of each side.
+module regs_tb;
+  import havel_trk_pkg::*;
+
+  // CLOCKS
+  logic clk_host = 1'b0;
+  logic clk_core = 1'b0;
+
+  always #15.625 clk_host = !clk_host;
+  always #4.0064 clk_core = !clk_core;
+
+  // RESETS
+  logic rst_host_pin_n = 1'b0;
+  logic rst_core_pin_n = 1'b0;
+  logic rst_host_n;
+  logic rst_core_n;
+
+  trk_reset_sync u_rst_host (
+    .clk        (clk_host),
+    .rst_n      (rst_host_pin_n),
+    .test_mode  (1'b0),
+    .rst_sync_n (rst_host_n)
+  );
+
+  trk_reset_sync u_rst_core (
+    .clk        (clk_core),
+    .rst_n      (rst_core_pin_n),
+    .test_mode  (1'b0),
+    .rst_sync_n (rst_core_n)
+  );
+
+  // DUT
+  logic        host_req = 1'b0;
+  logic        host_we = 1'b0;
+  logic [7:0]  host_addr = '0;
+  logic [31:0] host_wdata = '0;
+  logic        host_ack;
+  logic [31:0] host_rdata;
+  logic [14:0] cfg_sts;
+  logic [4:0]  cfg_nc;
+  logic [11:0] cfg_loop_gain;
+  logic [23:0] cfg_ppm_init;
+  logic [4:0]  cfg_prompt;
+  logic [1:0]  cfg_q_offset;
+  logic [15:0] cfg_lock_min;
+  logic        arm_req;
+  logic        disarm_req;
+  logic        capture_req;
+  logic        st_armed = 1'b0;
+  logic        st_sts_busy = 1'b0;
+  logic        st_cir_busy = 1'b0;
+  logic        st_lock = 1'b0;
+  logic        st_cir_bad = 1'b0;
+  logic        st_lane_i_reset = 1'b0;
+  logic        st_lane_q_reset = 1'b0;
+  logic        set_lane_i_err = 1'b0;
+  logic        set_lane_q_err = 1'b0;
+  logic        set_underrun = 1'b0;
+  logic        set_arm_refused = 1'b0;
+  logic        set_fifo_err = 1'b0;
+  logic        ignored_inc = 1'b0;
+  logic [15:0] chip0_word = 16'hC0DE;
+  logic [23:0] capture_i_word = 24'h123456;
+  logic [23:0] capture_q_word = 24'hABCDEF;
+  logic [23:0] ppm = 24'hFEDCBA;
+  logic [4:0]  level_i = 5'd6;
+  logic [4:0]  level_q = 5'd7;
+
+  trk_regs #(.TAPS(32)) dut (
+    .scan_en (1'b0),
+    .*
+  );
+
+  // CHECK HELPERS
+  int errors = 0;
+
+  task automatic fail(input string what);
+    errors++;
+    $display("ERROR %0t: %s", $time, what);
+  endtask
+
+  // ACTION PULSE COUNTERS
+  int arm_count = 0;
+  int disarm_count = 0;
+  int capture_count = 0;
+
+  always @(posedge clk_core) begin
+    arm_count     <= arm_count + int'(arm_req);
+    disarm_count  <= disarm_count + int'(disarm_req);
+    capture_count <= capture_count + int'(capture_req);
+  end
+
+  // ACKNOWLEDGE MONITOR
+  // host_ack must be low during a host reset, and must not rise once the core
+  // has been in reset for three host edges (two synchronizer stages and one
+  // edge of phase).
+  int core_reset_edges = 0;
+  logic ack_before = 1'b0;
+
+  always @(posedge clk_host) begin
+    core_reset_edges <= rst_core_pin_n ? 0 : core_reset_edges + 1;
+    ack_before <= host_ack;
+  end
+
+  always @(negedge clk_host) begin
+    if (!rst_host_pin_n && host_ack) begin
+      fail("host_ack during a host reset");
+    end
+    if (host_ack && !ack_before && core_reset_edges >= 3) begin
+      fail("host_ack rose while the core was in reset");
+    end
+  end
+
+  // HOST BUS FUNCTIONAL MODEL
+  // Returns 0 in done if no acknowledge came within the time-out.
+  task automatic access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data, output bit done,
+                        input int timeout = 200);
+    int waited;
+    @(posedge clk_host);
+    #2;
+    host_req   = 1'b1;
+    host_we    = write;
+    host_addr  = address;
+    host_wdata = data;
+    waited = 0;
+    while (host_ack !== 1'b1 && waited < timeout) begin
+      @(posedge clk_host);
+      #2;
+      waited++;
+    end
+    done = host_ack === 1'b1;
+    read_data = host_rdata;
+    host_req = 1'b0;
+    // Address and data may change once the request has dropped
+    host_addr  = 8'($urandom);
+    host_wdata = $urandom;
+    host_we    = 1'($urandom);
+    waited = 0;
+    while (host_ack !== 1'b0 && waited < timeout) begin
+      @(posedge clk_host);
+      #2;
+      waited++;
+    end
+  endtask
+
+  task automatic write_reg(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused_read;
+    bit done;
+    access(1'b1, address, data, unused_read, done);
+    if (!done) fail($sformatf("write of %h timed out", address));
+  endtask
+
+  task automatic read_reg(input logic [7:0] address, output logic [31:0] data);
+    bit done;
+    access(1'b0, address, 32'hDEAD_BEEF, data, done);
+    if (!done) fail($sformatf("read of %h timed out", address));
+  endtask
+
+  task automatic expect_reg(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    read_reg(address, data);
+    if (data !== expected) begin
+      fail($sformatf("register %h read %h, expected %h", address, data, expected));
+    end
+  endtask
+
+  task automatic core_pulse(ref logic signal_to_pulse);
+    @(posedge clk_core);
+    #1;
+    signal_to_pulse = 1'b1;
+    @(posedge clk_core);
+    #1;
+    signal_to_pulse = 1'b0;
+  endtask
+
+  // REGISTER MAP
+  logic [31:0] reset_values [16] = '{
+    32'h4854_5220, 32'h0, 32'h0, 32'h31FF, 32'd13, 32'hF41, 32'h0, 32'd8,
+    32'h0, 32'd256, 32'h0, 32'hC0DE, 32'h123456, 32'hABCDEF, 32'hFEDCBA, 32'h0706
+  };
+  logic [31:0] write_masks [16] = '{
+    32'h0, 32'h0, 32'h0, 32'h7FFF, 32'h1F, 32'hFFF, 32'hFF_FFFF, 32'h1F,
+    32'h3, 32'hFFFF, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0
+  };
+
+  task automatic check_config_outputs(input logic [31:0] values [16]);
+    if (cfg_sts !== values[3][14:0]) fail("cfg_sts");
+    if (cfg_nc !== values[4][4:0]) fail("cfg_nc");
+    if (cfg_loop_gain !== values[5][11:0]) fail("cfg_loop_gain");
+    if (cfg_ppm_init !== values[6][23:0]) fail("cfg_ppm_init");
+    if (cfg_prompt !== values[7][4:0]) fail("cfg_prompt");
+    if (cfg_q_offset !== values[8][1:0]) fail("cfg_q_offset");
+    if (cfg_lock_min !== values[9][15:0]) fail("cfg_lock_min");
+  endtask
+
+  // SEQUENCE
+  logic [31:0] shadow [16];
+  logic [31:0] data;
+  logic [31:0] old_value;
+  logic [31:0] new_value;
+  bit          done;
+  int          arms_before;
+  int          kept_count = 0;
+  int          taken_count = 0;
+  int          before_reset_count = 0;
+  int          after_reset_count = 0;
+
+  // Resets are low from time zero, so no reset edge is seen
+  initial begin
+    #100;
+    rst_host_pin_n = 1'b1;
+    rst_core_pin_n = 1'b1;
+
+    // Reset values, and zeros above the map
+    for (int address = 0; address < 16; address++) begin
+      expect_reg(8'(address), reset_values[address]);
+    end
+    expect_reg(8'h10, 32'h0);
+    expect_reg(8'h8F, 32'h0);
+    expect_reg(8'hFF, 32'h0);
+    check_config_outputs(reset_values);
+
+    // Every read-write register: all ones, then a random value
+    shadow = reset_values;
+    for (int address = 3; address <= 9; address++) begin
+      write_reg(8'(address), 32'hFFFF_FFFF);
+      expect_reg(8'(address), write_masks[address]);
+      new_value = $urandom;
+      write_reg(8'(address), new_value);
+      shadow[address] = new_value & write_masks[address];
+      expect_reg(8'(address), shadow[address]);
+    end
+    check_config_outputs(shadow);
+
+    // Writes to read-only and unlisted addresses change nothing
+    write_reg(8'h00, 32'hFFFF_FFFF);
+    write_reg(8'h02, 32'hFFFF_FFFF);
+    write_reg(8'h0A, 32'hFFFF_FFFF);
+    write_reg(8'h13, 32'hFFFF_FFFF);
+    write_reg(8'h83, 32'hFFFF_FFFF);
+    for (int address = 0; address < 16; address++) begin
+      if (address != 1 && address != 2) begin
+        expect_reg(8'(address), shadow[address]);
+      end
+    end
+
+    // CTRL: each action is one pulse of one cycle, and CTRL reads 0
+    write_reg(ADDR_CTRL, 32'h1);
+    write_reg(ADDR_CTRL, 32'h2);
+    write_reg(ADDR_CTRL, 32'h8);
+    write_reg(ADDR_CTRL, 32'hB);
+    if (arm_count != 2 || disarm_count != 2 || capture_count != 2) begin
+      fail($sformatf("CTRL pulses %0d %0d %0d", arm_count, disarm_count, capture_count));
+    end
+    expect_reg(ADDR_CTRL, 32'h0);
+
+    // Status levels
+    st_armed = 1'b1;
+    st_lock = 1'b1;
+    st_lane_q_reset = 1'b1;
+    expect_reg(ADDR_STATUS, 32'h809);
+    st_armed = 1'b0;
+    st_lock = 1'b0;
+    st_lane_q_reset = 1'b0;
+    st_sts_busy = 1'b1;
+    st_cir_busy = 1'b1;
+    st_cir_bad = 1'b1;
+    st_lane_i_reset = 1'b1;
+    expect_reg(ADDR_STATUS, 32'h486);
+    st_sts_busy = 1'b0;
+    st_cir_busy = 1'b0;
+    st_cir_bad = 1'b0;
+    st_lane_i_reset = 1'b0;
+
+    // Sticky bits hold until CLEAR
+    core_pulse(set_lane_i_err);
+    core_pulse(set_lane_q_err);
+    core_pulse(set_underrun);
+    core_pulse(set_arm_refused);
+    core_pulse(set_fifo_err);
+    expect_reg(ADDR_STATUS, 32'h370);
+    write_reg(ADDR_CTRL, 32'h4);
+    expect_reg(ADDR_STATUS, 32'h0);
+
+    // CLEAR while hardware sets a bit: the bit stays set
+    set_underrun = 1'b1;
+    write_reg(ADDR_CTRL, 32'h4);
+    set_underrun = 1'b0;
+    expect_reg(ADDR_STATUS, 32'h40);
+    write_reg(ADDR_CTRL, 32'h4);
+    expect_reg(ADDR_STATUS, 32'h0);
+
+    // IGNORED counts, clears and saturates
+    repeat (5) core_pulse(ignored_inc);
+    expect_reg(ADDR_IGNORED, 32'd5);
+    write_reg(ADDR_CTRL, 32'h4);
+    expect_reg(ADDR_IGNORED, 32'd0);
+    @(posedge clk_core);
+    #1;
+    ignored_inc = 1'b1;
+    repeat (70000) @(posedge clk_core);
+    #1;
+    ignored_inc = 1'b0;
+    expect_reg(ADDR_IGNORED, 32'hFFFF);
+    write_reg(ADDR_CTRL, 32'h4);
+    expect_reg(ADDR_IGNORED, 32'd0);
+
+    // Host reset alone during writes, at many phases: the write is whole or absent
+    for (int phase_step = 0; phase_step < 40; phase_step++) begin
+      old_value = 32'(24'h111111 * (phase_step % 15 + 1));
+      new_value = ~old_value & 32'hFF_FFFF;
+      write_reg(ADDR_PPM_INIT, old_value);
+      @(posedge clk_host);
+      #2;
+      host_req   = 1'b1;
+      host_we    = 1'b1;
+      host_addr  = ADDR_PPM_INIT;
+      host_wdata = new_value;
+      // The host in reset drops its request and drives anything on the bus
+      #(3.0 + phase_step * 7.3);
+      rst_host_pin_n = 1'b0;
+      host_req = 1'b0;
+      repeat (4) begin
+        host_we    = 1'($urandom);
+        host_addr  = 8'($urandom);
+        host_wdata = $urandom;
+        #(10.0 + phase_step * 0.8);
+      end
+      rst_host_pin_n = 1'b1;
+      // An access in the first host cycle after the reset ends
+      read_reg(ADDR_PPM_INIT, data);
+      if (data === old_value) begin
+        kept_count++;
+      end else if (data === new_value) begin
+        taken_count++;
+      end else begin
+        fail($sformatf("host reset at step %0d left PPM_INIT %h", phase_step, data));
+      end
+      if (cfg_lock_min !== shadow[9][15:0] || cfg_sts !== shadow[3][14:0]) begin
+        fail("host reset changed another register");
+      end
+    end
+    shadow[6] = data;
+
+    // Core reset alone during reads, at many phases: a read returns the value
+    // before the reset or the reset value, never anything else
+    for (int phase_step = 0; phase_step < 40; phase_step++) begin
+      write_reg(ADDR_LOCK_MIN, 32'h5A5A);
+      fork
+        access(1'b0, ADDR_LOCK_MIN, 32'h0, data, done, 400);
+        begin
+          #(10.0 + phase_step * 5.7);
+          rst_core_pin_n = 1'b0;
+          #(30.0 + phase_step * 2.3);
+          rst_core_pin_n = 1'b1;
+        end
+      join
+      if (!done) fail($sformatf("read across a core reset at step %0d did not finish", phase_step));
+      if (data === 32'h5A5A) begin
+        before_reset_count++;
+      end else if (data === 32'd256) begin
+        after_reset_count++;
+      end else begin
+        fail($sformatf("core reset at step %0d gave a read of %h", phase_step, data));
+      end
+    end
+
+    // Both outcomes of each race must have been reached
+    $display("host reset: %0d writes kept, %0d taken; core reset: %0d reads before, %0d after",
+             kept_count, taken_count, before_reset_count, after_reset_count);
+    if (kept_count == 0 || taken_count == 0 || before_reset_count == 0 || after_reset_count == 0) begin
+      fail("a reset race was not exercised both ways");
+    end
+    check_config_outputs(reset_values);
+
+    // An access in the first cycle after a core reset ends
+    @(posedge clk_core);
+    rst_core_pin_n = 1'b0;
+    #40;
+    rst_core_pin_n = 1'b1;
+    write_reg(ADDR_CHANNEL, 32'd16);
+    expect_reg(ADDR_CHANNEL, 32'd16);
+
+    // Both sides in reset together
+    rst_core_pin_n = 1'b0;
+    rst_host_pin_n = 1'b0;
+    #200;
+    rst_host_pin_n = 1'b1;
+    #100;
+    access(1'b0, ADDR_ID, 32'h0, data, done, 20);
+    if (done) fail("acknowledge while the core is in reset");
+    rst_core_pin_n = 1'b1;
+    #500;
+    expect_reg(ADDR_ID, 32'h4854_5220);
+    arms_before = arm_count;
+    write_reg(ADDR_CTRL, 32'h1);
+    if (arm_count != arms_before + 1) fail("ARM after both resets");
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
