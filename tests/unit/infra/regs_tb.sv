@@ -176,7 +176,7 @@ module regs_tb;
 
   // REGISTER MAP
   logic [31:0] reset_values [16] = '{
-    32'h4854_5220, 32'h0, 32'h0, 32'h31FF, 32'd13, 32'hF41, 32'h0, 32'd8,
+    32'h4854_5220, 32'h0, 32'h0, 32'h31FF, 32'd13, 32'hF71, 32'h0, 32'd8,
     32'h0, 32'd256, 32'h0, 32'hC0DE, 32'h123456, 32'hABCDEF, 32'hFEDCBA, 32'h0706
   };
   logic [31:0] write_masks [16] = '{
