@@ -32,5 +32,6 @@ bench() {
 bench resampler "$rtl/trk_resampler.sv"
 bench sine_table "$rtl/trk_sine_table.sv"
 bench rotator "$rtl/trk_sine_table.sv" "$rtl/trk_rotator.sv"
+bench lane_reader "$rtl/trk_lane_reader.sv"
 
 echo "PASS front units (seed $seed)"
