@@ -16,7 +16,7 @@ SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_
 SYNTH_TOOL_FILES = tools/synth.tcl tools/tools.mk
 
 # PLACE AND ROUTE
-# flow/stages.mk runs each stage script as $(PLACE_AND_ROUTE) -log LOG SCRIPT
+# One stage script a call, in a session of its own
 PLACE_AND_ROUTE = laypnr -no_init -no_splash -threads 4 -exit
 
 # SIMULATION
