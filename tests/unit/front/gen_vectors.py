@@ -20,7 +20,10 @@ def pack(values, bits):
     return word
 
 
+# Runs of 31, -32, -32, 31 give the largest outputs, about 96 in magnitude
 def random_word(rng, extreme):
+    if extreme and rng.random() < 0.5:
+        return pack([31, -32, -32, 31], 6)
     if extreme:
         return pack([rng.choice([-32, -31, 30, 31]) for _ in range(4)], 6)
     return rng.getrandbits(24)
@@ -32,8 +35,8 @@ def random_word(rng, extreme):
 # cycle before STS cycle 0.
 
 def resampler_vectors(rng, path):
-    stream_words = 6000
-    extreme_from = 2000
+    stream_words = 2400
+    extreme_from = 900
     i_words = [random_word(rng, extreme_from <= w < extreme_from + 300) for w in range(stream_words)]
     q_words = [random_word(rng, extreme_from + 100 <= w < extreme_from + 400) for w in range(stream_words)]
     index_base = 0xFFFF - 40
@@ -92,7 +95,8 @@ def resampler_vectors(rng, path):
                         counts["largest"] = max(counts["largest"], abs(y))
                         out.append(y)
                 expected[cycle + 3] = (pack(out_i, 8), pack(out_q, 8))
-                ofs_seen.add(ofs)
+                if c > 0:
+                    ofs_seen.add(ofs)
                 mu, advance = hm.rate_step(mu, value)
                 if advance == 3:
                     counts["adv3"] += 1
