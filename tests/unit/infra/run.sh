@@ -46,5 +46,16 @@ run_bench regs regs_tb \
   "$rtl/havel_trk_pkg.sv" "$rtl/trk_sync.sv" "$rtl/trk_reset_sync.sv" "$rtl/trk_clock_gate.sv" \
   "$cells/sg13g2_slgcp_1.v" "$rtl/trk_regs.sv" "$here/regs_tb.sv"
 
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+top_files=()
+while read -r file; do
+  top_files+=("$root/$file")
+done < "$root/rtl/files.f"
+
+run_bench smoke smoke_tb -DFUNCTIONAL \
+  "${top_files[@]}" "$cells/sg13g2_slgcp_1.v" \
+  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$here/smoke_tb.sv"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
