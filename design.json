@@ -1,6 +1,27 @@
 {
   "top": "havel_trk",
-  "files": ["rtl/havel_trk_pkg.sv", "rtl/trk_*.sv", "rtl/havel_trk.sv"],
+  "files": [
+    "rtl/havel_trk_pkg.sv",
+    "rtl/trk_sync.sv",
+    "rtl/trk_reset_sync.sv",
+    "rtl/trk_clock_gate.sv",
+    "rtl/trk_sram_512x64.sv",
+    "rtl/trk_sram_256x16.sv",
+    "rtl/trk_lane.sv",
+    "rtl/trk_lane_reader.sv",
+    "rtl/trk_resampler.sv",
+    "rtl/trk_sine_table.sv",
+    "rtl/trk_rotator.sv",
+    "rtl/trk_sequencer.sv",
+    "rtl/trk_correlator.sv",
+    "rtl/trk_snap_mem.sv",
+    "rtl/trk_cordic.sv",
+    "rtl/trk_tracker.sv",
+    "rtl/trk_phase_mem.sv",
+    "rtl/trk_combiner.sv",
+    "rtl/trk_regs.sv",
+    "rtl/havel_trk.sv"
+  ],
   "inc": [],
   "clocks": [
     {"port": "clk_core", "period_ns": 8.0128, "target_ns": 8.0128},
@@ -18,7 +39,19 @@
     "top": "havel_trk_tb",
     "files": ["tb/havel_trk_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ppm_neg",
+      "+test=short",
+      "+test=spacing",
+      "+test=restart",
+      "+test=busy",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=host_reset",
+      "+test=pairing",
+      "+test=regs"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/havel_model.py",
@@ -26,7 +59,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/config.tcl",
-    "sdc": ["constraints/havel_trk_func.sdc", "constraints/havel_trk_shift.sdc"]
+    "sdc": ["constraints/havel_trk_func.sdc"]
   },
   "goal": null,
   "lineage": {

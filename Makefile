@@ -1,0 +1,103 @@
+TOP = havel_trk
+CLOCKS = clk_core clk_lane_i clk_lane_q clk_host
+BUILD = build
+
+# RTL in compile order, from the integration list once it exists
+RTL_FILES = $(if $(wildcard rtl/files.f),$(shell sed -e 's/#.*//' rtl/files.f),\
+  rtl/havel_trk_pkg.sv $(filter-out rtl/havel_trk_pkg.sv rtl/havel_trk.sv,$(sort $(wildcard rtl/*.sv))) rtl/havel_trk.sv)
+
+FUNC_SDC = constraints/havel_trk_func.sdc
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+SIGNOFF_CONFIG = signoff/havel_trk.toml
+SIGNOFF_FILES = $(SIGNOFF_CONFIG) signoff/havel_trk.limits.toml design.json $(SDC_FILES)
+SIGNOFF_WORK = $(BUILD)/signoff-work
+
+SYNTH_DIR = $(BUILD)/synth
+EQ_DIR = $(BUILD)/eq
+LINT_DIR = $(BUILD)/lint
+PNR_DIR = $(BUILD)/pnr
+PLACED_NETLIST = $(PNR_DIR)/2_place.v
+PLACED_DEF = $(PNR_DIR)/2_place.def
+
+STAMP = python3 scripts/stamp.py
+
+include tools/tools.mk
+
+.PHONY: all ci lint units bench synth place eqcheck early check signoff FORCE
+
+all: ci
+
+ci: lint units bench synth place eqcheck early check
+
+# LINT
+# Kit models are copied with a final newline, without which the waivers of
+# scripts/lint.vlt do not reach their last lines.
+lint:
+	@mkdir -p $(LINT_DIR)
+	python3 scripts/check_design.py
+	for model in $(SRAM_MODELS); do (cat $$model; echo) > $(LINT_DIR)/$$(basename $$model); done
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module $(TOP) scripts/lint.vlt $(RTL_FILES) \
+	  tb/cells/sg13g2_slgcp_1.v $(addprefix $(LINT_DIR)/,$(notdir $(SRAM_MODELS)))
+
+# UNIT BENCHES AND MODEL
+units:
+	python3 model/test_model.py
+	for script in tests/unit/*/run.sh; do bash $$script || exit 1; done
+
+# BENCH
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench -j 4 --out $(SIGNOFF_WORK)/bench
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES) scripts/synth_report.py -- $(SYNTHESIZE) $(TOOL_VERSIONS)
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
+	rm -f $@ $(SYNTH_DIR)/run.json
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (grep -E "ERROR|Warning" $(SYNTH_DIR)/synth.log; false)
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+	python3 scripts/synth_report.py $@ $(CELL_LIB_SLOW) $(SYNTH_DIR)
+
+# PLACEMENT
+place: synth
+	$(MAKE) -f flow/stages.mk pnr-place PNR='$(PLACE_AND_ROUTE)'
+
+# EQUIVALENCE
+# The placed netlist against the RTL, with shift off and the scan outputs
+# taken off both sides, since the RTL ties them low.
+eqcheck: $(EQ_DIR)/pass
+
+$(EQ_DIR)/inputs.sha: place FORCE
+	@$(STAMP) $@ $(PLACED_NETLIST) $(SYNTH_DIR)/$(TOP).v $(RTL_FILES) $(EQ_TOOL_FILES) -- $(EQ_REFERENCE) $(EQ_JOB) $(TOOL_VERSIONS)
+
+$(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
+	rm -rf $@ $(EQ_DIR)/ref $(EQ_DIR)/run
+	mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/run
+	$(EQ_REFERENCE) > $(EQ_DIR)/ref/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref/ref.log; false)
+	$(EQ_JOB)
+	cd "$$(realpath $(EQ_DIR)/run)" && $(EQUIVALENCE) > run.log 2>&1 || (tail -20 run.log; false)
+	grep "Verdict" $(EQ_DIR)/run/run.log | tee $@
+
+# EARLY SIGN-OFF
+early: $(SIGNOFF_WORK)/early/pass
+
+$(SIGNOFF_WORK)/early.sha: place FORCE
+	@$(STAMP) $@ $(PLACED_DEF) $(SIGNOFF_FILES)
+
+$(SIGNOFF_WORK)/early/pass: $(SIGNOFF_WORK)/early.sha
+	rm -f $@
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 4 --out $(SIGNOFF_WORK)/early
+	touch $@
+
+# FLOORPLAN AND SCAN TARGETS
+check: place
+	$(MAKE) -f flow/stages.mk pnr-check PNR='$(PLACE_AND_ROUTE)'
+
+# SIGN-OFF
+signoff: synth
+	$(MAKE) -f flow/stages.mk pnr-final PNR='$(PLACE_AND_ROUTE)'
+	signoff run $(SIGNOFF_CONFIG) -j 4
+
+FORCE:
