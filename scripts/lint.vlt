@@ -2,4 +2,10 @@
 
 // Kit views and the clock gate's simulation model are not the project's RTL
 lint_off -file "*/RM_IHPSG13_*"
-lint_off -file "*/tb/cells/*"
+lint_off -file "*tb/cells/*"
+
+// Scan chains are stitched in layout, so the RTL leaves scan_in unread
+lint_off -rule UNUSEDSIGNAL -file "*rtl/havel_trk.sv" -match "*'scan_in'*"
+
+// No register is wider than 24 bits, so the top byte of a write is dropped
+lint_off -rule UNUSEDSIGNAL -file "*rtl/trk_regs.sv" -match "*'host_wdata'[31:24]*"
