@@ -27,6 +27,14 @@ proc write_stage {name} {
   write_def $::results/$name.def
 }
 
+proc report_slack {file label {mode -append}} {
+  set worst [sta::format_time [sta::worst_slack_cmd max] 3]
+  set total [sta::format_time [sta::total_negative_slack_cmd max] 3]
+  set report [open $::results/reports/$file [expr {$mode eq "-new" ? "w" : "a"}]]
+  puts $report [format "%-20s WNS %9s ns  TNS %11s ns" $label $worst $total]
+  close $report
+}
+
 proc macro_instances {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

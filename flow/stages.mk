@@ -20,7 +20,7 @@ define pnr_stage
 	$(PNR_ENV) $(PNR) $(1) > $(PNR_RESULTS)/logs/$(2).log 2>&1 || (tail -20 $(PNR_RESULTS)/logs/$(2).log; exit 1)
 endef
 
-.PHONY: pnr-outline pnr-floorplan pnr-place pnr-check pnr-picture pnr-clean
+.PHONY: pnr-outline pnr-floorplan pnr-place pnr-congestion pnr-check pnr-picture pnr-clean
 
 # The outline is frozen with the RTL, so it is written only on request.
 pnr-outline: $(PNR_NETLIST) $(PNR_AREA)
@@ -42,13 +42,24 @@ $(PNR_RESULTS)/1_4_scan.odb: flow/1_4_scan.tcl $(PNR_COMMON) $(PNR_RESULTS)/1_3_
 $(PNR_RESULTS)/1_5_pdn.odb: flow/1_5_pdn.tcl $(PNR_COMMON) $(PNR_RESULTS)/1_4_scan.odb
 	$(call pnr_stage,$<,1_5_pdn)
 
-$(PNR_RESULTS)/2_place.odb: flow/2_place.tcl $(PNR_COMMON) $(PNR_RESULTS)/1_5_pdn.odb $(PNR_SDC)
+$(PNR_RESULTS)/2_1_global.odb: flow/2_1_global.tcl $(PNR_COMMON) $(PNR_RESULTS)/1_5_pdn.odb $(PNR_SDC)
+	$(call pnr_stage,$<,2_1_global)
+
+$(PNR_RESULTS)/2_2_stitch.odb: flow/2_2_stitch.tcl $(PNR_COMMON) $(PNR_RESULTS)/2_1_global.odb
+	$(call pnr_stage,$<,2_2_stitch)
+
+$(PNR_RESULTS)/2_place.odb: flow/2_place.tcl $(PNR_COMMON) $(PNR_RESULTS)/2_2_stitch.odb $(PNR_SDC)
 	$(call pnr_stage,$<,2_place)
 
 pnr-floorplan: $(PNR_RESULTS)/1_5_pdn.odb
 
 pnr-place: $(PNR_RESULTS)/2_place.odb
 	@cat $(PNR_RESULTS)/reports/2_place_slack.rpt
+
+# Global routing of the placed design, for its congestion only
+pnr-congestion: $(PNR_RESULTS)/2_place.odb
+	$(call pnr_stage,flow/congestion.tcl,2_congestion)
+	@tail -12 $(PNR_RESULTS)/logs/2_congestion.log
 
 pnr-check: $(PNR_RESULTS)/2_place.odb
 	FLOW_CHECK_DEF=$(abspath $(PNR_RESULTS))/2_place.def $(PNR_ENV) $(PNR) scripts/check_floorplan.tcl

@@ -368,7 +368,7 @@ proc scan_loads {net} {
       }
     }
     foreach bterm [$current getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[string match scan_out* [$bterm getName]]} {
         lappend found [list port [$bterm getName]]
       }
     }
