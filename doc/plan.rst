@@ -90,11 +90,14 @@ rising lane edge after ``rst_lane_*_n`` rises (the lane's reset synchronizer
 releases at the second), and every later edge gives the next word, including
 words that are later flushed. The I sample index is ``n = 4w + k`` for I word ``w``.
 
-The read controller pairs I word ``w`` with Q word ``w + o``, where ``o`` is
-the Q word offset register (-1, 0 or +1). It does so by delaying I words by
-one word and Q words by ``1 - o`` words behind the FIFO read, so both FIFOs
-are always read in lockstep and the offset never moves a read pointer. The
-complex input sample is ``x[n] = i[n] + j q[n + 4o]``.
+Both FIFOs are always read in lockstep, so every I word has a Q word read
+in the same position. The read controller pairs each I word with the Q word
+read ``o`` positions later, where ``o`` is the Q word offset register (-1, 0
+or +1). It does so by delaying I words by one word and Q words by ``1 - o``
+words behind the FIFO read, so the offset never moves a read pointer. The
+two lanes' own word indices are unrelated, and the bring-up procedure of the
+integration notes finds the offset that pairs samples taken at the same
+instant.
 
 STS timeline
 ------------
@@ -132,7 +135,9 @@ of I and Q separately, with ``M = mu[27:20]``::
     y  = sat8(w + 2 x(m))
 
 This is the piecewise-parabolic Farrow interpolator with alpha = 1/2 at
-fraction ``M/256``, scaled by two. ``sat8`` clips to -128 .. 127.
+fraction ``M/256``, scaled by two. ``sat8`` clips to -128 .. 127, but with
+6-bit inputs the output stays within -97 .. 97, so the clip never acts and is
+not built.
 
 Rate accumulator, evaluated every cycle with ``R = P`` during an STS and
 ``R = 0`` otherwise (``R`` sign-extended to 30 bits)::
@@ -233,7 +238,8 @@ accepted ``sts_start`` and when a lane reset is seen, and holds its value
 after the STS.
 
 Each update raises ``trk_valid`` for one cycle, in the core cycle of STS cycle
-``u_s``, with ``trk_ppm = P'[23:8]``.
+``u_s``, with ``trk_ppm = P'[23:8]``. ``trk_ppm`` changes only at updates, so
+it does not follow the load from PPM_INIT at the start of an STS.
 
 Combiner
 --------
@@ -247,7 +253,8 @@ table at ``p = phi_s[15:6]``::
     accI += x cos(p) + y sin(p)
     accQ += y cos(p) - x sin(p)
 
-in 34-bit accumulators. Tap ``t`` leaves as one word, ``cir_data[31:0] =
+in 34-bit accumulators. The top two bits are never used, since 256 sums of
+at most 8,323,072 stay below 2^31, but they are kept for the stated width. Tap ``t`` leaves as one word, ``cir_data[31:0] =
 accI[33:2]`` and ``cir_data[63:32] = accQ[33:2]``, in order of ``t``, with
 ``cir_last`` on tap ``TAPS - 1``.
 
@@ -256,11 +263,16 @@ Polarity stream
 
 ``sts_ready`` is high only between an accepted ``sts_start`` and the STS's
 last polarity byte, while the buffer has room and the core is out of reset.
+It rises at the earliest in ``t0 + 3``. The polarity port is registered at the
+pins, and the byte that holds pulse ``p`` is in time only if it is taken at or
+before the edge that starts ``t(c_p) + 4``, where ``c_p`` is the STS cycle of
+the pulse's chip.
 The buffer holds eight bytes. A byte is due when its first pulse is taken by
 the correlator's reference. A byte missing then sets the sticky underrun
 error and marks the CIR bad, and its pulses weigh 0. When it arrives later it
 is accepted and dropped, so later bytes keep their pulse positions. The buffer
-is emptied at the end of every STS and at every accepted ``sts_start``.
+is emptied after the last correlated cycle of every STS (in ``t(c_last) + 7``)
+and at every accepted ``sts_start``.
 
 Lane FIFOs and the read controller
 ----------------------------------
@@ -274,13 +286,23 @@ for. A level of 13 words or more, which leaves no room for the pointer lag, is a
 sets the sticky FIFO error.
 
 While no STS runs the controller centres the pair: every eight cycles it
-compares the I level with 6 words and reads 0 or 2 words instead of 1 when
-the level is above or below 6, in both FIFOs alike. During an STS the level is
-never corrected. A read from an empty FIFO returns zeros and sets the sticky
-FIFO error.
+compares the I level with 6 words and reads 2 words instead of 1 when the
+level is above 6, and none when it is below, in both FIFOs alike. Outside an
+STS no read passes the synchronized write pointer. During an STS the level is
+never corrected, and a read from an empty FIFO still advances the pointers,
+returns zeros and sets the sticky FIFO error, so lane word timing is kept.
+
+A centring step in the cycle before STS cycle 0 would leave a gap after chip
+0, so in STS cycle 0 the resampler takes the head word of the stream as its
+current word and pops one word more. This is exact because ``mu`` is 0 in that
+cycle. CHIP0 is the I word index of that head word.
+
+CAPTURE latches the I word at the head of the stream and the Q word paired
+with it. If either is missing both read as zero and the FIFO error is set.
 
 A lane reset, seen in the core through a two-stage synchronizer, flushes both
-FIFOs (the read pointers take the synchronized write pointers), sets that
+FIFOs (the read pointers take the synchronized write pointers, and hold them
+for two cycles after both lanes are seen out of reset), sets that
 lane's sticky error, clears ``trk_lock``, disarms the tracker and marks a CIR
 in progress bad. An STS in progress still runs to ``cir_last``.
 
@@ -290,6 +312,8 @@ Arming
 ARM is refused, and sets the sticky ARM_REFUSED bit, unless both lanes are out
 of reset as seen in the core and both FIFOs hold at least 4 words. An STS may
 be started only while armed and idle (no STS running and no CIR being sent).
+The block is idle again from the cycle after the edge that takes ``cir_last``,
+so an ``sts_start`` in that cycle is accepted.
 Any other ``sts_start`` is counted in IGNORED and does nothing else.
 
 Clocks, resets and modes
