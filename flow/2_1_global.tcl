@@ -5,6 +5,6 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
-report_slack 2_place_slack.rpt "global placement" -new
+report_slack 2_1_global_slack.rpt "global placement" -new
 
 write_stage 2_1_global

@@ -10,9 +10,9 @@ foreach lef $macro_lefs {
 }
 read_def $def_file
 
-# Cells, macros, keep-out and the upper grid; signal nets and rails would hide the rest.
+# Cells, macros, pins and the keep-out; wires and the grid would hide the rest.
 set options {}
-foreach control {Nets/Signal Nets/Clock Layers/Metal1 Layers/Metal2 Layers/Metal3 Layers/Metal4 Misc/Instances/Names} {
+foreach control {Nets/Signal Nets/Clock Nets/Power Nets/Ground Misc/Instances/Names} {
   lappend options -display_option [list $control false]
 }
-save_image -width [flow_setting FLOW_PICTURE_WIDTH 1000] {*}$options $image
+save_image -width [flow_setting FLOW_PICTURE_WIDTH 640] {*}$options $image

@@ -1,5 +1,5 @@
 # The router's and the viewer's command lines come from the tools include.
-PNR ?= openroad -exit -no_init
+PLACE_AND_ROUTE ?= openroad -exit -no_init
 OPENROAD ?= openroad -exit -no_init
 
 PNR_RESULTS ?= build/pnr
@@ -17,7 +17,7 @@ PNR_COMMON = flow/config.tcl flow/common.tcl
 # Each stage reads the database of the one before and writes its own, with a log.
 define pnr_stage
 	@mkdir -p $(PNR_RESULTS)/logs
-	$(PNR_ENV) $(PNR) $(1) > $(PNR_RESULTS)/logs/$(2).log 2>&1 || (tail -20 $(PNR_RESULTS)/logs/$(2).log; exit 1)
+	$(PNR_ENV) $(PLACE_AND_ROUTE) $(1) > $(PNR_RESULTS)/logs/$(2).log 2>&1 || (tail -20 $(PNR_RESULTS)/logs/$(2).log; exit 1)
 endef
 
 .PHONY: pnr-outline pnr-floorplan pnr-place pnr-congestion pnr-check pnr-picture pnr-clean
@@ -54,7 +54,7 @@ $(PNR_RESULTS)/2_place.odb: flow/2_place.tcl $(PNR_COMMON) $(PNR_RESULTS)/2_2_st
 pnr-floorplan: $(PNR_RESULTS)/1_5_pdn.odb
 
 pnr-place: $(PNR_RESULTS)/2_place.odb
-	@cat $(PNR_RESULTS)/reports/2_place_slack.rpt
+	@cat $(PNR_RESULTS)/reports/2_1_global_slack.rpt $(PNR_RESULTS)/reports/2_place_slack.rpt
 
 # Global routing of the placed design, for its congestion only
 pnr-congestion: $(PNR_RESULTS)/2_place.odb
@@ -62,7 +62,7 @@ pnr-congestion: $(PNR_RESULTS)/2_place.odb
 	@tail -12 $(PNR_RESULTS)/logs/2_congestion.log
 
 pnr-check: $(PNR_RESULTS)/2_place.odb
-	FLOW_CHECK_DEF=$(abspath $(PNR_RESULTS))/2_place.def $(PNR_ENV) $(PNR) scripts/check_floorplan.tcl
+	FLOW_CHECK_DEF=$(abspath $(PNR_RESULTS))/2_place.def $(PNR_ENV) $(PLACE_AND_ROUTE) scripts/check_floorplan.tcl
 
 $(PNR_RESULTS)/layout.png: flow/picture.tcl $(PNR_RESULTS)/2_place.odb
 	QT_QPA_PLATFORM=offscreen $(PNR_ENV) $(OPENROAD) flow/picture.tcl > $(PNR_RESULTS)/logs/picture.log 2>&1
