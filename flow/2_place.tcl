@@ -10,6 +10,8 @@ report_slack 2_place_slack.rpt "stitched" -new
 repair_design
 detailed_placement
 check_placement -verbose
+check_supplies
+check_constrained
 estimate_parasitics -placement
 report_slack 2_place_slack.rpt "legalized"
 

@@ -16,10 +16,53 @@ proc read_stage {name} {
   read_db $::results/$name.odb
 }
 
+# A constraint whose object query matches nothing stops the run.
 proc load_timing {} {
+  set ::sdc_misses {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks}
+  foreach command $queries {
+    rename ::$command ::strict_$command
+    proc ::$command {args} [format {
+      set found [::strict_%1$s {*}$args]
+      if {$found eq {} && "-quiet" ni $args} {
+        lappend ::sdc_misses "%1$s $args"
+      }
+      return $found
+    } $command]
+  }
   read_sdc $::sdc_file
+  foreach command $queries {
+    rename ::$command {}
+    rename ::strict_$command ::$command
+  }
+  if {$::sdc_misses ne {}} {
+    error "constraints that match nothing: $::sdc_misses"
+  }
+
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+}
+
+proc check_constrained {} {
+  if {![check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops]} {
+    error "unconstrained endpoints, unclocked registers, loops or unlinked generated clocks"
+  }
+}
+
+# New cells take their supplies from the stored global connections.
+proc check_supplies {} {
+  global_connect
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {$open ne {}} {
+    error "[llength $open] supply pins unconnected, such as [lrange $open 0 4]"
+  }
 }
 
 proc write_stage {name} {

@@ -50,7 +50,6 @@ set core_margin_y 22.68
 
 # Signal layers end at Metal5; TopMetal1 carries the grid and TopMetal2 is left to the chip.
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-set pin_layers {Metal2 Metal3 Metal4 Metal5}
 set block_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set min_route_layer Metal2
 set max_route_layer Metal5
