@@ -62,7 +62,7 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 
 # PLACEMENT
 place: synth
-	$(MAKE) -f flow/stages.mk pnr-place PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)'
+	$(MAKE) -f flow/stages.mk pnr-place PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)' PNR_RESULTS=$(PNR_DIR)
 
 # EQUIVALENCE
 # The placed netlist against the RTL, with shift off and the scan outputs
@@ -93,11 +93,11 @@ $(SIGNOFF_WORK)/early/pass: $(SIGNOFF_WORK)/early.sha
 
 # FLOORPLAN AND SCAN TARGETS
 check: place
-	$(MAKE) -f flow/stages.mk pnr-check PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)'
+	$(MAKE) -f flow/stages.mk pnr-check PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)' PNR_RESULTS=$(PNR_DIR)
 
 # SIGN-OFF
 signoff: synth
-	$(MAKE) -f flow/stages.mk pnr-final PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)'
+	$(MAKE) -f flow/stages.mk pnr-final PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)' PNR_RESULTS=$(PNR_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j 4
 
 FORCE:
