@@ -56,8 +56,6 @@ set spine_north [expr {$spine_south + $back_to_back}]
 
 # PLACEMENT
 # Pins of every macro lie on its south edge in R0, so MX turns them north.
-set upper_band {}
-set lower_band {}
 if {[llength $snapshot] == 8} {
   lassign $snapshot north_west north_east spine_north_west spine_north_east \
     spine_south_west spine_south_east south_west south_east

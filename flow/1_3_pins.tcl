@@ -47,19 +47,27 @@ proc macro_box {master} {
 }
 
 # MACRO FRAME
-# Bands and rows are read back from the placed macros.
+# Bands and rows are read back from the placed snapshot macros.
 set keepout_x [expr {$die_width - $keepout_side}]
 set keepout_y [expr {$die_height - $keepout_side}]
-set macro_edges {}
-foreach inst [concat [macro_instances $snap_macro] [macro_instances $phase_macro]] {
+set core_top [expr {$die_height - $core_margin_y}]
+set south_row_top $core_margin_y
+set north_row_bottom $core_top
+set spine_bottom $core_top
+set spine_top $core_margin_y
+foreach inst [macro_instances $snap_macro] {
   set box [$inst getBBox]
-  lappend macro_edges [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  set top [ord::dbu_to_microns [$box yMax]]
+  if {$bottom <= $core_margin_y + 0.001} {
+    set south_row_top [expr {max($south_row_top, $top)}]
+  } elseif {$top >= $core_top - $row_height} {
+    set north_row_bottom [expr {min($north_row_bottom, $bottom)}]
+  } else {
+    set spine_bottom [expr {min($spine_bottom, $bottom)}]
+    set spine_top [expr {max($spine_top, $top)}]
+  }
 }
-set macro_edges [lsort -real -unique $macro_edges]
-set south_row_top [lindex $macro_edges 2]
-set north_row_bottom [lindex $macro_edges end-1]
-set spine_bottom [lindex $macro_edges 3]
-set spine_top [lindex $macro_edges end-2]
 set spine_centre [expr {($spine_bottom + $spine_top) / 2}]
 set lower_band_centre [expr {($south_row_top + $spine_bottom) / 2}]
 set upper_band_centre [expr {($spine_top + $north_row_bottom) / 2}]

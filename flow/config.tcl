@@ -48,7 +48,7 @@ set target_utilization 0.53
 set core_margin_x 20.16
 set core_margin_y 22.68
 
-# Signal layers end at Metal5; TopMetal1 carries the grid and TopMetal2 is left to the chip.
+# Signals stay on Metal1 to Metal5. TopMetal1 carries the grid, and TopMetal2 belongs to the chip.
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set block_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set min_route_layer Metal2
