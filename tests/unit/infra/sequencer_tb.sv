@@ -160,16 +160,20 @@ module sequencer_tb;
   int t0_ignored;
   int ignored_before;
   int events_before;
+  int errors_before;
 
   initial begin
     step(3);
     rst_n = 1'b1;
     step(3);
 
-    // ARM is refused while a lane is in reset or a FIFO is low
+    // ARM is refused while a lane is in reset or a FIFO is low, and lanes held
+    // in reset since the core reset set their errors once the level is valid
     pulse_arm();
     step();
     if (armed || refused_count != 1) fail("ARM with lanes in reset");
+    step(2);
+    if (lane_event_count != 1 || lane_i_err_count == 0 || lane_q_err_count == 0) fail("lanes held in reset");
     lane_i_in_reset = 1'b0;
     lane_q_in_reset = 1'b0;
     level_q = 5'd3;
@@ -259,13 +263,16 @@ module sequencer_tb;
     if (!armed) fail("re-ARM");
     start_sts(t0);
     step(200);
+    events_before = lane_event_count;
+    errors_before = lane_q_err_count;
     lane_q_in_reset = 1'b1;
     step();
     if (lane_event !== 1'b1 || lane_q_err_set !== 1'b1 || lane_i_err_set !== 1'b0) fail("lane Q event");
     step();
     if (armed) fail("lane reset must disarm");
-    if (lane_event_count != 1 || lane_q_err_count != 1) fail("one event per lane reset");
     lane_q_in_reset = 1'b0;
+    step();
+    if (lane_event_count != events_before + 1 || lane_q_err_count != errors_before + 2) fail("lane Q reset of two cycles");
     check_sts(t0, 1, 1'b1);
 
     // Lane reset and ARM at the same edge: the reset wins
@@ -275,7 +282,7 @@ module sequencer_tb;
     arm_req = 1'b0;
     lane_i_in_reset = 1'b0;
     step(2);
-    if (armed || refused_count != 3 || lane_i_err_count != 1) fail("lane reset and ARM at one edge");
+    if (armed || refused_count != 3) fail("lane reset and ARM at one edge");
 
     // ARM and DISARM in one write: DISARM wins
     arm_req = 1'b1;
@@ -286,17 +293,29 @@ module sequencer_tb;
     step();
     if (armed) fail("ARM with DISARM");
 
-    // Core reset mid-STS clears everything
+    // Core reset mid-STS clears everything. The lanes read as in reset until
+    // the level is valid, which must not look like a lane reset.
     pulse_arm();
-    events_before = lane_event_count;
     start_sts(t0);
     step(500);
     rst_n = 1'b0;
+    lane_i_in_reset = 1'b1;
+    lane_q_in_reset = 1'b1;
     step();
     if (armed || sts_busy || sts_run || corr_en || cir_bad) fail("core reset");
+    events_before = lane_event_count;
+    errors_before = lane_i_err_count + lane_q_err_count;
     rst_n = 1'b1;
-    step(2);
-    if (lane_event_count != events_before) fail("core reset must not look like a lane reset");
+    step(LANE_SEEN_LATENCY - 1);
+    lane_i_in_reset = 1'b0;
+    lane_q_in_reset = 1'b0;
+    step(3);
+    if (lane_event_count != events_before || lane_i_err_count + lane_q_err_count != errors_before) begin
+      fail("core reset must not look like a lane reset");
+    end
+    pulse_arm();
+    step();
+    if (!armed) fail("ARM after a core reset");
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -150,6 +150,11 @@ module smoke_tb;
     expect_reg(8'h03, 32'h0000_31FF);
     expect_reg(8'h05, 32'h0000_0F71);
 
+    // Lane I was still in reset when the core left reset, so its error is set
+    expect_reg(8'h02, 32'h0000_0010, 32'h0000_0FFF);
+    write_reg(8'h01, 32'h4);
+    expect_reg(8'h02, 32'h0000_0000, 32'h0000_0FFF);
+
     // A write and its read back
     write_reg(8'h03, 32'hFFFF_2C05);
     expect_reg(8'h03, 32'h0000_2C05);
