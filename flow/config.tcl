@@ -63,7 +63,8 @@ set spine_gap 60.0                    ;# centre gap of the spine
 # POWER GRID
 set rail_width 0.44
 set tm1_width 2.2
-set tm1_pitch 75.6
+set tm1_pitch 75.6                   ;# nearest pitch that centres a pair in each channel is taken
+set tm1_spacing 10.0
 set m5_core_width 2.0
 set m5_core_pitch 120.96
 set m5_core_offset 32.13            ;# half a row off the rails, so rail vias pass beside the straps
