@@ -74,8 +74,16 @@ module smoke_tb;
     $display("ERROR %0t: %s", $time, what);
   endtask
 
-  // Core outputs stay low in reset, and host_ack too
+  // Core outputs stay low in reset, and host_ack too. Once reset has acted no
+  // control output is unknown, which a four-state run checks.
+  int core_running_cycles = 0;
+
   always @(negedge clk_core) begin
+    core_running_cycles <= rst_core_n ? core_running_cycles + 1 : 0;
+    if (core_running_cycles > 4 && rst_host_n
+        && $isunknown({sts_ready, cir_valid, cir_last, trk_valid, trk_lock, host_ack})) begin
+      fail("control output unknown after reset");
+    end
     if (!rst_core_n && (sts_ready || cir_valid || trk_valid || trk_lock)) begin
       fail("core output high during the core reset");
     end
