@@ -17,7 +17,8 @@ PNR_COMMON = flow/config.tcl flow/common.tcl
 # Each stage reads the database of the one before and writes its own, with a log.
 define pnr_stage
 	@mkdir -p $(PNR_RESULTS)/logs
-	$(PNR_ENV) $(PLACE_AND_ROUTE) $(1) > $(PNR_RESULTS)/logs/$(2).log 2>&1 || (tail -20 $(PNR_RESULTS)/logs/$(2).log; exit 1)
+	@echo "$(2): $(1) > $(PNR_RESULTS)/logs/$(2).log"
+	@$(PNR_ENV) $(PLACE_AND_ROUTE) $(1) > $(PNR_RESULTS)/logs/$(2).log 2>&1 || (tail -20 $(PNR_RESULTS)/logs/$(2).log; exit 1)
 endef
 
 .PHONY: pnr-outline pnr-floorplan pnr-place pnr-congestion pnr-check pnr-picture pnr-clean
