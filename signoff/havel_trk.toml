@@ -26,8 +26,8 @@ reason = "Gray-coded FIFO write pointer, one bit changes per lane edge"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_i.capture_valid", "u_lane_q.capture_valid"]
-reason = "lane reset level, seen in the core through two stages"
+from = ["u_lane_i.u_rst_lane.stage2", "u_lane_q.u_rst_lane.stage2"]
+reason = "lane reset level from the lane's own reset synchronizer, seen in the core through two stages"
 
 [[crossing]]
 scheme = "qualified"
