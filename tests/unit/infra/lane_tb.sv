@@ -26,6 +26,7 @@ module lane_tb;
     .clk_lane      (clk_lane),
     .rst_lane_n    (rst_lane_n),
     .test_mode     (test_mode),
+    .scan_en       (1'b0),
     .lane_data     (lane_data),
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),

@@ -36,8 +36,8 @@ run_bench() {
 }
 
 run_bench lane lane_tb \
-  "$rtl/havel_trk_pkg.sv" "$rtl/trk_sync.sv" "$rtl/trk_reset_sync.sv" "$rtl/trk_lane.sv" \
-  "$here/lane_tb.sv"
+  "$rtl/havel_trk_pkg.sv" "$rtl/trk_sync.sv" "$rtl/trk_reset_sync.sv" "$rtl/trk_clock_gate.sv" \
+  "$cells/sg13g2_slgcp_1.v" "$rtl/trk_lane.sv" "$here/lane_tb.sv"
 
 run_bench sequencer sequencer_tb \
   "$rtl/havel_trk_pkg.sv" "$rtl/trk_sequencer.sv" "$here/sequencer_tb.sv"
