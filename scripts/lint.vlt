@@ -9,3 +9,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/havel_trk.sv" -match "*'scan_in'*"
 
 // No register is wider than 24 bits, so the top byte of a write is dropped
 lint_off -rule UNUSEDSIGNAL -file "*rtl/trk_regs.sv" -match "*'host_wdata'[31:24]*"
+
+// The lane's released reset level is also the data input of the core's lane-reset synchronizer
+lint_off -rule SYNCASYNCNET -file "*rtl/trk_lane.sv" -match "*rst_lane_sync_n*"

@@ -31,7 +31,7 @@ reason = "lane reset level from the lane's own reset synchronizer, seen in the c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_lane_i.storage*", "u_lane_q.storage*"]
+from = ["u_lane_i.fifo_word*", "u_lane_q.fifo_word*"]
 reason = "FIFO words are read only below the synchronized write pointer, so they hold while read"
 
 # HOST HANDSHAKE
