@@ -27,7 +27,7 @@ For a core cycle ``t``, let ``w(t)`` be the index of the I word at the pins at
 the last rising I lane edge at or before the core edge that starts ``t``.
 For every STS the bench raises ``sts_start`` in the core cycle ``t0`` with
 ``w(t0) = START_WORD - 32``, so that ``w(t(0)) = START_WORD`` in STS cycle 0,
-``t(0) = t0 + 32``. The nominal chip-0 word is then ``W_NOM = START_WORD - 6``,
+``t(0) = t0 + 32``. The nominal chip-0 word is then ``W_NOM = START_WORD - 9``,
 and the STS signal is placed so that at ``W_NOM`` the main path falls on the
 prompt tap. The actual chip-0 word depends on FIFO centring and pointer
 synchronization, so expected results are written for every chip-0 word from
@@ -68,7 +68,7 @@ Line  Name            Meaning
 +5    Q_OFFSET        register value to write
 +6    LOCK_MIN        register value to write
 +7    START_WORD      lane word of STS cycle 0, see above
-+8    W_NOM           START_WORD - 6
++8    W_NOM           START_WORD - 9
 +9    POL_FIRST       line of the STS's first byte in pol.hex
 +10   POL_COUNT       polarity bytes of the STS
 +11   CYCLES          STS cycles, u_last + 1
@@ -136,7 +136,7 @@ RAMP_WORDS = 640
 FIRST_START = 1400
 IDLE_WORDS = 600
 W_SPAN = 6
-CHIP0_BEHIND = 6
+CHIP0_BEHIND = 9
 AMPLITUDE = 11.0
 NOISE = 2.5
 PATH_OFFSETS = (0, 3, 7)

@@ -8,7 +8,7 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "4")
 import numpy as np
 
 
-TAPS = 32
+TAPS = 24
 SUBBLOCK_CHIPS = 512
 SUBBLOCK_CYCLES = 128
 START_LATENCY = 32
