@@ -1,0 +1,36 @@
+Runs
+====
+
+Each row is one run of the flow. WNS and TNS are setup at the slow corner in
+the functional mode, hold at the fast corner, overflow in global-route tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01
+     - dcb26b7
+     - synthesis
+     - +0.27 (estimate)
+     - 0
+     - not timed
+     - 
+     - 
+     - 689,294
+   * - r02
+     - 2231fb4
+     - global placement
+     - -0.704
+     - -3.53
+     - not timed
+     - 6,665
+     - 
+     - 2,058,621 with macros
