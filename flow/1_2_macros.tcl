@@ -45,12 +45,14 @@ set spine_west_column [snap_up [expr {$core_left + $spine_west}] $site_width]
 set spine_east_column [snap_up [expr {$spine_west_column + $macro_width + $spine_gap}] $site_width]
 
 # ROWS
-# The two bands between the macro rows get the same height.
+# The two bands between the macro rows get the same height. Without a north row
+# the upper band reaches the core's top edge.
 set south_row $core_bottom
 set north_row [snap_down [expr {$core_top - $macro_height}] $row_height]
+set upper_limit [expr {[llength $snapshot] == 8 ? $north_row : $core_top}]
 set back_to_back [snap_up $macro_height $row_height]
 set spine_height [expr {$back_to_back + $macro_height}]
-set band [expr {($north_row - $south_row - $macro_height - $spine_height) / 2}]
+set band [expr {($upper_limit - $south_row - $macro_height - $spine_height) / 2}]
 set spine_south [snap_down [expr {$south_row + $macro_height + $band}] $row_height]
 set spine_north [expr {$spine_south + $back_to_back}]
 
@@ -88,9 +90,11 @@ foreach inst [concat $snapshot $phase] {
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
-puts $report [format "bands %.2f um, east corridor %.2f um, north slot %.2f um" $band \
-  [expr {$core_right - $spine_east_column - $macro_width}] \
-  [expr {$die_width - $keepout_side - $east_column - $macro_width}]]
+puts $report [format "bands %.2f um, east corridor %.2f um, spine %.2f to %.2f um" $band \
+  [expr {$core_right - $spine_east_column - $macro_width}] $spine_south [expr {$spine_north + $macro_height}]]
+if {[llength $snapshot] == 8} {
+  puts $report [format "north slot %.2f um" [expr {$die_width - $keepout_side - $east_column - $macro_width}]]
+}
 close $report
 
 write_stage 1_2_macros

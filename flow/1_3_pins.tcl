@@ -103,6 +103,8 @@ foreach inst [macro_instances $snap_macro] {
     set slot_west [expr {max($slot_west, [ord::dbu_to_microns [$box xMax]])}]
   }
 }
+# Without a north row the pair still goes beside the keep-out, where the synthesizer sits.
+set slot_west [expr {max($slot_west, $keepout_x - 60.0)}]
 set slot_centre [expr {round(($slot_west + $keepout_x) / 2 / 0.48) * 0.48}]
 place_pin_run {rst_core_n clk_core} north [expr {$slot_centre - 9.6}] 9.6 Metal4
 
@@ -123,6 +125,12 @@ set south_ports [concat test_mode scan_en [lreverse [port_bits scan_in*]] [lreve
   clk_host host_ack [lreverse [port_bits host_rdata*]]]
 set south_east [expr {$die_width - $core_margin_x}]
 set start [expr {ceil(($south_row_east + $macro_halo) / 0.48) * 0.48}]
+
+# With six snapshot macros the die is narrower, so the step closes up to two sites if need be.
+set room [expr {($south_east - $start) / ([llength $south_ports] - 1)}]
+if {$room < $north_south_step} {
+  set north_south_step [expr {max(0.96, floor($room / 0.96) * 0.96)}]
+}
 set end [expr {$start + ([llength $south_ports] - 1) * $north_south_step}]
 if {$end > $south_east} {
   error "south pins end at $end, past the core at $south_east"

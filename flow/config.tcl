@@ -27,9 +27,12 @@ set platform_dir [flow_setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
 set snap_macro  RM_IHPSG13_1P_512x64_c2_bm_bist
 set phase_macro RM_IHPSG13_1P_256x16_c2_bm_bist
 
-set tech_lef  $cell_dir/lef/sg13g2_tech.lef
-set cell_lef  $cell_dir/lef/sg13g2_stdcell.lef
-set macro_lefs [list $sram_dir/lef/$snap_macro.lef $sram_dir/lef/$phase_macro.lef]
+# Layout reads the flow platform's views, as sign-off does. The kit's technology LEF
+# names the TopMetal via rules differently, so a DEF written with it cannot be read
+# back by sign-off. The platform has no 256x16, which comes from the kit.
+set tech_lef  $platform_dir/lef/sg13g2_tech.lef
+set cell_lef  $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lefs [list $platform_dir/lef/$snap_macro.lef $sram_dir/lef/$phase_macro.lef]
 
 set slow_libs [list \
   $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -82,4 +85,5 @@ set scan_enable_port scan_en
 
 # PLACEMENT
 set place_density 0.60
+set place_setup_margin 0.2             ;# ns, with ideal clocks
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
