@@ -44,8 +44,38 @@ proc load_timing {} {
 }
 
 proc check_constrained {} {
-  if {![check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops]} {
-    error "unconstrained endpoints, unclocked registers, loops or unlinked generated clocks"
+  if {![check_setup -no_clock -generated_clocks -loops]} {
+    error "unclocked registers, loops or unlinked generated clocks"
+  }
+
+  # The functional mode cuts the scan inputs, so the scan data pin that a scan
+  # input alone reaches has no constraint there. Any other such endpoint stops the run.
+  with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+  set unconstrained {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+      set endpoint [get_pins -quiet $name]
+      if {$endpoint eq {}} {
+        set endpoint [get_ports -quiet $name]
+      }
+      set sources [get_full_name [get_fanin -to $endpoint -startpoints_only]]
+      set cut [expr {[string match */SCD $name] && $sources ne {}}]
+      foreach source $sources {
+        if {![string match {scan_in\[*\]} $source]} {
+          set cut 0
+        }
+      }
+      if {!$cut} {
+        lappend unconstrained $name
+      }
+    } elseif {[regexp {unconstrained endpoints} $line]} {
+      continue
+    } elseif {[string trim $line] ne ""} {
+      error "unread line of the endpoint check: $line"
+    }
+  }
+  if {$unconstrained ne {}} {
+    error "[llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
   }
 }
 
