@@ -101,3 +101,4 @@ signoff: synth
 	signoff run $(SIGNOFF_CONFIG) -j 4
 
 FORCE:
+include flow/route.mk

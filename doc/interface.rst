@@ -158,8 +158,12 @@ The host raises ``host_req`` with ``host_we``, ``host_addr`` and
 ``host_wdata`` stable, and holds them until ``host_ack`` rises. It then drops
 ``host_req``, and the block drops ``host_ack`` after it. ``host_rdata`` is
 valid while ``host_ack`` is high after a read. An access takes about 4 host
-cycles plus 3 core cycles each way. ``host_ack`` never rises while the core or
-the host side is in reset. A write takes effect at one core edge. A read
+cycles plus 3 core cycles each way. No access starts while the core or the host
+side is in reset, nor in the 16 core cycles after a core reset ends. A core
+reset reaches the host side through two host stages, so ``host_ack`` can still
+rise at the first two host edges after the core reset asserts, for an access
+that the core had already carried out. Its read data are then the value read
+before the reset, since the core's read hold flops have no reset. A write takes effect at one core edge. A read
 returns the register as it was at one core edge.
 
 Registers
@@ -185,7 +189,9 @@ read 0.
      - CTRL
      - WO
      - ``[0]`` ARM, ``[1]`` DISARM, ``[2]`` CLEAR sticky bits and IGNORED,
-       ``[3]`` CAPTURE lane words; a 1 acts once, reads 0
+       ``[3]`` CAPTURE lane words; a 1 acts once, reads 0; ARM, DISARM and
+       CAPTURE act one edge after the access edge, CLEAR at it; DISARM wins
+       over ARM in one write
      - 0
    * - 0x02
      - STATUS
@@ -281,7 +287,12 @@ Requests that meet
    * - Case
      - Outcome
    * - CLEAR in the cycle that hardware sets a sticky bit
-     - the bit stays set
+     - the bit stays set; a lane error stays set for as long as the lane is
+       seen in reset
+   * - CLEAR and an ignored ``sts_start`` in one cycle
+     - IGNORED reads 1 after it
+   * - a read of a register that a write changes at the same edge
+     - the read returns the old value
    * - ARM and ``sts_start`` at the same edge
      - ``sts_start`` sees the state before the write, so it is ignored and
        counted if the tracker was not armed

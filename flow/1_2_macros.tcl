@@ -46,13 +46,13 @@ set spine_east_column [snap_up [expr {$spine_west_column + $macro_width + $spine
 
 # ROWS
 # The two bands between the macro rows get the same height. Without a north row
-# the upper band reaches the core's top edge.
+# the spine stays where it is with one, and the upper band takes the row's place,
+# which leaves more room between the spine's pin edge and the keep-out.
 set south_row $core_bottom
 set north_row [snap_down [expr {$core_top - $macro_height}] $row_height]
-set upper_limit [expr {[llength $snapshot] == 8 ? $north_row : $core_top}]
 set back_to_back [snap_up $macro_height $row_height]
 set spine_height [expr {$back_to_back + $macro_height}]
-set band [expr {($upper_limit - $south_row - $macro_height - $spine_height) / 2}]
+set band [expr {($north_row - $south_row - $macro_height - $spine_height) / 2}]
 set spine_south [snap_down [expr {$south_row + $macro_height + $band}] $row_height]
 set spine_north [expr {$spine_south + $back_to_back}]
 
@@ -77,6 +77,15 @@ place_fixed $south_east $east_column $south_row MX
 
 set phase_column [snap_up [expr {$east_column + $macro_width + $macro_gap_x}] $site_width]
 place_fixed [lindex $phase 0] $phase_column $south_row MX
+
+# ROUTING CHANNELS
+# The west corridor and the spine's centre gap hold no cells, so that all of their
+# tracks serve nets between the bands. Cells placed there took them for local wiring.
+set spine_top [expr {$spine_north + $macro_height}]
+foreach {west east} [list $core_left $spine_west_column \
+    [expr {$spine_west_column + $macro_width}] $spine_east_column] {
+  create_blockage -region [list $west $spine_south $east $spine_top]
+}
 
 # HALOS
 # No rows are left under or around a macro, so neither cells nor rails reach it.

@@ -61,7 +61,7 @@ set max_route_layer Metal5
 set macro_halo 10.0
 set macro_gap_x 0.96                  ;# two sites between macros side by side
 set spine_west 60.0                   ;# west corridor, core edge to spine
-set spine_gap 60.0                    ;# centre gap of the spine
+set spine_gap 0.96                    ;# centre gap of the spine
 
 # POWER GRID
 set rail_width 0.44
