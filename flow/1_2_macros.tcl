@@ -42,7 +42,7 @@ set core_top [expr {$die_height - $core_margin_y}]
 set west_column $core_left
 set east_column [snap_up [expr {$west_column + $macro_width + $macro_gap_x}] $site_width]
 set spine_west_column [snap_up [expr {$core_left + $spine_west}] $site_width]
-set spine_east_column [snap_up [expr {$spine_west_column + $macro_width + $spine_gap}] $site_width]
+set spine_east_column [snap_up [expr {$spine_west_column + $macro_width + $macro_gap_x}] $site_width]
 
 # ROWS
 # The two bands between the macro rows get the same height. Without a north row
@@ -78,14 +78,10 @@ place_fixed $south_east $east_column $south_row MX
 set phase_column [snap_up [expr {$east_column + $macro_width + $macro_gap_x}] $site_width]
 place_fixed [lindex $phase 0] $phase_column $south_row MX
 
-# ROUTING CHANNELS
-# The west corridor and the spine's centre gap hold no cells, so that all of their
-# tracks serve nets between the bands. Cells placed there took them for local wiring.
-set spine_top [expr {$spine_north + $macro_height}]
-foreach {west east} [list $core_left $spine_west_column \
-    [expr {$spine_west_column + $macro_width}] $spine_east_column] {
-  create_blockage -region [list $west $spine_south $east $spine_top]
-}
+# WEST CORRIDOR
+# The corridor holds no cells, so that all of its tracks serve nets between the
+# bands. Cells placed there took them for local wiring.
+create_blockage -region [list $core_left $spine_south $spine_west_column [expr {$spine_north + $macro_height}]]
 
 # HALOS
 # No rows are left under or around a macro, so neither cells nor rails reach it.

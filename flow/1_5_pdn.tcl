@@ -10,33 +10,13 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# CHANNEL PAIRS
-# Rails in the west corridor and the spine's centre gap reach no macro grid, so the
-# TopMetal1 pitch is set to put one VDD and one VSS strap in the middle of each.
-set spine_edges {}
-foreach inst [macro_instances $snap_macro] {
-  set box [$inst getBBox]
-  set bottom [ord::dbu_to_microns [$box yMin]]
-  set top [ord::dbu_to_microns [$box yMax]]
-  set core_top [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMax]]
-  if {$bottom > $core_margin_y + 0.001 && $top < $core_top - $row_height} {
-    lappend spine_edges [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
-  }
-}
-set spine_edges [lsort -real -unique $spine_edges]
-set west_channel [expr {($core_margin_x + [lindex $spine_edges 0]) / 2}]
-set centre_channel [expr {([lindex $spine_edges 1] + [lindex $spine_edges 2]) / 2}]
-set sets [expr {max(1, round(($centre_channel - $west_channel) / $tm1_pitch))}]
-set tm1_set_pitch [expr {round(($centre_channel - $west_channel) / $sets * 200) / 200.0}]
-set tm1_offset [expr {$west_channel - $core_margin_x - ($tm1_width + $tm1_spacing) / 2}]
-
 # CORE GRID
 # Supply pins are the TopMetal1 straps, since TopMetal2 belongs to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $m5_core_width -pitch $m5_core_pitch -offset $m5_core_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing \
-  -pitch $tm1_set_pitch -offset [expr {$tm1_offset - floor($tm1_offset / $tm1_set_pitch) * $tm1_set_pitch}]
+  -pitch $tm1_pitch -offset [expr {$tm1_pitch / 2}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

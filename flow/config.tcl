@@ -61,12 +61,11 @@ set max_route_layer Metal5
 set macro_halo 10.0
 set macro_gap_x 0.96                  ;# two sites between macros side by side
 set spine_west 60.0                   ;# west corridor, core edge to spine
-set spine_gap 0.96                    ;# centre gap of the spine
 
 # POWER GRID
 set rail_width 0.44
 set tm1_width 2.2
-set tm1_pitch 75.6                   ;# nearest pitch that centres a pair in each channel is taken
+set tm1_pitch 75.6
 set tm1_spacing 10.0
 set m5_core_width 2.0
 set m5_core_pitch 120.96

@@ -60,7 +60,8 @@ pnr-place: $(PNR_RESULTS)/2_place.odb
 # Global routing of the placed design, for its congestion only
 pnr-congestion: $(PNR_RESULTS)/2_place.odb
 	$(call pnr_stage,flow/congestion.tcl,2_congestion)
-	@tail -12 $(PNR_RESULTS)/logs/2_congestion.log
+	@grep -A9 "Final congestion report" $(PNR_RESULTS)/logs/2_congestion.log
+	@cat $(PNR_RESULTS)/reports/2_congestion_regions.rpt
 
 pnr-check: $(PNR_RESULTS)/2_place.odb
 	FLOW_CHECK_DEF=$(abspath $(PNR_RESULTS))/2_place.def $(PNR_ENV) $(PLACE_AND_ROUTE) scripts/check_floorplan.tcl
