@@ -71,7 +71,7 @@ Ports
      - out
      - 1
      - ``clk_core``
-     - high with the last tap
+     - high with the last tap; read only while ``cir_valid`` is high
    * - ``trk_valid``
      - out
      - 1
