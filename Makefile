@@ -46,7 +46,7 @@ units:
 
 # BENCH
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only design,bench -j 4 --out $(SIGNOFF_WORK)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_WORK)/bench
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -102,3 +102,6 @@ signoff: synth
 
 FORCE:
 include flow/route.mk
+
+# OWN CHECKS OF SCAN AND RESET
+-include tests/tests.mk
