@@ -101,7 +101,7 @@ signoff: synth
 	signoff run $(SIGNOFF_CONFIG) -j 4
 
 FORCE:
-include flow/route.mk
+-include flow/route.mk
 
 # OWN CHECKS OF SCAN AND RESET
 -include tests/tests.mk
