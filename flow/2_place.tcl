@@ -11,8 +11,9 @@ repair_design
 report_slack 2_place_slack.rpt "design repaired"
 
 # Setup is repaired with some slack in hand, which the clock tree and the
-# routes will take back.
-repair_timing -setup -setup_margin $place_setup_margin
+# routes will take back. Logic is sized and buffered but not rebuilt, because
+# rebuilt cones took equivalence from one minute to nine.
+repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap
 detailed_placement
 check_placement -verbose
 check_supplies
