@@ -1,0 +1,79 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# CORNERS
+# Repair after the tree sees both corners, with the macros' views in each, so
+# hold into the SRAMs is mended at the fast corner too.
+set fast_libs [list \
+  $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${snap_macro}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${phase_macro}_fast_1p32V_m55C.lib]
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# CLOCK TREE
+set clock_root_cell sg13g2_buf_16
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}   ;# weaker buffers left leaves with slow edges and 0.3 ns more skew
+set clock_max_skew 0.3
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_stretch 300.0          ;# widest spread of the registers behind one gate copy, um
+
+# REPAIR
+set setup_margin 0.1
+set hold_margin 0.1
+
+# ROUTING
+set route_adjustments {Metal2 0.45 Metal3 0.35 Metal4-Metal5 0.1}
+# Gcell edges that may stay over their adjusted capacity, by two tracks at most,
+# where the layer still has free tracks. The last few sit over the spine's east
+# end and at the macro edges of the centre gap, and more congestion rounds or
+# other adjustments do not clear them.
+set route_overflow_edges 8
+set route_overflow_tracks 2
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+proc read_corners {name {corners {slow fast}}} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::results/$name.odb
+}
+
+# Constraints as sign-off reads them after the tree: propagated clocks and port
+# budgets from the mean arrival at the port registers.
+proc load_tree_timing {} {
+  set ::clock_tree_built 1
+  load_timing
+  set_propagated_clock [all_clocks]
+}
+
+# Extracted parasitics of a routed stage where they were written, else estimates from the placement.
+proc load_stage_parasitics {name} {
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  if {[file exists $::results/${name}_[lindex $scenes 0].spef]} {
+    foreach corner $scenes {
+      read_spef -corner $corner $::results/${name}_$corner.spef
+    }
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+proc report_stage_slack {file label {mode -append}} {
+  set report [open $::results/reports/$file [expr {$mode eq "-new" ? "w" : "a"}]]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    puts $report [format "%-28s %-4s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f" $label $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+  close $report
+}
