@@ -105,3 +105,4 @@ FORCE:
 
 # OWN CHECKS OF SCAN AND RESET
 -include tests/tests.mk
+include flow/route.mk
