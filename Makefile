@@ -105,4 +105,3 @@ FORCE:
 
 # OWN CHECKS OF SCAN AND RESET
 -include tests/tests.mk
-include flow/route.mk
