@@ -57,14 +57,37 @@ proc load_tree_timing {} {
 
 # Extracted parasitics of a routed stage where they were written, else estimates from the placement.
 proc load_stage_parasitics {name} {
-  set scenes [lmap scene [sta::scenes] {$scene name}]
-  if {[file exists $::results/${name}_[lindex $scenes 0].spef]} {
-    foreach corner $scenes {
-      read_spef -corner $corner $::results/${name}_$corner.spef
-    }
+  if {[file exists $::results/$name.spef]} {
+    read_spef $::results/$name.spef
   } else {
     estimate_parasitics -placement
   }
+}
+
+# Latency of a clock pin at its active edge, midway between early and late
+# arrival, with the late arrival beside it.
+proc clock_pin_latency {pin clock corner edge} {
+  set mark [expr {$edge eq "rise" ? "^" : "v"}]
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  set head "($clock $mark) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no $edge arrival of $clock at [get_full_name $pin] in corner $corner"
+  }
+  set edge_time [expr {$edge eq "rise" ? 0.0 : [get_property [get_clocks $clock] period] / 2}]
+  return [list [expr {($early + $late) / 2 - $edge_time}] [expr {$late - $edge_time}]]
+}
+
+# Clock pins that share a net with a port, which a built tree never leaves.
+proc pins_on_port_net {pins} {
+  set count 0
+  foreach pin $pins {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne {} && [llength [get_ports -quiet -of_objects $net]] > 0} {
+      incr count
+    }
+  }
+  return $count
 }
 
 proc report_stage_slack {file label {mode -append}} {

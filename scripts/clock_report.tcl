@@ -17,20 +17,6 @@ if {[ord::get_db_block] eq "NULL"} {
   load_stage_parasitics $report_stage
 }
 
-# Latency of a clock pin at its active edge, midway between early and late
-# arrival, with the late arrival beside it.
-proc pin_latency {pin clock corner edge} {
-  set mark [expr {$edge eq "rise" ? "^" : "v"}]
-  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-  set head "($clock $mark) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "no $edge arrival of $clock at [get_full_name $pin] in corner $corner"
-  }
-  set edge_time [expr {$edge eq "rise" ? 0.0 : [get_property [get_clocks $clock] period] / 2}]
-  return [list [expr {($early + $late) / 2 - $edge_time}] [expr {$late - $edge_time}]]
-}
-
 proc is_block {pin} {
   return [[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]
 }
@@ -89,7 +75,7 @@ foreach clock [lsort [dict keys $clock_limits]] {
     set middles {}
     set lates {}
     foreach sink $sinks {
-      lassign [pin_latency [lindex $sink 0] $clock $corner [lindex $sink 1]] middle late
+      lassign [clock_pin_latency [lindex $sink 0] $clock $corner [lindex $sink 1]] middle late
       lappend middles $middle
       lappend lates $late
     }
@@ -97,8 +83,8 @@ foreach clock [lsort [dict keys $clock_limits]] {
     set insertion [tcl::mathfunc::max {*}$lates]
     set skew [expr {$high - $low}]
     lappend lines [format "%-11s %-5s %6d %9.3f %9.3f %9.3f %9.3f %8.3f" $clock $corner [llength $sinks] $low $mean $high $insertion $skew]
-    if {$high <= 0.0} {
-      lappend failures "$clock at $corner: no tree, every register is clocked at the pin"
+    if {[pins_on_port_net [lmap sink $sinks {lindex $sink 0}]] > 0} {
+      lappend failures "$clock at $corner: no tree, registers hang on the clock pin's own net"
     }
     set limits [dict get $clock_limits $clock]
     if {[dict exists $limits insertion] && $insertion > [dict get $limits insertion]} {
@@ -142,8 +128,8 @@ foreach inst [lsort -command compare_instance_names [lmap inst [[ord::get_db_blo
   set clock [dict get $sink_clocks [get_full_name [lindex $capture_pins 0]]]
   foreach scene [sta::scenes] {
     set corner [$scene name]
-    set macro_latency [lindex [pin_latency $clock_pin $clock $corner rise] 0]
-    set capture_latency [lindex [summary [lmap pin $capture_pins {lindex [pin_latency $pin $clock $corner rise] 0}]] 1]
+    set macro_latency [lindex [clock_pin_latency $clock_pin $clock $corner rise] 0]
+    set capture_latency [lindex [summary [lmap pin $capture_pins {lindex [clock_pin_latency $pin $clock $corner rise] 0}]] 1]
     lappend lines [format "%-44s %-5s %9.3f %9.3f %9.3f" $name $corner $macro_latency $capture_latency \
       [expr {$capture_latency - $macro_latency}]]
   }
