@@ -80,6 +80,11 @@ lane_i.hex, lane_q.hex: 24-bit lane words, line ``w`` for word ``w``.
 pol.hex, 32 bits a line, the bytes of all STSs in order: [7:0] the byte,
 [8] withheld, [31:16] the STS cycle from which a withheld byte is offered.
 
+changes.hex, 32 bits a line, only in cases that write registers during an
+STS: four lines a write, the STS ``k``, the snapshot ``s``, the register
+address and the value. The bench makes the write after update ``s - 1`` and
+before snapshot ``s`` is taken, so the tracker uses it from update ``s`` on.
+
 channel.hex, 32 bits a line, 10 lines for each STS ``k`` from line
 ``10 k``: the path count (3), then three lines a path, main path first: the
 CIR tap of the path at W_NOM, its amplitude relative to the main path in
@@ -110,9 +115,11 @@ Adding a case
 
 Add an entry to CASES. A case gives its sample-clock offset in ppm, the
 signal and noise amplitudes in ADC LSB, the Q word shift, a seed, and its
-STSs. Each STS gives its register writes, optionally withheld bytes, and
-whether its CIR must match the channel at W_NOM, which the generator then
-checks before it writes anything.
+STSs. Each STS gives its register writes, optionally withheld bytes, writes
+during the STS by snapshot ("changes"), a limit of P that some update must
+reach ("limit", "max" or "min"), and whether its CIR must match the channel
+at W_NOM. The generator checks the channel and the limit at W_NOM before it
+writes anything.
 """
 
 import argparse
@@ -144,6 +151,10 @@ PATH_AMPLITUDES = (1.0, 0.6, 0.4)
 SIZE_LIMIT = 3 * 1024 * 1024
 
 GAIN = 0x0F71   # KTHETA 1, KFREQ 7, timing term off
+
+REGISTER_ADDRESS = {"STS_CFG": 0x03, "CHANNEL": 0x04, "LOOP_GAIN": 0x05, "PPM_INIT": 0x06,
+                    "PROMPT": 0x07, "Q_OFFSET": 0x08, "LOCK_MIN": 0x09}
+PPM_LIMITS = {"max": (1 << 23) - 1, "min": -(1 << 23)}
 
 
 def ppm_init(ppm):
@@ -238,6 +249,22 @@ CASES = {
              "check": True},
         ],
     },
+    "control": {
+        "ppm": 20, "q_shift": 0, "seed": 111,
+        "sts": [
+            # Gains and LOCK_MIN written during the STS, from update 6 on
+            {"registers": {"STS_CFG": sts_cfg(1, 8, 0, 3), "LOOP_GAIN": GAIN, "PPM_INIT": ppm_init(20)},
+             "changes": {6: {"LOOP_GAIN": 0x0C61, "LOCK_MIN": 0xFFFF}}, "check": True},
+            # P' at its upper limit
+            {"registers": {"STS_CFG": sts_cfg(1, 2, 0, 3), "LOOP_GAIN": 0x0F41, "PPM_INIT": 0x7FFFFF,
+                           "LOCK_MIN": 256}, "limit": "max", "check": False},
+            # P' at its lower limit, where the FIFOs overflow after about 900 cycles
+            {"registers": {"STS_CFG": sts_cfg(1, 12, 0, 3), "LOOP_GAIN": 0x0FF1, "PPM_INIT": 0x800000},
+             "limit": "min", "check": False},
+            {"registers": {"STS_CFG": sts_cfg(1, 1, 0, 3), "LOOP_GAIN": GAIN, "PPM_INIT": ppm_init(20)},
+             "check": True},
+        ],
+    },
 }
 
 
@@ -270,6 +297,8 @@ def plan_case(case):
             "channel": channel,
             "carrier_phase": float(generator.random()),
             "check": entry["check"],
+            "changes": dict(entry.get("changes", {})),
+            "limit": entry.get("limit"),
         })
         pol_first += count
         combine_cycles = cfg["taps"] // 2 * hm.snapshot_count(cfg)
@@ -300,6 +329,7 @@ def build_case(name, case):
     config = [FORMAT, len(plans), hm.TAPS, lane_words, RAMP_WORDS, W_SPAN]
     pol_lines = []
     channel_lines = []
+    change_lines = []
     problems = []
     for k, plan in enumerate(plans):
         cfg = plan["cfg"]
@@ -322,10 +352,17 @@ def build_case(name, case):
             amplitude = int(round(256 * channel.amplitudes[path] / channel.amplitudes[0]))
             channel_lines += [delay, amplitude, channel.relative_phase(path)]
 
+        for snapshot, writes in sorted(plan["changes"].items()):
+            for register, value in writes.items():
+                change_lines += [k, snapshot, REGISTER_ADDRESS[register], value]
+
         for word in range(plan["w_nom"] - W_SPAN, plan["w_nom"] + W_SPAN + 1):
-            result = hm.run_sts(regs, i_words, q_words, word, model_bytes)
+            result = hm.run_sts(regs, i_words, q_words, word, model_bytes, changes=plan["changes"])
             if word == plan["w_nom"] and plan["check"]:
                 problems += [f"{name} STS {k}: {e}" for e in stimulus.channel_errors(result, channel)]
+            if word == plan["w_nom"] and plan["limit"]:
+                if not any(u["ppm"] == PPM_LIMITS[plan["limit"]] for u in result["updates"]):
+                    problems.append(f"{name} STS {k}: no update reaches the {plan['limit']} limit of P")
             updates = result["updates"]
             lines = [word, hm.TAPS, len(updates), int(result["lock"]), int(result["underrun"]),
                      updates[-1]["ppm"] & 0xFFFFFF]
@@ -339,6 +376,8 @@ def build_case(name, case):
     files["lane_q.hex"] = hex_lines(q_words, 6)
     files["pol.hex"] = hex_lines(pol_lines, 8)
     files["channel.hex"] = hex_lines(channel_lines, 8)
+    if change_lines:
+        files["changes.hex"] = hex_lines(change_lines, 8)
     return files, problems
 
 

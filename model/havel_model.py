@@ -433,15 +433,19 @@ def _correlate(front, cfg, weights, s):
     return [(wrap(int(tap_i[k]), 16), wrap(int(tap_q[k]), 16)) for k in range(taps)]
 
 
-def run_sts(registers, i_words, q_words, chip0_word, pol_bytes, taps=TAPS):
+def run_sts(registers, i_words, q_words, chip0_word, pol_bytes, taps=TAPS, changes=None):
     """One STS at the core side.
 
     registers maps register names to raw values (missing ones take their
     reset values), i_words and q_words are lane words by lane word index,
     chip0_word is the I word of chip 0, and pol_bytes lists the polarity
-    bytes with None for a byte missing when due.
+    bytes with None for a byte missing when due. changes maps a snapshot
+    index to register writes that the tracker sees from that snapshot's
+    update on, for writes made during the STS.
     """
     cfg = decode_config(registers, taps)
+    loop_registers = dict(registers)
+    loop_cfg = cfg
     count = snapshot_count(cfg)
     cycles = sts_cycles(cfg)
     front = _Front(cfg, unpack_words(i_words), unpack_words(q_words), chip0_word, cycles)
@@ -463,7 +467,10 @@ def run_sts(registers, i_words, q_words, chip0_word, pol_bytes, taps=TAPS):
             front.run(last + 1, ppm)
 
         snapshot = _correlate(front, cfg, weights, s)
-        ppm_next, dtheta, phi, lock_count = tracker_update(snapshot, ppm, lock_count, cfg)
+        if changes and s in changes:
+            loop_registers.update(changes[s])
+            loop_cfg = decode_config(loop_registers, taps)
+        ppm_next, dtheta, phi, lock_count = tracker_update(snapshot, ppm, lock_count, loop_cfg)
         snapshots.append(snapshot)
         phases.append(phi)
         pending = {
