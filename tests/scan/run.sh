@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+netlist=${1:-$root/build/pnr/2_place.v}
+report=${2:-$root/build/pnr/reports/2_2_stitch.rpt}
+work=${WORK_DIR:-$root/build/verif/scan}
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+
+if [ -z "${SIMULATE_NETLIST:-}" ]; then
+  echo "SIMULATE_NETLIST is not set"
+  exit 1
+fi
+for file in "$netlist" "$report"; do
+  if [ ! -s "$file" ]; then
+    echo "missing $file"
+    exit 1
+  fi
+done
+netlist=$(realpath "$netlist")
+
+# Chain lengths from the stitching report, one line per chain
+lengths=()
+for chain in 0 1 2 3 4 5 6 7; do
+  flops=$(awk -v chain="$chain" '$1 == "chain" && $2 == chain && $5 == "flops," { print $4 }' "$report")
+  if ! [[ "$flops" =~ ^[0-9]+$ ]]; then
+    echo "no flop count for chain $chain in $report"
+    exit 1
+  fi
+  lengths+=("+length$chain=$flops")
+done
+
+mkdir -p "$work"
+work=$(realpath "$work")
+cat > "$work/files.f" <<LIST
+$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
+$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v
+$netlist
+$root/tests/scan/scan_tb.sv
+LIST
+
+cd "$work"
+$SIMULATE_NETLIST -f files.f --top scan_tb "${lengths[@]}" > scan.log 2>&1
+code=$?
+grep -e "^chain" -e "^ERROR" scan.log
+verdict=$(grep -e "^SCAN " scan.log | tail -n 1)
+echo "${verdict:-no verdict}, exit $code, log $work/scan.log"
+[ $code -eq 0 ] && [ "$verdict" = "SCAN PASS" ]
