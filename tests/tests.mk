@@ -1,0 +1,18 @@
+VERIF_DIR = $(BUILD)/verif
+STITCH_REPORT = $(PNR_DIR)/reports/2_2_stitch.rpt
+
+.PHONY: scan xprop
+
+# SCAN SHIFT
+# A pattern through every chain of the placed, stitched netlist, with chain
+# lengths from the stitching report
+scan: $(PLACED_NETLIST) $(STITCH_REPORT)
+	WORK_DIR=$(VERIF_DIR)/scan SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
+	  bash tests/scan/run.sh $(PLACED_NETLIST) $(STITCH_REPORT)
+
+# FOUR-STATE RESET
+# The RTL, then the synthesized netlist
+xprop: $(SYNTH_DIR)/$(TOP).v
+	WORK_DIR=$(VERIF_DIR)/xprop/rtl SIMULATE='$(SIMULATE)' bash tests/xprop/run.sh rtl
+	WORK_DIR=$(VERIF_DIR)/xprop/netlist SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
+	  bash tests/xprop/run.sh netlist $(SYNTH_DIR)/$(TOP).v
