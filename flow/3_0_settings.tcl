@@ -20,6 +20,13 @@ set clock_gate_stretch 300.0          ;# widest spread of the registers behind o
 set setup_margin 0.1
 set hold_margin 0.1
 
+# STREAM
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set macro_gds [list $sram_dir/gds/$snap_macro.gds $sram_dir/gds/$phase_macro.gds]
+
+# ECO
+set eco_hold_margin 0.05
+
 # ROUTING
 set route_adjustments {Metal2 0.45 Metal3 0.35 Metal4-Metal5 0.1}
 # Gcell edges that may stay over their adjusted capacity, by two tracks at most,
