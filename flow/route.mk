@@ -60,3 +60,9 @@ $(ROUTE_DIR)/final.gds: scripts/merge_gds.py $(ROUTE_DIR)/final.odb
 
 route-final: $(ROUTE_DIR)/final.gds
 	@cat $(ROUTE_DIR)/reports/final_slack.rpt $(ROUTE_DIR)/reports/final_clocks.rpt $(ROUTE_DIR)/reports/final_lane_capture.rpt
+
+# SUPPLY FEED POINTS
+# Written into the sign-off configuration from the final grid.
+route-power: $(ROUTE_DIR)/final.odb
+	$(call route_stage,flow/6_3_power_sources.tcl,6_3_power_sources)
+	@grep -c TopMetal1 $(SIGNOFF_CONFIG)
