@@ -39,15 +39,17 @@ set core_right [expr {$die_width - $core_margin_x}]
 set core_top [expr {$die_height - $core_margin_y}]
 
 # COLUMNS
+# The spine's pairs stand side by side. A centre gap drew more nets between the
+# bands than its tracks could carry, so its width is left to the east corridor.
 set west_column $core_left
 set east_column [snap_up [expr {$west_column + $macro_width + $macro_gap_x}] $site_width]
 set spine_west_column [snap_up [expr {$core_left + $spine_west}] $site_width]
 set spine_east_column [snap_up [expr {$spine_west_column + $macro_width + $macro_gap_x}] $site_width]
 
 # ROWS
-# The two bands between the macro rows get the same height. Without a north row
-# the spine stays where it is with one, and the upper band takes the row's place,
-# which leaves more room between the spine's pin edge and the keep-out.
+# The bands below and above the spine get the same height up to the north row.
+# Without a north row the spine stays where it is, and the upper band also takes
+# the row's place, which leaves more room between the spine's pin edge and the keep-out.
 set south_row $core_bottom
 set north_row [snap_down [expr {$core_top - $macro_height}] $row_height]
 set back_to_back [snap_up $macro_height $row_height]
