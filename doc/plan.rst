@@ -506,3 +506,87 @@ Timing budgets
 - The rate accumulator, its wrap and ``ofs`` form a one-cycle recurrence. The
   window mux is driven from the registered ``ofs``, so the loop holds only the
   28-bit add and the wrap decision.
+
+Floorplan
+---------
+
+The die is a 1.2 to 1 rectangle with a square keep-out of a quarter of its
+height in the north-east corner, for the synthesizer's loop filter. The
+keep-out holds no cells, no signal wires and no grid. Starting utilization is
+the synthesized standard-cell area plus the macro area over the core area less
+the keep-out, measured at the floorplan before scan, tree and repair, and is
+set to 53%. The outline was computed from the first synthesis at 24 taps and
+is frozen with the RTL (``flow/outline.tcl``, written by
+``flow/make_outline.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells at synthesis
+     - 611,601 um2
+   * - macros (six 512x64 at 784.48 x 191.34 um, one 256x16)
+     - 928,742 um2
+   * - die
+     - 1964.16 x 1636.74 um, 3.215 mm2
+   * - core margins
+     - 20.16 um (x), 22.68 um (y), on the site and row grid
+   * - keep-out side
+     - 409.19 um
+   * - starting utilization
+     - 52.9%
+
+With six snapshot macros the north row of the architecture plan is dropped,
+as it planned for 24 taps. The rest follows the data flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (from north)
+     - Extent (y, um)
+     - Contents
+   * - upper band
+     - 1008 to 1614
+     - correlator, tracker, the write side of the spine's upper pair
+   * - spine
+     - 624 to 1008
+     - four snapshot macros in two side-by-side pairs, the lower pair R0
+       with pins south, the upper pair MX with pins north, from x = 80 um
+   * - lower band
+     - 214 to 624, 412 um
+     - wrappers of four macros, combiner by the MAC pins in the west
+   * - south row
+     - 23 to 214
+     - two snapshot macros and the phase macro, MX with pins north; host and
+       test pins east of them
+
+- The east corridor, 294 um wide beside the spine, holds the lanes, FIFOs,
+  resampler and rotator by the lane pins, and carries the traffic between the
+  bands. The west corridor (60 um) is kept free of cells for wires.
+- The first placement, with eight macros and a 60 um gap between the spine's
+  pairs, overflowed global routing by 6,665 tracks, mostly in that gap and in
+  the west corridor (run r02). Without the gap the east corridor widens and
+  the overflow fell to 97 tracks (run r03).
+- Pins are placed by side: lanes east below the keep-out with lane I above
+  lane Q, ``clk_core`` and ``rst_core_n`` north in the slot west of the
+  keep-out, MAC ports west, register and test ports south.
+
+Clocking and power
+------------------
+
+``clk_core`` enters in the north slot beside the keep-out, where the
+synthesizer sits. Its tree runs down the east corridor with branches along the
+bands, and must keep insertion under 2.7 ns and skew under 0.6 ns. The
+farthest core flops, at the west end of the lower band, are about 2.3 mm of
+wire from the root. Each lane tree is local to its capture flops at the east
+pins and is planned for about 1.2 ns of insertion with a spread under 0.5 ns,
+since hold at the capture flops limits insertion to about 1.5 ns. Each SRAM
+clock pin is balanced with its read-capture flops.
+
+The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps. Metal5 straps cross each macro's Metal4 supply pins. The supply pins
+are the TopMetal1 straps, since TopMetal2 belongs to the chip. Sign-off feeds
+each rail only where the chip's TopMetal2 straps, horizontal at a 200 um
+pitch, land on them. The block's static drop must stay within 3% of the
+supply, as the specification demands, and the chip's share adds to it.
