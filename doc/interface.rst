@@ -184,7 +184,7 @@ read 0.
      - ID
      - RO
      - ``[31:8]`` 0x485452 ("HTR"), ``[7:0]`` TAPS
-     - 0x48545220
+     - 0x48545218 at 24 taps
    * - 0x01
      - CTRL
      - WO
