@@ -34,3 +34,12 @@ the functional mode, hold at the fast corner, overflow in global-route tracks.
      - 6,665
      - 
      - 2,058,621 with macros
+   * - r03
+     - 656193b
+     - global placement
+     - +0.636
+     - 0
+     - not timed
+     - 26
+     - 
+     - 611,601 at synthesis
