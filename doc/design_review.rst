@@ -111,7 +111,9 @@ First review
      - serious
      - north row, spine and south row, two bands each faced by four macros,
        a 340 um east corridor
-     - congestion map and overflow at global route of the first floorplan
+     - congestion map and overflow at global route (runs r02 and r03); the
+       centre gap of the spine was closed at 24 taps, since it drew more
+       nets than it could carry, and overflow fell to 26 tracks
    * - R13
      - Lane insertion was allowed up to 2.7 ns, but hold at the slow corner
        with capture flops at the pins needs it under about 1.5 ns.

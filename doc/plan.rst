@@ -548,14 +548,15 @@ as it planned for 24 taps. The rest follows the data flow:
      - Contents
    * - upper band
      - 1008 to 1614
-     - correlator, tracker, the write side of the spine's upper pair
+     - wrappers of the spine's upper pair, register block, MAC status logic
    * - spine
      - 624 to 1008
      - four snapshot macros in two side-by-side pairs, the lower pair R0
        with pins south, the upper pair MX with pins north, from x = 80 um
    * - lower band
      - 214 to 624, 412 um
-     - wrappers of four macros, combiner by the MAC pins in the west
+     - wrappers of four macros, correlator, tracker, and the combiner by the
+       MAC pins in the west
    * - south row
      - 23 to 214
      - two snapshot macros and the phase macro, MX with pins north; host and
@@ -568,8 +569,12 @@ as it planned for 24 taps. The rest follows the data flow:
   pairs, overflowed global routing by 6,665 tracks, mostly in that gap and in
   the west corridor (run r02). Without the gap the east corridor widens and
   the overflow fell to 97 tracks (run r03).
+- The correlator and tracker sit in the lower band, which faces four of the
+  six macros, and write the upper pair through the east corridor. The read
+  multiplexer also sits in the lower band, so 128 read bits of the upper pair
+  cross the spine, not 64.
 - Pins are placed by side: lanes east below the keep-out with lane I above
-  lane Q, ``clk_core`` and ``rst_core_n`` north in the slot west of the
+  lane Q, ``clk_core`` and ``rst_core_n`` north in the 60 um west of the
   keep-out, MAC ports west, register and test ports south.
 
 Clocking and power
