@@ -84,7 +84,8 @@
       "+test=core_reset",
       "+test=host_reset",
       "+test=pairing",
-      "+test=regs"
+      "+test=regs",
+      "+test=control"
     ],
     "data": [
       "tests/cases"

@@ -19,7 +19,7 @@ LOCK_COUNT = 4
 REGISTER_RESET = {
     "STS_CFG": 0x31FF,
     "CHANNEL": 13,
-    "LOOP_GAIN": 0x0F41,
+    "LOOP_GAIN": 0x0F71,
     "PPM_INIT": 0,
     "PROMPT": 8,
     "Q_OFFSET": 0,

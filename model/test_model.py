@@ -100,7 +100,7 @@ check("cir word signs", hm.cir_word(-4, 4), (1 << 32) | 0xFFFFFFFF)
 # REGISTER DECODE
 cfg = hm.decode_config({})
 check("reset nseg", (cfg["nseg"], cfg["nsb"], cfg["gap"], cfg["spacing"]), (4, 64, 1, 8))
-check("reset gains", (cfg["k_theta"], cfg["k_freq"], cfg["k_time"]), (1, 4, 15))
+check("reset gains", (cfg["k_theta"], cfg["k_freq"], cfg["k_time"]), (1, 7, 15))
 check("spacing default", hm.decode_config({"STS_CFG": 0x7000})["spacing"], 8)
 check("prompt default", hm.decode_config({"PROMPT": 31})["prompt"], 8)
 check("q offset 2", hm.decode_config({"Q_OFFSET": 2})["q_offset"], 0)

@@ -12,3 +12,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/trk_regs.sv" -match "*'host_wdata'[31:24
 
 // The lane's released reset level is also the data input of the core's lane-reset synchronizer
 lint_off -rule SYNCASYNCNET -file "*rtl/trk_lane.sv" -match "*rst_lane_sync_n*"
+
+// Assertions sample the core reset at the clock to stay quiet while it is low
+lint_off -rule SYNCASYNCNET -file "*rtl/havel_trk.sv" -match "*rst_core_sync_n*"
