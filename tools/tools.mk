@@ -21,8 +21,8 @@ PLACE_AND_ROUTE = laypnr -no_init -no_splash -threads 4 -exit
 
 # SIMULATION
 # Four-state runs of the RTL or a netlist, with the kit's cell models for netlists
-SIMULATE = poppy sim
-SIMULATE_NETLIST = poppy sim -nospecify
+SIMULATE = poppy sim --threads 4 --build-threads 4
+SIMULATE_NETLIST = poppy sim -nospecify --threads 4 --build-threads 4
 SIMULATE_TWO_STATE = poppy verilate
 
 # EQUIVALENCE
