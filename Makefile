@@ -27,7 +27,7 @@ include tools/tools.mk
 
 all: ci
 
-ci: lint units bench synth place eqcheck early check
+ci: lint units bench synth xprop place scan eqcheck early check
 
 # LINT
 # Kit models are copied with a final newline, without which the waivers of
