@@ -310,7 +310,11 @@ A lane reset, seen in the core through a two-stage synchronizer, flushes both
 FIFOs (the read pointers take the synchronized write pointers, and hold them
 for two cycles after both lanes are seen out of reset), sets that
 lane's sticky error, clears ``trk_lock``, disarms the tracker and marks a CIR
-in progress bad. An STS in progress still runs to ``cir_last``.
+in progress bad. An STS in progress still runs to ``cir_last``. ``trk_lock``
+is low from the fourth core edge after the lane reset pin falls. An overflow
+flushes both FIFOs, sets the FIFO error and marks a CIR in progress bad, but
+does not disarm. The jump of the synchronized pointers after a core reset is
+not an overflow, since the read pointers take them while the flush holds.
 
 Arming
 ------
