@@ -28,7 +28,7 @@ set macro_gds [list $sram_dir/gds/$snap_macro.gds $sram_dir/gds/$phase_macro.gds
 set eco_hold_margin 0.05
 
 # ROUTING
-set route_adjustments {Metal2 0.45 Metal3 0.35 Metal4-Metal5 0.1}
+set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.0}
 # Gcell edges that may stay over their adjusted capacity, by two tracks at most,
 # where the layer still has free tracks. The last few sit over the spine's east
 # end and at the macro edges of the centre gap, and more congestion rounds or

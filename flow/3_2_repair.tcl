@@ -9,6 +9,54 @@ load_tree_timing
 estimate_parasitics -placement
 report_stage_slack 3_2_repair_slack.rpt "tree, budgets at the tree" -new
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own next to its pin, so that no
+# logic cell sees the chip's wire directly. Clock ports already drive their
+# tree's first buffer.
+proc is_buffer_instance {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  return [get_property [get_lib_cells -of_objects [get_cells $name]] is_buffer]
+}
+
+set block [ord::get_db_block]
+set port_buffer_cell sg13g2_buf_2
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![is_buffer_instance [$iterm getInst]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set name [string map {\\ {}} [$bterm getName]]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [ord::dbu_to_microns [$pin_box xCenter]] [ord::dbu_to_microns [$pin_box yCenter]]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] port_buffer_$port_buffers]
+  set inner [odb::dbNet_create $block port_net_$port_buffers]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  $buffer setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "port buffers: $port_buffers"
+check_supplies
+detailed_placement
+
 # REPAIR
 # Both corners are loaded, so hold is mended at the fast corner while setup is
 # held at the slow one. The hold margin is for the SRAM inputs, whose hold

@@ -24,7 +24,11 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 check_supplies
-global_route -end_incremental -congestion_report_file $results/reports/4_1_groute_congestion.rpt
+global_route -end_incremental
+
+# The repaired design is routed afresh, since incremental updates leave the
+# overflow that they add.
+global_route -congestion_report_file $results/reports/4_1_groute_congestion.rpt
 estimate_parasitics -global_routing
 report_stage_slack 4_1_groute_slack.rpt "repaired on global routes"
 
