@@ -17,8 +17,13 @@ set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_stretch 300.0          ;# widest spread of the registers behind one gate copy, um
 
 # REPAIR
+# Slew and load keep a fifth of their limits in hand, because sign-off
+# extracts the slow corner with maximum RC and the reset nets came out 2%
+# over at a margin of 0.
 set setup_margin 0.1
 set hold_margin 0.1
+set slew_margin 20
+set cap_margin 20
 
 # STREAM
 set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
@@ -26,6 +31,8 @@ set macro_gds [list $sram_dir/gds/$snap_macro.gds $sram_dir/gds/$phase_macro.gds
 
 # ECO
 set eco_hold_margin 0.05
+set shift_sdc $repo_dir/constraints/havel_trk_shift.sdc
+set shift_hold_margin 0.05
 
 # ROUTING
 set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.0}

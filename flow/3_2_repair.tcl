@@ -12,14 +12,15 @@ report_stage_slack 3_2_repair_slack.rpt "tree, budgets at the tree" -new
 # PORT BUFFERS
 # Every switching port gets a buffer of its own next to its pin, so that no
 # logic cell sees the chip's wire directly. Clock ports already drive their
-# tree's first buffer.
+# tree's first buffer. The buffers are held, because setup repair otherwise
+# takes those on the reset pins out again.
 proc is_buffer_instance {inst} {
   set name [string map {\\ {}} [$inst getName]]
   return [get_property [get_lib_cells -of_objects [get_cells $name]] is_buffer]
 }
 
 set block [ord::get_db_block]
-set port_buffer_cell sg13g2_buf_2
+set port_buffer_cell sg13g2_buf_4
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -51,6 +52,7 @@ foreach bterm [$block getBTerms] {
   }
   $buffer setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
   $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells port_buffer_$port_buffers]
   incr port_buffers
 }
 puts "port buffers: $port_buffers"
@@ -61,7 +63,7 @@ detailed_placement
 # Both corners are loaded, so hold is mended at the fast corner while setup is
 # held at the slow one. The hold margin is for the SRAM inputs, whose hold
 # time leaves little once the wires are extracted.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

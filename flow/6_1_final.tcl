@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] 3_0_settings.tcl]
-read_corners 5_2_eco
+read_corners 5_3_shift_hold
 load_tree_timing
 global_connect
 

@@ -45,7 +45,10 @@ $(ROUTE_DIR)/5_2_eco.odb: flow/5_2_eco.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/5_1_rout
 route-eco: $(ROUTE_DIR)/5_2_eco.odb
 	@cat $(ROUTE_DIR)/reports/5_2_eco_slack.rpt
 
-$(ROUTE_DIR)/final.odb: flow/6_1_final.tcl scripts/clock_report.tcl scripts/lane_capture_report.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/5_2_eco.odb
+$(ROUTE_DIR)/5_3_shift_hold.odb: flow/5_3_shift_hold.tcl constraints/havel_trk_shift.sdc $(ROUTE_COMMON) $(ROUTE_DIR)/5_2_eco.odb
+	$(call route_stage,$<,5_3_shift_hold)
+
+$(ROUTE_DIR)/final.odb: flow/6_1_final.tcl scripts/clock_report.tcl scripts/lane_capture_report.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/5_3_shift_hold.odb
 	$(call route_stage,$<,6_1_final)
 
 # GDS
