@@ -12,8 +12,8 @@ report_stage_slack 3_2_repair_slack.rpt "tree, budgets at the tree" -new
 # PORT BUFFERS
 # Every switching port gets a buffer of its own next to its pin, so that no
 # logic cell sees the chip's wire directly. Clock ports already drive their
-# tree's first buffer. The buffers are held, because setup repair otherwise
-# takes those on the reset pins out again.
+# tree's first buffer. Every pin net is held, buffered here or before, because
+# repair otherwise takes the buffers on the reset pins out again.
 proc is_buffer_instance {inst} {
   set name [string map {\\ {}} [$inst getName]]
   return [get_property [get_lib_cells -of_objects [get_cells $name]] is_buffer]
@@ -31,8 +31,11 @@ foreach bterm [$block getBTerms] {
       set bare 1
     }
   }
-  if {!$bare} continue
   set name [string map {\\ {}} [$bterm getName]]
+  if {!$bare} {
+    set_dont_touch [get_nets -of_objects [get_ports $name]]
+    continue
+  }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set location [list [ord::dbu_to_microns [$pin_box xCenter]] [ord::dbu_to_microns [$pin_box yCenter]]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] port_buffer_$port_buffers]
@@ -53,6 +56,7 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
   $buffer setPlacementStatus PLACED
   set_dont_touch [get_cells port_buffer_$port_buffers]
+  set_dont_touch [get_nets -of_objects [get_ports $name]]
   incr port_buffers
 }
 puts "port buffers: $port_buffers"
