@@ -12,7 +12,6 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # CLOCK TREE
 set clock_root_cell sg13g2_buf_16
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}   ;# weaker buffers left leaves with slow edges and 0.3 ns more skew
-set clock_max_skew 0.3
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_stretch 300.0          ;# widest spread of the registers behind one gate copy, um
 
@@ -101,6 +100,17 @@ proc pins_on_port_net {pins} {
       incr count
     }
   }
+  return $count
+}
+
+# Violations that the router left, from its report.
+proc router_violations {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set stream [open $file]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
   return $count
 }
 

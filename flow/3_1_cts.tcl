@@ -162,8 +162,7 @@ detailed_placement
 # The builder keeps the root, trunk and taps as the top of the core tree and
 # balances every branch below them, gated and inverted ones included. IHP's
 # fanout limit of 8 binds clock nets as well, so leaf clusters hold 8 pins.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $clock_max_skew -root_buf $clock_root_cell \
-  -buf_list $clock_buffers
+clock_tree_synthesis -sink_clustering_size 8 -root_buf $clock_root_cell -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $results/reports/3_1_cts_tree.rpt

@@ -33,7 +33,11 @@ write_stage 5_1_route
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/5_1_route.spef
+read_spef $results/5_1_route.spef
 report_stage_slack 5_1_route_slack.rpt "routed, extracted" -new
+set report [open $results/reports/5_1_route_slack.rpt a]
+puts $report "router violations: [router_violations $results/reports/5_1_route_drc.rpt]"
+close $report
 report_checks -path_delay max -sort_by_slack -group_path_count 10 -format full_clock_expanded > $results/reports/5_1_route_paths.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -format full_clock_expanded >> $results/reports/5_1_route_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/5_1_route_electrical.rpt
