@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -41,21 +42,42 @@ def read_def(def_file, lyt, lefs):
     return layout
 
 
-def via_layer_numbers(lyt):
-    """GDS layer numbers of the cut layers, from the platform's layer map."""
-    technology = db.Technology()
-    technology.load(lyt)
-    options = technology.load_layout_options
-    map_file = options.lefdef_config.map_file
-    if not os.path.isabs(map_file):
-        map_file = os.path.join(os.path.dirname(os.path.abspath(lyt)), map_file)
-    numbers = set()
-    with open(map_file) as lines:
+def placed_vias(def_file):
+    """Names of the vias that the DEF's wiring places."""
+    names = set()
+    wiring = False
+    with open(def_file) as lines:
         for line in lines:
-            fields = line.split()
-            if len(fields) == 4 and "VIA" in fields[1].split(",") and fields[0].lower().startswith(("via", "topvia")):
-                numbers.add(int(fields[2]))
-    return numbers
+            if line.startswith(("NETS", "SPECIALNETS")):
+                wiring = True
+            elif line.startswith(("END NETS", "END SPECIALNETS")):
+                wiring = False
+            elif wiring and ("ROUTED" in line or "NEW" in line):
+                names.update(re.findall(r"\)\s+([A-Za-z][\w\-]*)(?=\s|$)", line))
+    return names - {"RECT", "MASK", "VIRTUAL", "NEW"}
+
+
+def defined_vias(files):
+    """Names of the vias that LEF VIA statements or the DEF's VIAS section define."""
+    names = set()
+    for path in files:
+        if not os.path.exists(path):
+            sys.exit(f"missing view {path}")
+        in_vias = False
+        with open(path) as lines:
+            for line in lines:
+                if path.endswith(".def"):
+                    if line.startswith("VIAS"):
+                        in_vias = True
+                    elif line.startswith("END VIAS"):
+                        break
+                    elif in_vias and line.lstrip().startswith("- "):
+                        names.add(line.split()[1])
+                else:
+                    found = re.match(r"\s*VIA\s+(\S+)", line, re.IGNORECASE)
+                    if found:
+                        names.add(found.group(1))
+    return names
 
 
 def main():
@@ -89,21 +111,15 @@ def main():
         sys.exit(f"no drawn layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
 
     # CHECKS
-    # Vias that did not survive the stream leave the routing layers unjoined.
-    via_numbers = via_layer_numbers(arguments.lyt)
-    via_shapes = 0
-    for index in layout.layer_indexes():
-        if layout.get_info(index).layer in via_numbers:
-            iterator = top.begin_shapes_rec(index)
-            while not iterator.at_end() and via_shapes < 1000:
-                via_shapes += 1
-                iterator.next()
-    if via_shapes < 1000:
-        sys.exit(f"the streamed DEF holds only {via_shapes} via shapes")
+    # A via that the reader can't resolve is dropped with only a warning, which
+    # leaves the routing layers unjoined, so every via that the DEF places must
+    # be defined in a LEF or in the DEF itself.
+    unknown = sorted(placed_vias(arguments.def_file) - defined_vias(arguments.lef + [arguments.def_file]))
+    if unknown:
+        sys.exit(f"{len(unknown)} vias of the DEF are defined nowhere, such as {', '.join(unknown[:5])}")
 
     layout.write(arguments.out)
-    print(f"{arguments.out}: {len(masters)} masters replaced, top cell {top.name}, "
-          f"{len(layout.layer_infos())} layers")
+    print(f"{arguments.out}: {len(masters)} masters replaced, top cell {top.name}")
 
 
 if __name__ == "__main__":
