@@ -1,7 +1,5 @@
 # CLOCK TREE, ROUTING AND HAND-OFF
-# Stages after placement read the placed database from the placement results
-# and write into their own folder. The router's command line comes from the
-# tools include.
+# The placed database is copied in, so these stages never write into the placement results.
 ROUTE_DIR = $(BUILD)/route
 ROUTE_ENV = FLOW_RESULTS=$(abspath $(ROUTE_DIR)) FLOW_THREADS=4 FLOW_SDC=$(abspath $(FUNC_SDC))
 ROUTE_COMMON = flow/config.tcl flow/common.tcl flow/3_0_settings.tcl $(FUNC_SDC)
@@ -12,7 +10,7 @@ define route_stage
 	@$(ROUTE_ENV) $(3) $(PLACE_AND_ROUTE) $(1) > $(ROUTE_DIR)/logs/$(2).log 2>&1 || (rm -f $@; tail -20 $(ROUTE_DIR)/logs/$(2).log; exit 1)
 endef
 
-.PHONY: route-cts route-groute route-route route-eco route-final route-views route-reports route-timing
+.PHONY: route-cts route-groute route-route route-eco route-final route-views route-power
 
 $(ROUTE_DIR)/2_place.odb: $(PNR_DIR)/2_place.odb
 	@mkdir -p $(ROUTE_DIR)

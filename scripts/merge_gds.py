@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Stream a routed DEF to GDS and put the drawn cells in place of their LEF views."""
-
 import argparse
 import os
 import re
@@ -10,7 +8,7 @@ import klayout.db as db
 
 
 def parse_arguments():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Stream a routed DEF and put drawn cells in place of their LEF views.")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--lyt", required=True, help="KLayout technology of the flow platform")
     parser.add_argument("--views", required=True, help="list of 'lef PATH' and 'gds PATH' lines, technology LEF first")
