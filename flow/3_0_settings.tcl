@@ -24,15 +24,6 @@ set hold_margin 0.1
 set slew_margin 20
 set cap_margin 20
 
-# STREAM
-set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
-set macro_gds [list $sram_dir/gds/$snap_macro.gds $sram_dir/gds/$phase_macro.gds]
-
-# ECO
-set eco_hold_margin 0.05
-set shift_sdc $repo_dir/constraints/havel_trk_shift.sdc
-set shift_hold_margin 0.05
-
 # ROUTING
 set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.0}
 # Gcell edges that may stay over their adjusted capacity, by two tracks at most,
@@ -44,6 +35,15 @@ set route_overflow_tracks 2
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+set eco_hold_margin 0.05
+set shift_sdc $repo_dir/constraints/havel_trk_shift.sdc
+set shift_hold_margin 0.05
+
+# STREAM
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set macro_gds [list $sram_dir/gds/$snap_macro.gds $sram_dir/gds/$phase_macro.gds]
 
 proc read_corners {name {corners {slow fast}}} {
   read_lef $::tech_lef
