@@ -1,5 +1,6 @@
 include = "signoff/havel_trk.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/synth/havel_trk.v"
