@@ -56,8 +56,10 @@ Power
 
 The block's supply pins are its TopMetal1 straps, vertical, on VDD and VSS.
 TopMetal2 belongs to the chip. The chip's TopMetal2 straps are expected
-horizontal at a pitch of 200 um on each rail, and sign-off feeds the grid
-only where those straps would land on the block's TopMetal1 straps. The
+horizontal at a pitch of 200 um on each rail, VDD at y = 50 + 200k um and VSS
+at y = 150 + 200k um from the block's origin, and sign-off feeds the grid
+only where those straps land on the block's TopMetal1 straps (190 points a
+rail). The
 block's own static drop must stay within 3% of the supply, as the
 specification demands; the chip's share of the drop adds to it.
 
