@@ -3,6 +3,20 @@ read_corners 5_3_shift_hold
 load_tree_timing
 global_connect
 
+# PORT NET NAMES
+# Port buffers leave the old net with the port's name, and a netlist written
+# from the DEF would join that net to the port. Rename each such net.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename "net_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"
+    incr renamed
+  }
+}
+puts "renamed $renamed nets that carried a port's name"
+
 # LAYOUT AND NETLISTS
 # The netlist is the scan-inserted one that was routed, without fill cells.
 write_db $results/final.odb
