@@ -43,3 +43,12 @@ the functional mode, hold at the fast corner, overflow in global-route tracks.
      - 26
      - 
      - 611,601 at synthesis
+   * - r04
+     - be8fc2b
+     - GDS, whole sign-off
+     - +0.395
+     - 0
+     - +0.094
+     - 6 edges
+     - 0 router
+     - 775,710

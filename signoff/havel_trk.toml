@@ -454,6 +454,12 @@ from = ["rst_core_n", "rst_lane_i_n", "rst_lane_q_n", "rst_host_n"]
 modes = ["shift"]
 reason = "in shift the test bypass gives each reset pin every clear of its own domain, timed from the pin"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["host_wdata[24]", "host_wdata[25]", "host_wdata[26]", "host_wdata[27]", "host_wdata[28]", "host_wdata[29]", "host_wdata[30]", "host_wdata[31]"]
+reason = "no writable register field lies above bit 23, so the top byte of a host write is not stored"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
