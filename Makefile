@@ -96,9 +96,11 @@ check: place
 	$(MAKE) -f flow/stages.mk pnr-check PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)' PNR_RESULTS=$(PNR_DIR)
 
 # SIGN-OFF
-signoff: synth
-	$(MAKE) -f flow/stages.mk pnr-final PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)' PNR_RESULTS=$(PNR_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j 4
+# SIGN-OFF
+# Everything from the placed design to the GDS and hand-off views, the own
+# scan and reset checks, then the whole sign-off run.
+signoff: place route-views route-power xprop scan
+	signoff run $(SIGNOFF_CONFIG) -j 12
 
 FORCE:
 -include flow/route.mk
