@@ -42,9 +42,9 @@ set core_top [expr {$die_height - $core_margin_y}]
 # The spine's pairs stand side by side. A centre gap drew more nets between the
 # bands than its tracks could carry, so its width is left to the east corridor.
 set west_column $core_left
-set east_column [snap_up [expr {$west_column + $macro_width + $macro_gap_x}] $site_width]
+set east_column [snap_up [expr {$west_column + $macro_width + $macro_well_gap}] $site_width]
 set spine_west_column [snap_up [expr {$core_left + $spine_west}] $site_width]
-set spine_east_column [snap_up [expr {$spine_west_column + $macro_width + $macro_gap_x}] $site_width]
+set spine_east_column [snap_up [expr {$spine_west_column + $macro_width + $macro_well_gap}] $site_width]
 
 # ROWS
 # The bands below and above the spine get the same height up to the north row.
@@ -52,7 +52,7 @@ set spine_east_column [snap_up [expr {$spine_west_column + $macro_width + $macro
 # the row's place, which leaves more room between the spine's pin edge and the keep-out.
 set south_row $core_bottom
 set north_row [snap_down [expr {$core_top - $macro_height}] $row_height]
-set back_to_back [snap_up $macro_height $row_height]
+set back_to_back [snap_up [expr {$macro_height + $macro_well_gap}] $row_height]
 set spine_height [expr {$back_to_back + $macro_height}]
 set band [expr {($north_row - $south_row - $macro_height - $spine_height) / 2}]
 set spine_south [snap_down [expr {$south_row + $macro_height + $band}] $row_height]
@@ -77,7 +77,7 @@ place_fixed $spine_south_east $spine_east_column $spine_south R0
 place_fixed $south_west $west_column $south_row MX
 place_fixed $south_east $east_column $south_row MX
 
-set phase_column [snap_up [expr {$east_column + $macro_width + $macro_gap_x}] $site_width]
+set phase_column [snap_up [expr {$east_column + $macro_width + $macro_well_gap}] $site_width]
 place_fixed [lindex $phase 0] $phase_column $south_row MX
 
 # WEST CORRIDOR

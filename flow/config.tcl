@@ -59,8 +59,11 @@ set max_route_layer Metal5
 
 # MACROS
 set macro_halo 10.0
-set macro_gap_x 0.96                  ;# two sites between macros side by side
-set spine_west 60.0                   ;# west corridor, core edge to spine
+set spine_west 59.0                   ;# west corridor, core edge to spine
+# A macro's NWell runs out to its edges, and the deck cannot tie a black box's
+# wells, so it takes the wells of two macros as different nets. Macros side by
+# side and back to back therefore stand apart by at least the PWell width of rule NW.b1.
+set macro_well_gap 1.8
 
 # POWER GRID
 set rail_width 0.44
