@@ -551,14 +551,15 @@ as it planned for 24 taps. The rest follows the data flow:
      - Extent (y, um)
      - Contents
    * - upper band
-     - 1008 to 1614
+     - 1012 to 1614
      - wrappers of the spine's upper pair, register block, MAC status logic
    * - spine
-     - 624 to 1008
+     - 624 to 1012
      - four snapshot macros in two side-by-side pairs, the lower pair R0
-       with pins south, the upper pair MX with pins north, from x = 80 um
+       with pins south, the upper pair MX with pins north, from x = 79 um,
+       5.22 um between the pairs and 2.24 um between the macros of a pair
    * - lower band
-     - 214 to 624, 412 um
+     - 214 to 624, 410 um
      - wrappers of four macros, correlator, tracker, and the combiner by the
        MAC pins in the west
    * - south row
@@ -573,6 +574,9 @@ as it planned for 24 taps. The rest follows the data flow:
   pairs, overflowed global routing by 6,665 tracks, mostly in that gap and in
   the west corridor (run r02). Without the gap the east corridor widens and
   the overflow fell to 97 tracks (run r03).
+- Macros stand at least 1.8 um apart. Sign-off keeps a black box's NWell
+  where another macro lies within 3 um and cannot tie it, so narrower gaps
+  read as PWell between wells of different nets (rule NW.b1, run r04).
 - The correlator and tracker sit in the lower band, which faces four of the
   six macros, and write the upper pair through the east corridor. The read
   multiplexer also sits in the lower band, so 128 read bits of the upper pair
