@@ -9,42 +9,32 @@ read_spef $results/5_1_route.spef
 report_stage_slack 5_2_eco_slack.rpt "routed, extracted" -new
 
 # ECO ROUND
-# Only endpoints that miss on the extracted wires are mended, and only the
-# nets that the edits touch are routed again.
-set misses 0
+# Drivers whose routed load or slew comes within the margin of its limit, and
+# endpoints that miss on the extracted wires, are mended, and only the nets
+# that the edits touch are routed again. Sign-off extracts the slow corner
+# with 1.12 times the nominal capacitance, so the margins of 20% cover it on
+# these nominal wires.
 file delete -force $results/reports/5_2_eco_drc.rpt
-foreach scene [sta::scenes] {
-  foreach side {-max -min} {
-    if {[worst_slack $side -scene [$scene name]] < 0.0} {
-      incr misses
-    }
-  }
-}
-if {$misses > 0} {
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0.0
-  repair_timing -hold -hold_margin $eco_hold_margin
-  detailed_placement
-  global_route -end_incremental
-  repair_antennas $antenna_cell -ratio_margin $antenna_margin
-  detailed_route -output_drc $results/reports/5_2_eco_drc.rpt -verbose 1
-  filler_placement $fill_cells
-  check_placement -verbose
-}
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+global_route -end_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_route -output_drc $results/reports/5_2_eco_drc.rpt -verbose 1
+filler_placement $fill_cells
+check_placement -verbose
 check_supplies
 check_antennas -report_file $results/reports/5_2_eco_antenna.rpt
 global_connect
 write_stage 5_2_eco
 
 # EXTRACTED TIMING
-if {$misses > 0} {
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $results/5_2_eco.spef
-  read_spef $results/5_2_eco.spef
-} else {
-  file copy -force $results/5_1_route.spef $results/5_2_eco.spef
-}
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/5_2_eco.spef
+read_spef $results/5_2_eco.spef
 report_stage_slack 5_2_eco_slack.rpt "after the ECO round"
 set report [open $results/reports/5_2_eco_slack.rpt a]
 puts $report "router violations: [router_violations $results/reports/5_2_eco_drc.rpt]"
