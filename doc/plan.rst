@@ -569,7 +569,7 @@ as it planned for 24 taps. The rest follows the data flow:
 
 - The east corridor, 294 um wide beside the spine, holds the lanes, FIFOs,
   resampler and rotator by the lane pins, and carries the traffic between the
-  bands. The west corridor (60 um) is kept free of cells for wires.
+  bands. The west corridor (59 um) is kept free of cells for wires.
 - The first placement, with eight macros and a 60 um gap between the spine's
   pairs, overflowed global routing by 6,665 tracks, mostly in that gap and in
   the west corridor (run r02). Without the gap the east corridor widens and

@@ -52,3 +52,12 @@ the functional mode, hold at the fast corner, overflow in global-route tracks.
      - 6 edges
      - 0 router
      - 775,710
+   * - r05
+     - 7e2c740
+     - GDS, whole sign-off, ECO
+     - +0.283
+     - 0
+     - +0.099
+     - 1 edge
+     - 0
+     - 772,239

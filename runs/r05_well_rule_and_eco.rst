@@ -16,8 +16,8 @@ macros now stand at least 1.8 um apart: 2.24 um within a pair and 5.22 um
 between the pairs, with the spine's west column 0.96 um further west so that
 the east corridor keeps its width (commit ``7e2c740``). A DRC of a crop
 around the spine reproduced the markers on the old GDS and found none on the
-new one. In the next whole run the main deck, the well checks and the extra
-rules that had finished reported no marker.
+new one. The next whole sign-off run, on this layout, found no marker of any
+of the deck's rules over the whole die.
 
 The same run failed the electrical check on two flop outputs::
 
@@ -40,13 +40,24 @@ then re-routes only the touched nets (commit after ``7e2c740``). It resized
      - After
    * - DRC markers (NW.b1)
      - 527
-     - 0 in the finished decks
+     - 0, whole die
    * - electrical, pins over their load limit
      - 2
-     - 0 (``--only electrical,slack`` on the ECO layout)
+     - 0 (``--only electrical,slack,routing,antenna,structure,equiv`` on the
+       ECO layout, all passed)
    * - setup, slow corner, sign-off
      - +0.395 ns
      - +0.283 ns
    * - hold, sign-off
      - +0.094 ns
      - +0.099 ns
+
+That whole run (figures in ``runs/signoff.csv``) passed every check but
+electrical, which the ECO then mended. It also recorded a core clock skew of
+0.53 ns at the slow corner, against 0.17 ns before the macros moved and a
+limit of 0.6 ns. One clock buffer of the snapshot write clock sits above the
+spine and drives leaves on both sides, so its net runs about 2.4 mm around the
+spine. Clock clusters that span the spine should be kept apart.
+
+The ECO layout has not had a whole sign-off run: DRC, LVS, gate-level
+simulation, power and drop were last run on the layout before the ECO.
