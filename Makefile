@@ -23,11 +23,11 @@ STAMP = python3 scripts/stamp.py
 
 include tools/tools.mk
 
-.PHONY: all ci lint units bench synth place eqcheck early check signoff FORCE
+.PHONY: all ci lint units bench synth place equivalence early check signoff FORCE
 
 all: ci
 
-ci: lint units bench synth xprop place scan eqcheck early check
+ci: lint units bench synth xprop place scan equivalence early check
 
 # LINT
 # Kit models are copied with a final newline, without which the waivers of
@@ -67,7 +67,7 @@ place: synth
 # EQUIVALENCE
 # The placed netlist against the RTL, with shift off and the scan outputs
 # taken off both sides, since the RTL ties them low.
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 $(EQ_DIR)/inputs.sha: place FORCE
 	@$(STAMP) $@ $(PLACED_NETLIST) $(SYNTH_DIR)/$(TOP).v $(RTL_FILES) $(EQ_TOOL_FILES) -- $(EQ_REFERENCE) $(EQ_JOB) $(TOOL_VERSIONS)
