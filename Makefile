@@ -104,6 +104,7 @@ signoff: place route-views route-power xprop scan
 
 FORCE:
 -include flow/route.mk
+-include flow/views.mk
 
 # OWN CHECKS OF SCAN AND RESET
 -include tests/tests.mk
