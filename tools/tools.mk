@@ -9,7 +9,7 @@ SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # Versions go into every stamp, so a new tool redoes its stage
-TOOL_VERSIONS = $(shell gatesyn --version; laypnr -version; poppy --version; eqcheck --version)
+TOOL_VERSIONS := $(shell gatesyn --version; laypnr -version; poppy --version; eqcheck --version)
 
 # SYNTHESIS
 SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(TOP) $(RTL_FILES)
