@@ -62,7 +62,7 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 
 # PLACEMENT
 place: synth
-	$(MAKE) -f flow/stages.mk pnr-place PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)' PNR_RESULTS=$(PNR_DIR)
+	$(MAKE) -f flow/stages.mk pnr-place PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)' TOOL_VERSIONS='$(TOOL_VERSIONS)' PNR_RESULTS=$(PNR_DIR)
 
 # EQUIVALENCE
 # The placed netlist against the RTL, with shift off and the scan outputs
@@ -93,7 +93,7 @@ $(SIGNOFF_WORK)/early/pass: $(SIGNOFF_WORK)/early.sha
 
 # FLOORPLAN AND SCAN TARGETS
 check: place
-	$(MAKE) -f flow/stages.mk pnr-check PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)' PNR_RESULTS=$(PNR_DIR)
+	$(MAKE) -f flow/stages.mk pnr-check PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)' TOOL_VERSIONS='$(TOOL_VERSIONS)' PNR_RESULTS=$(PNR_DIR)
 
 # SIGN-OFF
 # SIGN-OFF
