@@ -96,14 +96,17 @@ check: place
 	$(MAKE) -f flow/stages.mk pnr-check PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)' TOOL_VERSIONS='$(TOOL_VERSIONS)' PNR_RESULTS=$(PNR_DIR)
 
 # SIGN-OFF
-# SIGN-OFF
 # Everything from the placed design to the GDS and hand-off views, the own
-# scan and reset checks, then the whole sign-off run.
-signoff: place route-views route-power xprop scan
-	signoff run $(SIGNOFF_CONFIG) -j 12
+# floorplan, scan, reset, clock and capture checks, then the whole sign-off
+# run with the release bars. Its figures go into runs/signoff.csv.
+SIGNOFF_FLAGS = --release --record
+
+signoff: place check route-views route-power route-reports xprop scan scan-final
+	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS)
 
 FORCE:
 -include flow/route.mk
+-include flow/reports.mk
 -include flow/views.mk
 
 # OWN CHECKS OF SCAN AND RESET

@@ -47,4 +47,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/
 report_design_area > $results/reports/final_area.rpt
 set report_stage final
 source $repo_dir/scripts/clock_report.tcl
-source $repo_dir/scripts/lane_capture_report.tcl

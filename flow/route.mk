@@ -72,7 +72,7 @@ $(ROUTE_DIR)/5_3_shift_hold.odb: $(ROUTE_DIR)/5_3_shift_hold.sha
 	$(call route_stage,flow/5_3_shift_hold.tcl,5_3_shift_hold)
 
 $(ROUTE_DIR)/final.sha: $(ROUTE_DIR)/5_3_shift_hold.odb FORCE
-	@$(STAMP) $@ flow/6_1_final.tcl scripts/clock_report.tcl scripts/lane_capture_report.tcl $(ROUTE_COMMON) $< -- $(ROUTE_WORDS)
+	@$(STAMP) $@ flow/6_1_final.tcl scripts/clock_report.tcl $(ROUTE_COMMON) $< -- $(ROUTE_WORDS)
 
 $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/final.sha
 	$(call route_stage,flow/6_1_final.tcl,6_1_final)
@@ -91,7 +91,7 @@ $(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final_gds.sha
 	@tail -1 $(ROUTE_DIR)/logs/6_2_gds.log
 
 route-final: $(ROUTE_DIR)/final.gds
-	@cat $(ROUTE_DIR)/reports/final_slack.rpt $(ROUTE_DIR)/reports/final_clocks.rpt $(ROUTE_DIR)/reports/final_lane_capture.rpt
+	@cat $(ROUTE_DIR)/reports/final_slack.rpt $(ROUTE_DIR)/reports/final_clocks.rpt
 
 # SUPPLY FEED POINTS
 # Written into the sign-off configuration from the final grid.

@@ -1,14 +1,19 @@
 VERIF_DIR = $(BUILD)/verif
 STITCH_REPORT = $(PNR_DIR)/reports/2_2_stitch.rpt
 
-.PHONY: scan xprop
+.PHONY: scan scan-final xprop
 
 # SCAN SHIFT
-# A pattern through every chain of the placed, stitched netlist, with chain
-# lengths from the stitching report
+# A pattern through every chain of the stitched netlist, with chain lengths
+# traced in the netlist and held to the stitching report. The routed netlist
+# is run too, since hold and ECO buffers sit on the links.
 scan: $(PLACED_NETLIST) $(STITCH_REPORT)
 	WORK_DIR=$(VERIF_DIR)/scan SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
 	  bash tests/scan/run.sh $(PLACED_NETLIST) $(STITCH_REPORT)
+
+scan-final: $(ROUTE_DIR)/final.odb $(STITCH_REPORT)
+	WORK_DIR=$(VERIF_DIR)/scan_final SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
+	  bash tests/scan/run.sh $(ROUTE_DIR)/final.v $(STITCH_REPORT)
 
 # FOUR-STATE RESET
 # The RTL, then the synthesized netlist

@@ -18,20 +18,25 @@ for file in "$netlist" "$report"; do
   fi
 done
 netlist=$(realpath "$netlist")
+mkdir -p "$work"
+work=$(realpath "$work")
 
-# Chain lengths from the stitching report, one line per chain
+# Chains as traced in the netlist, which must match the stitching report
+if ! python3 "$root/tests/scan/chains.py" "$netlist" "$report" \
+    "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" > "$work/chains.rpt"; then
+  cat "$work/chains.rpt"
+  exit 1
+fi
+cat "$work/chains.rpt"
 lengths=()
 for chain in 0 1 2 3 4 5 6 7; do
-  flops=$(awk -v chain="$chain" '$1 == "chain" && $2 == chain && $5 == "flops," { print $4 }' "$report")
+  flops=$(awk -v chain="$chain" '$1 == chain { print $2 }' "$work/chains.rpt")
   if ! [[ "$flops" =~ ^[0-9]+$ ]]; then
-    echo "no flop count for chain $chain in $report"
+    echo "no flop count for chain $chain in $work/chains.rpt"
     exit 1
   fi
   lengths+=("+length$chain=$flops")
 done
-
-mkdir -p "$work"
-work=$(realpath "$work")
 cat > "$work/files.f" <<LIST
 $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
 $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
