@@ -1,44 +1,208 @@
 Integration notes
 =================
 
-Havel-TRK is hardened as one flat block and delivered with GDS, LEF, Liberty
-for each corner, the scan-inserted netlist, SPEF and the constraints of both
-modes. These notes list what the chip must provide and how the block is
-brought up.
+Havel-TRK is one flat hard block of 1964.16 x 1636.74 um in IHP SG13G2. It
+routes on Metal1 to Metal5, carries its supply grid up to TopMetal1 and
+leaves TopMetal2 to the chip. A square keep-out in its north-east corner is
+left to the chip for the synthesizer's loop filter. These notes give what the
+chip must provide at the block's pins, how the host brings the block up, and
+how each hand-off view was made.
 
-Clocks and resets
------------------
+Pins
+----
 
-- ``clk_core`` comes from the synthesizer divided by 4 and enters at the north
-  edge, in the slot west of the keep-out. The chip's loop filter sits in the
-  keep-out, so no chip-level wire may enter it either.
-- ``clk_lane_i`` and ``clk_lane_q`` are forwarded by the sub-ADCs with their
-  data, which must be launched on the falling edge and valid 1.5 ns either
-  side of each rising edge at the block's pins.
-- ``clk_host`` is the host MCU's 32 MHz clock.
-- The four resets may be asserted at any time and in any order. Each is
-  released through a synchronizer of its own domain inside the block.
+The lanes enter on the east side below the keep-out, with lane I above lane
+Q. ``clk_core`` and ``rst_core_n`` enter on the north side in the slot west
+of the keep-out, the MAC ports on the west side, and the register and test
+ports on the south side east of the south row of SRAMs. Every signal pin is
+0.72 x 0.2 um on Metal3 (east and west) or 0.2 x 0.72 um on Metal2 or Metal4
+(north and south). The table below is written from the final layout by
+``scripts/pin_table.py`` (``make pin-table``), and ``make route-views`` fails
+when it no longer matches the layout.
+
+.. include:: pins.rst
+
+Clocks
+------
+
+All four clocks are asynchronous to each other, and the block needs no phase
+relation between them. Each enters at its own pin and has its own tree inside
+the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Side
+     - Source
+     - Functional mode
+     - Scan shift
+   * - ``clk_core``
+     - north
+     - synthesizer divided by 4
+     - 124.8 MHz (8.0128 ns)
+     - 25 MHz (40 ns) from the tester
+   * - ``clk_lane_i``, ``clk_lane_q``
+     - east
+     - forwarded by each sub-ADC with its data, at any phase
+     - 124.8 MHz (8.0128 ns)
+     - 25 MHz (40 ns) from the tester
+   * - ``clk_host``
+     - south
+     - host MCU
+     - 32 MHz (31.25 ns)
+     - 25 MHz (40 ns) from the tester
+
+Lane data are launched on the falling edge of the lane clock and must be
+valid 1.5 ns either side of each rising edge at the block's pins. The chip
+must route each lane's clock and its 24 data bits so that this window holds
+at the pins. The capture flops sit at the pins on a short local tree, which
+leaves this margin to the window in run r05 (from
+``scripts/lane_capture_report.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Corner
+     - Insertion (ns)
+     - Setup margin (ns)
+     - Hold margin (ns)
+   * - I
+     - slow
+     - 1.125
+     - 1.556
+     - 0.868
+   * - I
+     - fast
+     - 0.506
+     - 1.424
+     - 1.169
+   * - Q
+     - slow
+     - 0.988
+     - 1.462
+     - 0.964
+   * - Q
+     - fast
+     - 0.429
+     - 1.360
+     - 1.232
+
+The core tree has an insertion of 2.07 ns at the slow corner and 1.11 ns at
+the fast one, with a mean arrival at the registers of 1.52 ns and 0.69 ns
+(run r05, ``scripts/clock_report.tcl``). The host tree is 0.45 ns and
+0.20 ns. The Liberty views carry these insertions as clock-tree arcs, so a
+chip that balances its own registers against the block's reads them there.
+
+Resets
+------
+
+Each domain has its own active-low reset pin: ``rst_core_n``,
+``rst_lane_i_n``, ``rst_lane_q_n`` and ``rst_host_n``. A reset may be
+asserted at any time, in any order and without a running clock, since it
+clears its domain's registers at once. It is released through a two-flop
+synchronizer of its own domain, so the domain leaves reset at the second
+rising edge of its clock after the pin rises. The chip must therefore keep
+that clock running for the release to take effect. The pins need no timing
+against the clocks on release, because the synchronizers take care of it.
+On assertion the constraints bound the path from each pin to its
+synchronizer to one core period.
+
+The testbench checks reset pulses of 30 ns on a lane, 12 core cycles on the
+core and 100 ns on the host, with the clocks running. Shorter pulses are not
+verified, so the chip should hold each reset at least that long.
+
+A domain's flops are cleared only by its own reset. Another domain's reset
+reaches it only as a synchronized level that acts at one of its clock edges.
+A reset of one domain alone does the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+     - After release
+   * - core
+     - Every core register and all status clear, Q_OFFSET returns to 0 and
+       the tracker is disarmed. ``sts_ready``, ``cir_valid``, ``trk_valid``
+       and ``host_ack`` stay low until the core has left reset. The one
+       exception is an access that the core had already carried out, which
+       can still be acknowledged at the first two host edges, with the data
+       read before the reset.
+     - No access starts in the first 16 core cycles, and a pending access
+       waits for them. The host repeats the bring-up procedure.
+   * - lane I or Q
+     - The lane stops writing its FIFO. The core flushes both FIFOs, sets
+       LANE_I_ERR or LANE_Q_ERR, drops ``trk_lock`` from the fourth core
+       edge after the pin falls, disarms the tracker and marks a CIR in
+       progress bad. An STS in progress still runs to ``cir_last``.
+     - STATUS.LANE_I_RESET or LANE_Q_RESET clears once the core sees the
+       lane running. The host repeats the bring-up procedure.
+   * - host
+     - The host side of the register port clears and ``host_ack`` stays
+       low. An access already passed to the core finishes there, and no new
+       one starts. Core registers keep their values.
+     - Accesses resume, and nothing needs to be set again.
+
+At power-up the four resets may be released in any order. The host starts
+the bring-up procedure once all four are released.
 
 Bring-up
 --------
 
 After any lane or core reset the pairing of I and Q words is unknown, since
-the FIFOs start at unrelated lane edges. The host sets it as follows:
+the two FIFOs start at unrelated lane edges. The host finds the Q word offset
+with the ADCs on their ramp test pattern, in which every lane word carries a
+24-bit count of its sample instant and both sub-ADCs count the same instants.
+The registers involved are these (the interface description has every
+field):
 
-1. Put both sub-ADCs into their ramp test pattern, so that consecutive words
-   carry consecutive counts.
-2. Wait at least 32 core cycles, then write CTRL.CAPTURE.
-3. Read LANE_I_WORD and LANE_Q_WORD. The Q count less the I count, in
-   words, is the pairing error ``e``.
-4. Write ``Q_OFFSET - e`` to Q_OFFSET. The result must lie between -1 and
-   +1; otherwise reset both lanes together and start again.
-5. Capture and read once more to confirm that the words now carry equal
-   counts, then return the ADCs to normal data.
-6. Program STS_CFG, CHANNEL, LOOP_GAIN, PPM_INIT, PROMPT and LOCK_MIN, and
-   write CTRL.ARM. Read STATUS: ARMED must be set and ARM_REFUSED clear.
+.. list-table::
+   :header-rows: 1
 
-The tracker then stays armed for any number of STSs. A lane reset disarms
-it, and the procedure must be repeated from step 1.
+   * - Addr
+     - Register
+     - Used for
+   * - 0x01
+     - CTRL
+     - ``[0]`` ARM, ``[2]`` CLEAR, ``[3]`` CAPTURE
+   * - 0x02
+     - STATUS
+     - ``[0]`` ARMED, ``[8]`` ARM_REFUSED, ``[9]`` FIFO_ERR
+   * - 0x08
+     - Q_OFFSET
+     - ``[1:0]`` Q word offset, -1, 0 or +1 in two's complement
+   * - 0x0C
+     - LANE_I_WORD
+     - I word captured by CAPTURE
+   * - 0x0D
+     - LANE_Q_WORD
+     - Q word paired with it
+   * - 0x0F
+     - LEVEL
+     - ``[4:0]`` I FIFO level, ``[12:8]`` Q FIFO level
+
+The procedure is:
+
+1. Put both sub-ADCs into the ramp pattern.
+2. Wait until LEVEL shows at least 4 words in each FIFO, the least that
+   arming accepts. The block centres both FIFOs at 6 words while no STS
+   runs.
+3. Write CTRL.CLEAR and then CTRL.CAPTURE. If STATUS.FIFO_ERR is set after
+   that, a FIFO was empty and the capture must be repeated.
+4. Read LANE_I_WORD and LANE_Q_WORD. The Q count less the I count is the
+   pairing error ``e`` in words.
+5. Write ``Q_OFFSET - e`` to Q_OFFSET. The result must lie between -1 and
+   +1. Otherwise reset both lanes together and start again from step 2.
+6. Capture and read once more to confirm that both words carry the same
+   count, then return the ADCs to normal data.
+7. Write CTRL.CLEAR, program STS_CFG, CHANNEL, LOOP_GAIN, PPM_INIT, PROMPT
+   and LOCK_MIN, and write CTRL.ARM. STATUS must then show ARMED set and
+   ARM_REFUSED clear.
+
+The tracker then stays armed for any number of STSs. A host reset alone
+keeps the offset and the arming.
 
 MAC
 ---
@@ -46,27 +210,342 @@ MAC
 - ``sts_start`` is honoured only while the tracker is armed and idle. The MAC
   must not raise it again before ``cir_last`` of the previous STS.
 - Polarity bytes may be sent from the cycle after ``sts_start`` and must stay
-  ahead of the pulses that use them (see the interface description).
+  ahead of the pulses that use them, as the interface description states.
 - The CIR of an STS during which STATUS.CIR_BAD was set must be discarded.
   The host reads STATUS after ``cir_last``.
 - CHIP0 gives the lane word of chip 0, for the ranging timestamp.
 
+Port budgets
+------------
+
+The block was closed to these budgets, which the constraints
+(``constraints/havel_trk_func.sdc`` and ``havel_trk_shift.sdc``) state.
+Input and output delays count from the mean clock arrival at the block's port
+registers, as sign-off measures them, except the lane data, which count from
+the lane clock pin. Every input is driven by an ``sg13g2_buf_4`` and every
+output drives 10 fF. The derate is 5% early and late on cells and nets.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, min and max (ns)
+     - Output delay, min and max (ns)
+   * - ``lane_i_data``
+     - ``clk_lane_i``, at the pin
+     - 1.5, 6.5128
+     - 
+   * - ``lane_q_data``
+     - ``clk_lane_q``, at the pin
+     - 1.5, 6.5128
+     - 
+   * - ``sts_start``, ``sts_valid``, ``sts_data``, ``cir_ready``
+     - ``clk_core``
+     - 0, 4.0
+     - 
+   * - ``sts_ready``, ``cir_valid``, ``cir_data``, ``cir_last``,
+       ``trk_valid``, ``trk_ppm``, ``trk_lock``
+     - ``clk_core``
+     - 
+     - 0, 3.6
+   * - ``host_req``, ``host_we``, ``host_addr``, ``host_wdata``
+     - ``clk_host``
+     - 0, 17.0
+     - 
+   * - ``host_ack``, ``host_rdata``
+     - ``clk_host``
+     - 
+     - 0, 17.0
+   * - ``scan_in``, ``scan_out`` of chains 0 to 4, 5, 6 and 7
+     - ``clk_core``, ``clk_lane_i``, ``clk_lane_q``, ``clk_host``
+     - 0, 4.0 (no path, see below)
+     - 0, 3.6
+   * - ``rst_core_n``, ``rst_lane_i_n``, ``rst_lane_q_n``, ``rst_host_n``
+     - none
+     - at most 8.0128 to the synchronizer, no hold
+     - 
+   * - ``scan_en``, ``test_mode``
+     - 
+     - held at 0
+     - 
+
+Setup uncertainty is 0.24 ns on ``clk_core`` and the lane clocks and 0.9 ns
+on ``clk_host``, and hold uncertainty 0.05 ns on all four. With ``scan_en``
+low a scan input reaches only the deselected scan data pin of its chain's
+first flop, so those paths are cut in this mode and timed in shift.
+
+.. list-table:: Scan shift mode, all clocks at 40 ns
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, min and max (ns)
+     - Output delay, min and max (ns)
+   * - ``rst_core_n``, ``sts_start``, ``sts_valid``, ``sts_data``,
+       ``cir_ready``, ``scan_in[4:0]``
+     - ``clk_core``
+     - 0, 10.0
+     - 
+   * - ``sts_ready``, ``cir_valid``, ``cir_data``, ``cir_last``,
+       ``trk_valid``, ``trk_ppm``, ``trk_lock``, ``scan_out[4:0]``
+     - ``clk_core``
+     - 
+     - 0, 10.0
+   * - ``rst_lane_i_n``, ``lane_i_data`` and ``scan_in[5]`` in,
+       ``scan_out[5]`` out
+     - ``clk_lane_i``
+     - 0, 10.0
+     - 0, 10.0
+   * - ``rst_lane_q_n``, ``lane_q_data`` and ``scan_in[6]`` in,
+       ``scan_out[6]`` out
+     - ``clk_lane_q``
+     - 0, 10.0
+     - 0, 10.0
+   * - ``rst_host_n``, ``host_req``, ``host_we``, ``host_addr``,
+       ``host_wdata`` and ``scan_in[7]`` in, ``host_ack``, ``host_rdata``
+       and ``scan_out[7]`` out
+     - ``clk_host``
+     - 0, 10.0
+     - 0, 10.0
+   * - ``scan_en``, ``test_mode``
+     - 
+     - held at 1
+     - 
+
+Uncertainty and derates are as in the functional mode. In shift the reset
+pins are timed as data of their own domain, since ``test_mode`` gives each
+of them every clear of its domain.
+
+Keep-out
+--------
+
+The keep-out is a square of 409.185 um in the north-east corner of the block,
+from (1554.975, 1227.555) um to the die corner at (1964.16, 1636.74) um. It
+is a quarter of the die height on a side. The block puts no cells, no signal
+wires and no grid into it, and blocks Metal1 to TopMetal1 there in its own
+layout.
+
+The chip places the synthesizer's loop filter in the keep-out and may route
+to it on any layer. The abstract leaves the keep-out free on every layer and
+describes the block's L-shaped outline on the OVERLAP layer, so a placer that
+reads that layer lets the filter overlap the block's bounding box. The
+block's shapes can reach the keep-out's edges, so the chip must keep the
+kit's spacing to them as to any block edge. The core clock pin lies about
+30 um west of the keep-out, and the lane pins lie on the east side below it.
+
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, vertical, on VDD and VSS.
-TopMetal2 belongs to the chip. The chip's TopMetal2 straps are expected
-horizontal at a pitch of 200 um on each rail, VDD at y = 50 + 200k um and VSS
-at y = 150 + 200k um from the block's origin, and sign-off feeds the grid
-only where those straps land on the block's TopMetal1 straps (190 points a
-rail). The
-block's own static drop must stay within 3% of the supply, as the
-specification demands; the chip's share of the drop adds to it.
+The block has one supply, VDD and VSS, and its supply pins are its TopMetal1
+straps, listed with the pins above. Inside, Metal1 rails feed the cells,
+Metal5 straps of 2.0 um at a pitch of 120.96 um run horizontally over the
+rows, Metal5 straps at 30.24 um cross the SRAMs' Metal4 supply pins, and the
+TopMetal1 straps run vertically from y = 22.46 um up to the top of the core,
+or up to the keep-out where they lie beneath it. TopMetal2 belongs to the
+chip.
 
-Test
-----
+We expect the chip's TopMetal2 straps to run horizontally at a pitch of
+200 um on each rail, VDD at y = 50 + 200k um and VSS at y = 150 + 200k um
+from the block's origin. They feed the block only where they land on its
+TopMetal1 straps of the same net, which gives 190 feed points a rail.
+``flow/6_3_power_sources.tcl`` writes those points into the sign-off
+configuration, and sign-off feeds the grid there and nowhere else. Straps at
+other offsets but the same pitch should give a similar drop. A wider pitch
+was not analysed.
 
-Scan test uses eight chains, stitched after placement: chains 0 to 4 in the
-core domain, 5 in lane I, 6 in lane Q and 7 in the host domain. Shift runs at
-40 ns on all four clocks with ``scan_en`` and ``test_mode`` high. With
-``test_mode`` high every clear follows its own reset pin.
+The specification gives the block 3% of the supply for its own static drop
+on each rail, counted from those landing points. The chip's own drop down to
+the landing points adds to it, so the chip's IR budget must leave that 3% to
+the block.
+
+.. Figures of the last whole sign-off run. Each later run replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - static drop, worst rail
+     - 3% of the supply
+     - 0.15% (1.8 mV)
+     - sign-off, r05, layout before the ECO
+   * - power at the workload, typical corner
+     - 
+     - 45.6 mW
+     - sign-off, r05, layout before the ECO
+
+Scan test
+---------
+
+Every one of the 5,884 flops is a scan flop (``sg13g2_sdfrbpq_1`` or
+``_2``), and the chains are stitched by location after the first global
+placement. Each chain stays within one clock domain, starts with its
+falling-edge flops and never ends on a synchronizer's first stage. The clock
+gates (``sg13g2_slgcp_1``) take ``scan_en`` as their test enable, so every
+gated clock runs during shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Falling-edge flops
+     - Ports
+   * - 0
+     - ``clk_core``
+     - 984
+     - 96
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1
+     - ``clk_core``
+     - 985
+     - 97
+     - ``scan_in[1]``, ``scan_out[1]``
+   * - 2
+     - ``clk_core``
+     - 984
+     - 96
+     - ``scan_in[2]``, ``scan_out[2]``
+   * - 3
+     - ``clk_core``
+     - 985
+     - 97
+     - ``scan_in[3]``, ``scan_out[3]``
+   * - 4
+     - ``clk_core``
+     - 985
+     - 97
+     - ``scan_in[4]``, ``scan_out[4]``
+   * - 5
+     - ``clk_lane_i``
+     - 443
+     - 0
+     - ``scan_in[5]``, ``scan_out[5]``
+   * - 6
+     - ``clk_lane_q``
+     - 443
+     - 0
+     - ``scan_in[6]``, ``scan_out[6]``
+   * - 7
+     - ``clk_host``
+     - 75
+     - 0
+     - ``scan_in[7]``, ``scan_out[7]``
+
+The lengths are those of the stitching report of the placed design
+(``2_2_stitch.rpt``). The longest chain needs 985 shift cycles, 39.4 us at
+25 MHz.
+
+- In the functional mode ``test_mode`` and ``scan_en`` must both be held
+  low.
+- To shift, the tester holds ``test_mode`` and ``scan_en`` high and clocks
+  all four domains at 40 ns from their pins. ``test_mode`` drives every
+  clear straight from its domain's reset pin, bypassing the synchronizers and
+  the cross-domain clears, so the tester controls every reset.
+- To capture, the tester keeps ``test_mode`` high and drops ``scan_en``.
+  Capture is not a timed mode of the block (see below).
+
+Hand-off views
+--------------
+
+``make route-views`` builds every view from the final database into
+``build/route/views``, checks them and writes ``MANIFEST.txt`` there, which
+gives each file, the flow stage that made it, its size and its sha256. Views
+are built, not committed. Each rule depends on a stamp of its inputs'
+content, so a view is made again only when an input changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - How it is made
+     - What it leaves out
+   * - layout
+     - ``final.gds``
+     - the final DEF streamed with the platform's layer map, with the kit's
+       drawn cells and SRAMs in place of their LEF views
+     - density fill and any seal ring
+   * - abstract
+     - ``havel_trk.lef``
+     - the router's abstract of the final database, with every pin as
+       routed and its antenna areas. Its obstruction is replaced by the die
+       less the keep-out on Metal1 to TopMetal1, and the same outline goes
+       on OVERLAP.
+     - the block's inner shapes, which the obstruction covers whole
+   * - timing
+     - ``havel_trk_slow_1p08V_125C.lib``, ``_typ_1p20V_25C``,
+       ``_fast_1p32V_m40C``
+     - an extracted timing model a corner, each in a session with that
+       corner's libraries and parasitics alone, from the functional
+       constraints less their ``set_driving_cell`` lines
+     - the shift mode, clock uncertainty, power, and the port budgets
+   * - netlist
+     - ``final.v``, ``final_pg.v``
+     - the scan-inserted netlist as routed, the second with supply pins
+     - fill cells
+   * - parasitics
+     - ``havel_trk_slow_1p08V_125C.spef``, ``_typ_1p20V_25C``,
+       ``_fast_1p32V_m40C``
+     - the final extraction, scaled for slow and fast as below
+     - a calibrated slow or fast rule set, which the kit lacks
+   * - constraints
+     - ``havel_trk_func.sdc``, ``havel_trk_shift.sdc``
+     - each mode's constraints as timed after the tree at the slow corner,
+       flattened to the netlist's pins
+     - nothing, but they name the block's registers as reference pins, so
+       they serve only with its netlist
+
+The kit has one calibrated extraction rule set, the nominal one, which the
+flow platform also ships and the final stage extracts with. Its minimum and
+maximum rule sets, made with open tools, put the total wire capacitance of
+the r05 layout at 0.888 and 1.114 times their own nominal set, and the total
+resistance at 0.886 and 1.114 times. The slow parasitics are therefore the
+nominal ones with every resistance and capacitance times 1.11, and the fast
+ones times 0.89. The typical file is the nominal extraction itself.
+
+The timing models hold setup and hold arcs at every timed input,
+clock-to-output arcs at every output, the insertion, minimum period and pulse
+width of each clock, and a single setup arc on each reset pin, which stands
+for the bound on its assertion. ``scan_en``, ``test_mode``, the scan inputs
+and ``host_wdata[31:24]``, which no register stores, have no arcs. The models
+are the block as built, not its budgets. At the lane pins they ask for data
+stable from 0.33 to 0.56 ns after the rising edge on lane I and from 0.11 to
+0.32 ns on lane Q, at the slow corner with sharp edges (views of the r05
+layout), well inside the 1.5 ns either side that the ADC gives. The timing
+tool leaves out path exceptions with ``-through`` or ``-to``, which here are
+the bounds on the crossings inside the block, so the models are at worst
+tighter than the block.
+
+``scripts/check_views.py`` holds the abstract to the final DEF, shape for
+shape on every pin, with the supply pins on TopMetal1 alone and the
+obstruction exactly the die less the keep-out. It checks that each Liberty
+file has every signal pin with its direction and the arcs listed above
+against the right clock, and that every clock-to-output and clock insertion
+falls from slow through typical to fast. The functional constraints as
+written from the r05 layout, read back with the nominal parasitics at the
+slow corner, give the final stage's slack again (setup +0.581 ns, hold
++0.323 ns against +0.324 ns).
+
+Not checked at block level
+--------------------------
+
+- The chip's TopMetal2 straps themselves. The drop figure holds only for
+  feed points as described under Power.
+- Density after the chip's fill, since the block's GDS holds none.
+- Capture cycles of scan test. Only the functional and shift modes are
+  timed, and capture across clock domains must be masked by the tester.
+- Crosstalk. The parasitics carry the couplings, but timing counts them to
+  ground.
+- Dynamic drop, and current density in the grid.
+- Reset pulses shorter than those of the testbench.
+- The slow and fast parasitics against a calibrated extraction at those
+  corners.
+- The timing models against flat timing of a chip.
+- The ECO layout of run r05 has not had a whole sign-off run. DRC, LVS,
+  gate-level simulation, power and drop were last run on the layout before
+  the ECO.

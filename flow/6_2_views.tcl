@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] 3_0_settings.tcl]
-file mkdir $results/views
+set view_dir $results/views
+file mkdir $view_dir
 
-# One corner a session, because with several loaded every view takes the slow
-# corner's clock-to-output and hides hold at the chip.
+set view_kind [flow_setting VIEW_KIND timing]
 set view_corner [flow_setting VIEW_CORNER slow]
 set view_mode [flow_setting VIEW_MODE func]
 set typ_libs [list \
@@ -10,29 +10,127 @@ set typ_libs [list \
   $sram_dir/lib/${snap_macro}_typ_1p20V_25C.lib \
   $sram_dir/lib/${phase_macro}_typ_1p20V_25C.lib]
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set corner_name [dict get $corner_names $view_corner]
+
+# One corner a session, because with several loaded every view takes the slow
+# corner's clock-to-output and hides hold at the chip.
 read_corners final [list $view_corner]
+set block [ord::get_db_block]
 
-# CONSTRAINTS OF THE MODE
-if {[flow_setting VIEW_SDC_ONLY 0]} {
-  load_tree_timing
-  read_spef $results/final.spef
-  write_sdc -map_hpins $results/views/havel_trk_$view_mode.sdc
-} else {
+proc microns {dbu} {
+  return [format %.3f [ord::dbu_to_microns $dbu]]
+}
 
-  # TIMING VIEW
-  # The driving cells are left out, since the timing model would count the
-  # clock port's driver into every arc.
-  rename ::set_driving_cell ::view_set_driving_cell
-  proc ::set_driving_cell {args} {}
-  load_tree_timing
-  rename ::set_driving_cell {}
-  rename ::view_set_driving_cell ::set_driving_cell
-  read_spef $results/final.spef
-  set liberty_name havel_trk_[dict get $corner_names $view_corner]
-  write_timing_model -library_name $liberty_name -cell_name havel_trk $results/views/$liberty_name.lib
+if {$view_kind eq "abstract"} {
+
+  # KEEP-OUT
+  # The layout blocks every layer of the block over the keep-out corner.
+  set die [$block getDieArea]
+  set keepout {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      dict set keepout [[$box getTechLayer] getName] [list [$box xMin] [$box yMin]]
+    }
+  }
+  set keepout_corner [dict get $keepout [lindex $block_layers 0]]
+  foreach layer $block_layers {
+    if {![dict exists $keepout $layer] || [dict get $keepout $layer] ne $keepout_corner} {
+      error "keep-out on $layer missing or unlike the one on [lindex $block_layers 0]: $keepout"
+    }
+  }
+  lassign $keepout_corner keepout_x keepout_y
+  set outline [list \
+    [list [$die xMin] [$die yMin] [$die xMax] $keepout_y] \
+    [list [$die xMin] $keepout_y $keepout_x [$die yMax]]]
 
   # ABSTRACT
-  if {$view_corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $results/views/havel_trk.lef
+  # The tool's obstruction covers the whole die on each layer in use. It is
+  # replaced by the die less the keep-out, so the chip can place and route its
+  # loop filter there, and the same outline goes on the OVERLAP layer.
+  set raw_lef $view_dir/havel_trk_whole_die.lef
+  write_abstract_lef -bloat_occupied_layers $raw_lef
+  set stream [open $raw_lef]
+  set text [read $stream]
+  close $stream
+  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text obs_range]} {
+    error "no OBS section in $raw_lef"
   }
+  set used [regexp -all -inline {LAYER (\S+) ;} [string range $text {*}$obs_range]]
+  foreach {match layer} $used {
+    if {$layer ni $block_layers} {
+      error "the abstract obstructs $layer, which the block must leave to the chip"
+    }
+  }
+
+  set obs "\n  OBS\n"
+  foreach layer [concat $block_layers OVERLAP] {
+    append obs "    LAYER $layer ;\n"
+    foreach rect $outline {
+      append obs "      RECT [join [lmap value $rect {microns $value}]] ;\n"
+    }
+  }
+  append obs "  END\n"
+  set stream [open $view_dir/havel_trk.lef w]
+  puts -nonewline $stream [string replace $text {*}$obs_range $obs]
+  close $stream
+  file delete $raw_lef
+  puts "abstract: keep-out from ([microns $keepout_x], [microns $keepout_y]) to the die's corner left open"
+
+} elseif {$view_kind eq "timing"} {
+
+  # CONSTRAINTS WITHOUT DRIVERS
+  # The timing model would count an input's driving cell into every arc, the
+  # clock ports' too, so the views are written from a copy of the functional
+  # constraints without set_driving_cell. Crossings are sourced from beside it.
+  set sdc_copy_dir $view_dir/sdc_$corner_name
+  file mkdir $sdc_copy_dir
+  set stream [open $sdc_file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set kept {}
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      if {[string match {*\\} $line]} {
+        error "set_driving_cell continues over several lines in $sdc_file"
+      }
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  if {$dropped == 0} {
+    error "no set_driving_cell in $sdc_file to leave out"
+  }
+  set stream [open $sdc_copy_dir/[file tail $sdc_file] w]
+  puts -nonewline $stream [join $kept \n]
+  close $stream
+  file copy -force [file join [file dirname $sdc_file] havel_trk_crossings.sdc] $sdc_copy_dir
+  set sdc_file $sdc_copy_dir/[file tail $sdc_file]
+  puts "timing view: $dropped set_driving_cell lines left out"
+
+  # TIMING MODEL
+  # The parasitics are read again after the constraints, since a load set
+  # after them is timed wrongly until they are.
+  set spef $view_dir/havel_trk_$corner_name.spef
+  read_spef $spef
+  load_tree_timing
+  read_spef $spef
+  write_timing_model -library_name havel_trk_$corner_name -cell_name havel_trk $view_dir/havel_trk_$corner_name.lib
+  file delete -force $sdc_copy_dir
+
+} elseif {$view_kind eq "constraints"} {
+
+  # CONSTRAINTS OF THE MODE
+  # Written after the tree, so clocks are propagated and port delays carry
+  # the register that stands for the mean clock arrival.
+  set spef $view_dir/havel_trk_$corner_name.spef
+  read_spef $spef
+  load_tree_timing
+  read_spef $spef
+  write_sdc -map_hpins $view_dir/havel_trk_$view_mode.sdc
+
+} else {
+  error "unknown VIEW_KIND $view_kind"
 }

@@ -1,25 +1,74 @@
 # HAND-OFF VIEWS
-# Liberty a corner in a session each, the abstract, and the constraints of both modes as timed on the final layout.
-.PHONY: route-views
+# Every view comes from the final database. Each rule depends on a stamp of
+# its inputs' content, so a view is made again when an input changes, not
+# when it is only touched.
+.PHONY: route-views pin-table
+
 VIEW_DIR = $(ROUTE_DIR)/views
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_FILES = $(VIEW_DIR)/havel_trk.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/havel_trk_$(corner).lib) \
-  $(VIEW_DIR)/havel_trk_func.sdc $(VIEW_DIR)/havel_trk_shift.sdc
+VIEW_MODES = func shift
+VIEW_SCRIPTS = flow/6_2_views.tcl flow/config.tcl flow/common.tcl flow/3_0_settings.tcl
 
-$(VIEW_DIR)/havel_trk_slow_1p08V_125C.lib $(VIEW_DIR)/havel_trk.lef: flow/6_2_views.tcl $(ROUTE_DIR)/final.odb
-	$(call route_stage,flow/6_2_views.tcl,6_2_views_slow)
+VIEW_LEF = $(VIEW_DIR)/havel_trk.lef
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/havel_trk_$(corner).lib)
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/havel_trk_$(corner).spef)
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/havel_trk_$(mode).sdc)
+VIEW_FILES = $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 
-$(VIEW_DIR)/havel_trk_typ_1p20V_25C.lib: flow/6_2_views.tcl $(ROUTE_DIR)/final.odb
-	$(call route_stage,flow/6_2_views.tcl,6_2_views_typ,VIEW_CORNER=typ)
+# PARASITICS
+# The kit has one calibrated extraction rule set, the nominal one, which the
+# final stage uses. Its minimum and maximum sets, made with open tools, differ
+# from their own nominal set by 11% in total wire resistance and capacitance
+# on the final layout, so the slow and fast corners get the nominal parasitics
+# scaled by that.
+spef_scale_slow_1p08V_125C = 1.11
+spef_scale_typ_1p20V_25C = 1
+spef_scale_fast_1p32V_m40C = 0.89
 
-$(VIEW_DIR)/havel_trk_fast_1p32V_m40C.lib: flow/6_2_views.tcl $(ROUTE_DIR)/final.odb
-	$(call route_stage,flow/6_2_views.tcl,6_2_views_fast,VIEW_CORNER=fast)
+$(VIEW_SPEFS:=.sha): $(VIEW_DIR)/havel_trk_%.spef.sha: $(ROUTE_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(ROUTE_DIR)/final.spef scripts/scale_spef.py -- $(spef_scale_$*)
 
-$(VIEW_DIR)/havel_trk_func.sdc: flow/6_2_views.tcl $(FUNC_SDC) $(ROUTE_DIR)/final.odb
-	$(call route_stage,flow/6_2_views.tcl,6_2_sdc_func,VIEW_SDC_ONLY=1 VIEW_MODE=func)
+$(VIEW_SPEFS): $(VIEW_DIR)/havel_trk_%.spef: $(VIEW_DIR)/havel_trk_%.spef.sha
+	python3 scripts/scale_spef.py $(ROUTE_DIR)/final.spef $@ --factor $(spef_scale_$*) --note "$* corner"
 
-$(VIEW_DIR)/havel_trk_shift.sdc: flow/6_2_views.tcl constraints/havel_trk_shift.sdc $(ROUTE_DIR)/final.odb
-	$(call route_stage,flow/6_2_views.tcl,6_2_sdc_shift,VIEW_SDC_ONLY=1 VIEW_MODE=shift FLOW_SDC=$(abspath constraints/havel_trk_shift.sdc))
+# ABSTRACT
+$(VIEW_LEF).sha: $(ROUTE_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(ROUTE_DIR)/final.odb $(VIEW_SCRIPTS) -- $(ROUTE_WORDS)
+
+$(VIEW_LEF): $(VIEW_LEF).sha
+	$(call route_stage,flow/6_2_views.tcl,6_2_abstract,VIEW_KIND=abstract)
+
+# TIMING MODELS
+# A session a corner, from the functional constraints and that corner's parasitics
+$(VIEW_LIBS:=.sha): $(VIEW_DIR)/havel_trk_%.lib.sha: $(VIEW_DIR)/havel_trk_%.spef $(ROUTE_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(ROUTE_DIR)/final.odb $(VIEW_DIR)/havel_trk_$*.spef $(VIEW_SCRIPTS) $(SDC_FILES) -- $(ROUTE_WORDS)
+
+$(VIEW_LIBS): $(VIEW_DIR)/havel_trk_%.lib: $(VIEW_DIR)/havel_trk_%.lib.sha
+	$(call route_stage,flow/6_2_views.tcl,6_2_timing_$*,VIEW_KIND=timing VIEW_CORNER=$(firstword $(subst _, ,$*)))
+
+# CONSTRAINTS
+# Each mode as timed at the slow corner after the tree
+$(VIEW_SDCS:=.sha): $(VIEW_DIR)/havel_trk_%.sdc.sha: $(VIEW_DIR)/havel_trk_slow_1p08V_125C.spef $(ROUTE_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(ROUTE_DIR)/final.odb $(VIEW_DIR)/havel_trk_slow_1p08V_125C.spef $(VIEW_SCRIPTS) $(SDC_FILES) -- $(ROUTE_WORDS)
+
+$(VIEW_SDCS): $(VIEW_DIR)/havel_trk_%.sdc: $(VIEW_DIR)/havel_trk_%.sdc.sha
+	$(call route_stage,flow/6_2_views.tcl,6_2_sdc_$*,VIEW_KIND=constraints VIEW_MODE=$* FLOW_SDC=$(abspath constraints/havel_trk_$*.sdc))
+
+# CHECKS AND MANIFEST
+# The abstract and the timing models are held to the final DEF, and the
+# committed pin table to the pins of the final layout.
+VIEW_MANIFEST = GDS:6_2_gds:$(ROUTE_DIR)/final.gds LEF:6_2_abstract:$(VIEW_LEF) \
+  $(foreach corner,$(VIEW_CORNERS),Liberty:6_2_timing_$(corner):$(VIEW_DIR)/havel_trk_$(corner).lib) \
+  netlist:6_1_final:$(ROUTE_DIR)/final.v netlist_pg:6_1_final:$(ROUTE_DIR)/final_pg.v \
+  $(foreach corner,$(VIEW_CORNERS),SPEF:6_2_spef_$(corner):$(VIEW_DIR)/havel_trk_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),SDC:6_2_sdc_$(mode):$(VIEW_DIR)/havel_trk_$(mode).sdc)
 
 route-views: $(ROUTE_DIR)/final.gds $(VIEW_FILES)
-	@ls -l $(ROUTE_DIR)/final.gds $(ROUTE_DIR)/final.v $(ROUTE_DIR)/final.spef $(VIEW_FILES)
+	python3 -B scripts/check_views.py --def $(ROUTE_DIR)/final.def --lef $(VIEW_LEF) $(addprefix --lib ,$(VIEW_LIBS))
+	python3 scripts/pin_table.py $(ROUTE_DIR)/final.def $(VIEW_DIR)/pins.rst
+	@cmp -s $(VIEW_DIR)/pins.rst doc/pins.rst || (echo "doc/pins.rst differs from the final layout's pins, see make pin-table"; false)
+	python3 scripts/view_manifest.py $(VIEW_DIR)/MANIFEST.txt $(VIEW_MANIFEST)
+
+# PIN TABLE
+pin-table: $(ROUTE_DIR)/final.odb
+	python3 scripts/pin_table.py $(ROUTE_DIR)/final.def doc/pins.rst
