@@ -17,21 +17,53 @@ if {[ord::get_db_block] eq "NULL"} {
   load_stage_parasitics $report_stage
 }
 
-proc is_block {pin} {
-  return [[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]
-}
-
-# Register clock pins of a clock as {pin edge}, flops only.
-proc clock_sinks {clock} {
-  set sinks {}
-  foreach edge {rise fall} {
-    foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
-      if {![is_block $pin]} {
-        lappend sinks [list $pin $edge]
+# LEAVES
+# Every clock pin that a clock's tree reaches, walked from its source port
+# through buffers, inverters and clock gates, as {pin kind edge}. The edge is
+# that of the clock which makes the pin rise. A clock gate's own clock pin is a
+# leaf, and the walk goes on behind the gate.
+proc clock_leaves {clock registers} {
+  upvar failures failures
+  set block [ord::get_db_block]
+  set nets {}
+  foreach source [get_property [get_clocks $clock] sources] {
+    lappend nets [[$block findBTerm [get_full_name $source]] getNet] rise
+  }
+  set visited {}
+  set leaves {}
+  while {$nets ne {}} {
+    set nets [lassign $nets net edge]
+    if {[dict exists $visited $net]} continue
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set name [string map {\\ {}} [$inst getName]]
+      set pin "$name/[[$iterm getMTerm] getName]"
+      if {[[$inst getMaster] isBlock]} {
+        lappend leaves [list $pin macro $edge]
+        continue
+      } elseif {[dict exists $registers $pin]} {
+        lappend leaves [list $pin flop $edge]
+        continue
+      }
+      set lib_cell [get_lib_cells -of_objects [get_cells $name]]
+      set next $edge
+      if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+        lappend leaves [list $pin gate $edge]
+      } elseif {[get_property $lib_cell is_inverter]} {
+        set next [expr {$edge eq "rise" ? "fall" : "rise"}]
+      } elseif {![get_property $lib_cell is_buffer]} {
+        lappend failures "$clock reaches $pin, which is no register, macro, buffer, inverter or clock gate"
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet] $next
       }
     }
   }
-  return $sinks
+  return $leaves
 }
 
 # Loads of a net, seen through buffers that repair put in.
@@ -56,45 +88,97 @@ proc summary {values} {
   return [list [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
+# Register clock pins of all clocks, flops only
+set registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+    dict set registers [get_full_name $pin] 1
+  }
+}
+
 # TREES
+# Skew is the spread over flops and macros. Clock gates run ahead of their own
+# registers by the gate and its subtree, so their pins count towards insertion
+# but are shown apart, with how far they lead the mean.
 set failures {}
 set sink_clocks {}
 set lines {}
-lappend lines [format "%-11s %-5s %6s %9s %9s %9s %9s %8s" clock corner flops min mean max insertion skew]
+set ends {}
+set gate_lines {}
+lappend lines [format "%-11s %-5s %6s %6s %6s %9s %9s %9s %9s %8s" clock corner flops macros gates min mean max insertion skew]
+lappend ends [format "%-11s %-5s %-58s %7s   %-58s %7s" clock corner "earliest leaf" ns "latest leaf" ns]
+lappend gate_lines [format "%-11s %-5s %6s %9s %9s %9s" clock corner gates earliest latest lead]
 foreach clock [lsort [dict keys $clock_limits]] {
-  set sinks [clock_sinks $clock]
-  if {$sinks eq {}} {
+  set leaves [clock_leaves $clock $registers]
+  set counts {flop 0 macro 0 gate 0}
+  foreach leaf $leaves {
+    dict incr counts [lindex $leaf 1]
+    if {[lindex $leaf 1] ne "gate"} {
+      dict set sink_clocks [lindex $leaf 0] $clock
+    }
+  }
+  if {[dict get $counts flop] == 0} {
     lappend failures "$clock has no registers"
     continue
   }
-  foreach sink $sinks {
-    dict set sink_clocks [get_full_name [lindex $sink 0]] $clock
+
+  # The walk must find exactly the flops that the timer gives the clock, on the same edge.
+  foreach edge {rise fall} {
+    set walked [lsort [lmap leaf $leaves {
+      if {[lindex $leaf 1] ne "flop" || [lindex $leaf 2] ne $edge} continue
+      lindex $leaf 0
+    }]]
+    set timed [lsort [lmap pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
+      if {![dict exists $registers [get_full_name $pin]]} continue
+      get_full_name $pin
+    }]]
+    if {$walked ne $timed} {
+      lappend failures "$clock: the tree reaches [llength $walked] flops on its $edge edge, the timer gives [llength $timed]"
+    }
   }
+
   foreach scene [sta::scenes] {
     set corner [$scene name]
-    set middles {}
+    set latencies {}
+    set gate_latencies {}
     set lates {}
-    foreach sink $sinks {
-      lassign [clock_pin_latency [lindex $sink 0] $clock $corner [lindex $sink 1]] middle late
-      lappend middles $middle
+    foreach leaf $leaves {
+      lassign $leaf pin kind edge
+      lassign [clock_pin_latency [get_pins $pin] $clock $corner $edge] middle late
       lappend lates $late
+      if {$kind eq "gate"} {
+        lappend gate_latencies [list $pin $middle]
+      } else {
+        lappend latencies [list $pin $middle]
+      }
     }
-    lassign [summary $middles] low mean high
+    set sorted [lsort -real -index 1 $latencies]
+    lassign [summary [lmap item $latencies {lindex $item 1}]] low mean high
     set insertion [tcl::mathfunc::max {*}$lates]
     set skew [expr {$high - $low}]
-    lappend lines [format "%-11s %-5s %6d %9.3f %9.3f %9.3f %9.3f %8.3f" $clock $corner [llength $sinks] $low $mean $high $insertion $skew]
-    if {[pins_on_port_net [lmap sink $sinks {lindex $sink 0}]] > 0} {
-      lappend failures "$clock at $corner: no tree, registers hang on the clock pin's own net"
+    lappend lines [format "%-11s %-5s %6d %6d %6d %9.3f %9.3f %9.3f %9.3f %8.3f" $clock $corner \
+      [dict get $counts flop] [dict get $counts macro] [dict get $counts gate] $low $mean $high $insertion $skew]
+    lappend ends [format "%-11s %-5s %-58s %7.3f   %-58s %7.3f" $clock $corner {*}[lindex $sorted 0] {*}[lindex $sorted end]]
+    if {$gate_latencies ne {}} {
+      lassign [summary [lmap item $gate_latencies {lindex $item 1}]] gate_low gate_mean gate_high
+      lappend gate_lines [format "%-11s %-5s %6d %9.3f %9.3f %9.3f" $clock $corner [llength $gate_latencies] \
+        $gate_low $gate_high [expr {$mean - $gate_low}]]
+    }
+
+    if {[pins_on_port_net [get_pins [lmap leaf $leaves {lindex $leaf 0}]]] > 0} {
+      lappend failures "$clock at $corner: no tree, clock pins hang on the clock port's own net"
     }
     set limits [dict get $clock_limits $clock]
     if {[dict exists $limits insertion] && $insertion > [dict get $limits insertion]} {
       lappend failures [format "%s at %s: insertion %.3f ns over %.1f ns" $clock $corner $insertion [dict get $limits insertion]]
     }
     if {[dict exists $limits skew] && $skew > [dict get $limits skew]} {
-      lappend failures [format "%s at %s: skew %.3f ns over %.1f ns" $clock $corner $skew [dict get $limits skew]]
+      lappend failures [format "%s at %s: skew %.3f ns over %.1f ns, from %s to %s" $clock $corner $skew \
+        [dict get $limits skew] [lindex $sorted 0 0] [lindex $sorted end 0]]
     }
   }
 }
+lappend lines "" {*}$ends "" {*}$gate_lines
 
 # SRAM CLOCK PINS
 # Each macro's clock pin against the flops that capture its read data.
@@ -140,7 +224,7 @@ if {![info exists report_stage]} {
   set report_stage clocks
 }
 set report [open $results/reports/${report_stage}_clocks.rpt w]
-puts $report "Latency in ns at register clock pins, midway between early and late arrival; insertion is the latest late arrival."
+puts $report "Latency in ns at the clock pins of flops, macros and clock gates, midway between early and late arrival.\nInsertion is the latest late arrival at any of them, skew the spread over flops and macros."
 puts $report [join $lines \n]
 foreach failure $failures {
   puts $report "FAIL $failure"
