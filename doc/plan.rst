@@ -287,12 +287,14 @@ Lane FIFOs and the read controller
 ----------------------------------
 
 Each lane captures its word in flops at the pins and writes it to a 16-word
-FIFO at every edge, like the ADC it cannot be stopped. Its 16-bit write
-pointer crosses into the core as a Gray code through two-stage
-synchronizers, so the core knows the lane word index of every word it reads.
-The core reads both FIFOs in lockstep, as many words as the resampler asks
-for. A level of 13 words or more, which leaves no room for the pointer lag, is an overflow: the core flushes both FIFOs and
-sets the sticky FIFO error.
+FIFO at every edge. Like the ADC, it cannot be stopped. Its 16-bit write
+pointer crosses into the core as a Gray code through a two-stage
+synchronizer and one more register, so the core knows the lane word index
+of every word it reads. The level is that synchronized write pointer less
+the read pointer, as LEVEL shows it. The core reads both FIFOs in lockstep,
+as many words as the resampler asks for. A level of 13 words or more is an
+overflow, and the core then flushes both FIFOs and sets the sticky FIFO
+error.
 
 While no STS runs the controller centres the pair: every eight cycles it
 compares the I level with 6 words and reads 2 words instead of 1 when the
@@ -319,6 +321,75 @@ flushes both FIFOs, sets the FIFO error and marks a CIR in progress bad, but
 does not disarm. The jump of the synchronized pointers after a core reset is
 not an overflow, since the read pointers take them while the flush holds.
 
+FIFO depth, centre and overflow level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes run at the core's frequency, so they write one word a core cycle.
+Outside an STS the controller also reads one word a cycle, and the level
+moves only at a centring step. It settles at 6 words, or at 7 when a stale
+pointer sample (below) read 6 in the centring slot. ARM needs 4 words, and
+the 32 cycles from an accepted ``sts_start`` to STS cycle 0 hold four
+centring steps, so the level has reached the centre when the STS starts.
+
+During an STS the resampler takes ``4 (1 + P 2^-30)`` samples a cycle and
+the level drifts with the tracked offset. We size for 50 ppm either way over
+the longest STS. Four segments of 64 sub-blocks with gaps of 15 keep the
+resampler running for 301 sub-blocks and 36 cycles, 38,564 cycles in all,
+and 50 ppm drifts 7.7 samples (1.93 words) over them. At 50 ppm the
+accumulator wraps every 5,000 cycles, and the words read change as follows:
+
+- STS cycle 0 reads two words for ``P >= 0``. For ``P < 0`` it reads one,
+  since the first backward slip falls in that cycle.
+- At +50 ppm the accumulator slips forward 7 times. Every fourth forward
+  slip reads two words, so one word more is read over the STS.
+- At -50 ppm it slips back 8 times, counting the one in STS cycle 0. The
+  fifth slip reads no word and the ninth would be the next, so one word less
+  is read.
+
+The core sees the write pointer late. The synchronizer samples it at one
+core edge, the level uses it after the second edge that follows, and the
+read completes at the third, so up to three words are written that the
+level does not show. A Gray sample taken while a bit changes can resolve to
+the old count, which hides a fourth word and makes that reading one low. A
+reading is never high.
+
+.. list-table:: I level as the core reads it, in words
+   :header-rows: 1
+
+   * - Item
+     - Low side, +50 ppm
+     - High side, -50 ppm
+   * - level at STS cycle 0
+     - 6
+     - 7
+   * - stale pointer sample
+     - -1
+     - 0
+   * - STS cycle 0
+     - -1
+     - 0
+   * - slips over the longest STS
+     - -1
+     - +1
+   * - worst reading
+     - 4 before the two-word read, 3 after it
+     - 8
+   * - least or most allowed
+     - 2 for a two-word read, 1 for a one-word read
+     - 12
+   * - margin
+     - 2
+     - 4
+
+The centre of 6 words gives the low side, where a two-word read needs the
+most, a margin of two words, which holds up to 15 forward slips (about
+97 ppm over the longest STS). The high side keeps four words to the
+overflow level. That level follows from the depth: a reading of 12 plus
+four hidden words fills the 16 words, while at 13 the fourth hidden word
+could overwrite the head word in the cycle that reads it. Sixteen words is
+the power of two above the 12 that the worst high reading and the hidden
+words need together.
+
 Arming
 ------
 
@@ -336,21 +407,32 @@ Clocks, resets and modes
    :header-rows: 1
 
    * - Clock
-     - Period
+     - Period, ``func``
+     - Period, ``shift``
+     - Setup uncertainty
      - Source
      - Pins
    * - ``clk_core``
      - 8.0128 ns
+     - 40 ns
+     - 0.24 ns
      - synthesizer divided by 4
      - north
    * - ``clk_lane_i``, ``clk_lane_q``
      - 8.0128 ns
+     - 40 ns
+     - 0.24 ns
      - forwarded by each sub-ADC, asynchronous
      - east
    * - ``clk_host``
      - 31.25 ns
+     - 40 ns
+     - 0.9 ns
      - host MCU, asynchronous
      - south
+
+Hold uncertainty is 0.05 ns on every clock in both modes. In ``shift`` the
+tester drives each clock at its pin.
 
 Every domain has its own reset pin, asserted asynchronously and released
 through a two-stage synchronizer of that domain, as described in
@@ -377,8 +459,8 @@ Reset Tree and Scan*, "Reset crossing between domains").
        the core finishes there, and no new one starts; core registers keep
        their values
 
-Modes are ``func`` and ``shift``. In ``shift`` all four clocks run at 40 ns
-from their pins with ``scan_en = 1`` and ``test_mode = 1``. ``test_mode``
+Modes are ``func`` and ``shift``. In ``shift`` the clocks run at the shift
+period with ``scan_en = 1`` and ``test_mode = 1``. ``test_mode``
 drives every clear straight from its domain's reset pin, bypassing the
 synchronizers and the cross-domain clears. Eight scan chains, each within one
 clock domain: five in the core, one per lane and one in the host domain.
@@ -476,43 +558,134 @@ words ahead of the base. The FIFO's own residence is outside them.
      - 38
    * - combiner start after the STS ends
      - 2
-   * - 16 tap pairs x 256 reads at TAPS = 32
-     - 4,096
+   * - 12 tap pairs x 256 reads at TAPS = 24
+     - 3,072
    * - memory read, derotation, accumulation, output register
      - about 7
    * - total, against 4,200
-     - about 4,143
+     - about 3,119
 
-Throughput is four chips a cycle out of the resampler, which takes
-``4 (1 + P 2^-30)`` input samples a cycle on average. At 50 ppm over the
-longest STS (131,072 chips) the FIFO level drifts 6.6 samples, 1.7 words.
-The pointers cross with about two words of lag each way, so a 16-word FIFO
-centred at 6 words leaves at least 3 words of margin both ways.
+At the largest tap count (32) the reads take 4,096 cycles and the total is
+about 4,143, still within 4,200.
+
+Throughput is four chips a cycle out of the resampler. Its input rate and
+the drift of the FIFO level that follows from it are budgeted in
+`FIFO depth, centre and overflow level`_.
 
 Timing budgets
 --------------
 
-- Lane capture. The data are valid 1.5 ns either side of the rising edge at
-  the pins, so the constraints put them at -max 6.5128 ns and -min 1.5 ns
-  against the lane clock at its pin. With clock insertion ``L`` to the
-  capture flop and data delay ``d``, setup needs ``d - L`` under 1.26 ns less
-  the flop's setup time, and hold needs ``L - d`` under 1.45 ns less its hold
-  time. With flops at the pins (``d`` about 0.15 ns) and 5% OCV, hold at the
-  slow corner needs ``L`` under about 1.5 ns, so each lane tree is planned for
-  about 1.2 ns with a spread under 0.5 ns.
-- SRAM read. Clock to output is 6.42 to 6.56 ns at the slow corner, 6.89 ns
-  with the 5% derate, which leaves about 0.7 ns for wire and skew. Read data
-  are therefore captured in flops at the macro's pins, and the macro's clock
-  pin is balanced with those flops.
-- SRAM inputs. Hold on address and data reaches 1.38 ns at the slow corner,
-  while setup is negative. The wrappers launch them from falling-edge flops,
-  which gives half a cycle of hold and about 2.4 ns of setup.
-- MAC and host ports are registered at the pins. Port delays count from the
-  mean clock arrival at the registers, so a MAC input has about 3.6 ns inside
-  the block, a MAC output about 4.1 ns and the host port about 13 ns.
-- The rate accumulator, its wrap and ``ofs`` form a one-cycle recurrence. The
-  window mux is driven from the registered ``ofs``, so the loop holds only the
-  28-bit add and the wrap decision.
+Timing is closed at the slow corner (1.08 V, 125 C), and hold also at the
+fast corner, with 5% derates early and late on cells and nets. Periods and
+uncertainties are those of the clock table. Every input is driven by an
+``sg13g2_buf_4`` and every output drives 10 fF.
+
+Lane capture
+~~~~~~~~~~~~
+
+The ADC's data are valid 1.5 ns either side of each rising edge at the
+pins. The constraints therefore put them at -max 6.5128 ns (the period less
+1.5 ns) and -min 1.5 ns against the lane clock at its pin, not at the
+capture flops. With a clock insertion ``L`` from the pin to a capture flop
+and a data delay ``d``:
+
+- setup needs ``1.05 d - 0.95 L`` under 1.26 ns (1.5 ns less 0.24 ns of
+  uncertainty) less the flop's setup time,
+- hold needs ``1.05 L - 0.95 d`` under 1.45 ns (1.5 ns less 0.05 ns) less
+  the flop's hold time.
+
+The capture flops sit at the pins, so ``d`` is about 0.15 ns. The kit's
+scan flops need up to 0.15 ns of hold at the slow corner, and hold there
+limits ``L`` at the latest flop to about 1.4 ns, well inside the
+specification's 2.7 ns. Setup needs up to 0.78 ns, and holds for any ``L``
+while ``d`` stays under 0.45 ns. Each lane tree is planned for about 1.2 ns
+of insertion at its latest flop, with the spread under the specification's
+0.5 ns. A longer tree would need matched data delay.
+
+SRAM paths
+~~~~~~~~~~
+
+- Read. Clock to output of the 512x64 is 6.42 to 6.56 ns at the slow corner
+  with a sharp clock, 6.89 ns with the derate. The period less 0.24 ns of
+  uncertainty and about 0.15 ns of flop setup leaves about 0.7 ns for wire
+  and for the skew between the macro's clock pin and the capture flop. Read
+  data are therefore captured in flops at the macro's pins, and the macro's
+  clock pin is balanced with those flops. The 256x16 takes at most 5.3 ns.
+- Inputs. Hold on address and data reaches 1.38 ns at the slow corner, while
+  their setup is negative. The enables need up to 0.97 ns of setup. The
+  wrappers launch all of them from falling-edge flops, which gives half a
+  cycle of hold and leaves about 2.4 ns of the half cycle for the launch
+  flop and the wire.
+
+Ports
+~~~~~
+
+MAC, host and scan ports are registered at the pins. Port delays count from
+the mean clock arrival at the registers of the port's clock, so the tree's
+insertion does not reduce them. The time inside the block is the period
+less the port delay and the setup uncertainty, before the register's own
+setup or clock to output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``: delay, inside (ns)
+     - ``shift``: delay, inside (ns)
+   * - ``sts_start``, ``sts_valid``, ``sts_data``, ``cir_ready``
+     - ``clk_core``
+     - in 4.0, 3.77
+     - in 10.0, 29.76
+   * - ``sts_ready``, ``cir_valid``, ``cir_data``, ``cir_last``, ``trk_*``
+     - ``clk_core``
+     - out 3.6, 4.17
+     - out 10.0, 29.76
+   * - ``host_req``, ``host_we``, ``host_addr``, ``host_wdata``,
+       ``host_ack``, ``host_rdata``
+     - ``clk_host``
+     - in and out 17.0, 13.35
+     - in and out 10.0, 29.1
+   * - ``scan_in``, ``scan_out`` of chains 0 to 4, 5, 6, 7
+     - core, lane I, lane Q, host
+     - in 4.0 (cut), out 3.6
+     - in and out 10.0
+   * - ``lane_i_data``, ``lane_q_data``
+     - own lane clock
+     - see `Lane capture`_
+     - in 10.0, 29.76
+   * - ``rst_core_n``, ``rst_lane_i_n``, ``rst_lane_q_n``, ``rst_host_n``
+     - own domain in ``shift``
+     - 8.0128 to the synchronizer, no hold
+     - in 10.0
+   * - ``scan_en``, ``test_mode``
+     - 
+     - held at 0
+     - held at 1
+
+Every minimum delay is 0 but that of the lane data. In ``func`` a scan
+input reaches only the deselected scan pin of its chain's first flop, so
+those paths are cut and timed in ``shift``. In ``func`` a reset pin is
+asynchronous, and its path to the synchronizer is bound to one core period
+on assertion only, since the synchronizer takes care of release. In
+``shift`` each reset pin gives every clear of its domain, so it is timed as
+data of that domain.
+
+Crossings
+~~~~~~~~~
+
+The Gray write pointers, the lane reset levels, the FIFO words read behind
+the synchronized pointer and the host handshake are bound to one period of
+the mode's core clock without clock latency, and have no hold check. A word
+then settles within the cycle that its pointer spends in the synchronizer,
+before the level shows it.
+
+Rate recurrence
+~~~~~~~~~~~~~~~
+
+The rate accumulator, its wrap and ``ofs`` form a one-cycle recurrence. The
+window mux is driven from the registered ``ofs``, so the loop holds only the
+28-bit add and the wrap decision.
 
 Floorplan
 ---------
@@ -520,32 +693,51 @@ Floorplan
 The die is a 1.2 to 1 rectangle with a square keep-out of a quarter of its
 height in the north-east corner, for the synthesizer's loop filter. The
 keep-out holds no cells, no signal wires and no grid. Starting utilization is
-the synthesized standard-cell area plus the macro area over the core area less
-the keep-out, measured at the floorplan before scan, tree and repair, and is
-set to 53%. The outline was computed from the first synthesis at 24 taps and
-is frozen with the RTL (``flow/outline.tcl``, written by
-``flow/make_outline.tcl``).
+the synthesized standard-cell area plus the macro area, over the core area
+less the part of the keep-out inside it. It is measured at the floorplan
+before scan, tree and repair, and the specification sets it to 53%. The core
+margins are 20.16 um (42 sites) in x and 22.68 um (6 rows) in y, so the core
+lies on the site and row grid from the die origin.
+
+With a die height ``H`` the free core area is
+``(1.2 H - 40.32) (H - 45.36) - (H/4 - 20.16) (H/4 - 22.68)`` in um2. The
+outline takes the ``H`` at which this equals the cell and macro area over
+0.53, then rounds the core to whole rows and sites. It was computed from the
+synthesis at 24 taps (run r03) and is frozen with the RTL
+(``flow/outline.tcl``, written by ``flow/make_outline.tcl``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Quantity
+   * - Step
      - Value
    * - standard cells at synthesis
-     - 611,601 um2
-   * - macros (six 512x64 at 784.48 x 191.34 um, one 256x16)
-     - 928,742 um2
-   * - die
-     - 1964.16 x 1636.74 um, 3.215 mm2
-   * - core margins
-     - 20.16 um (x), 22.68 um (y), on the site and row grid
-   * - keep-out side
-     - 409.19 um
+     - 611,600.7 um2
+   * - six 512x64 (784.48 x 191.34 um) and one 256x16 (236.8 x 118.78 um)
+     - 900,614.4 + 28,127.1 = 928,741.5 um2
+   * - free core area needed, 1,540,342.2 um2 / 0.53
+     - 2,906,306 um2
+   * - die height that gives it
+     - 1635.43 um
+   * - core height, 420.65 rows rounded to 421 rows of 3.78 um
+     - 1591.38 um, die height 1636.74 um
+   * - core width, 1.2 x 1636.74 - 40.32 rounded to 4008 sites of 0.48 um
+     - 1923.84 um, die width 1964.16 um
+   * - keep-out side, 1636.74 / 4
+     - 409.185 um
+   * - free core area, 1923.84 x 1591.38 - 389.025 x 386.505
+     - 2,911,200 um2
    * - starting utilization
-     - 52.9%
+     - 52.91%
+   * - die area
+     - 3,214,819 um2
+
+Rounding up to a whole row adds 1.3 um of height and takes the utilization
+just under 53%. The die area lies within the specification's goal of
+3,198,000 to 3,216,000 um2.
 
 With six snapshot macros the north row of the architecture plan is dropped,
-as it planned for 24 taps. The rest follows the data flow:
+as that plan foresaw for fewer than eight. The rest follows the data flow:
 
 .. list-table::
    :header-rows: 1
@@ -576,10 +768,10 @@ as it planned for 24 taps. The rest follows the data flow:
 - The first placement, with eight macros and a 60 um gap between the spine's
   pairs, overflowed global routing by 6,665 tracks, mostly in that gap and in
   the west corridor (run r02). Without the gap the east corridor widens and
-  the overflow fell to 97 tracks (run r03).
+  the overflow fell to 26 tracks (run r03).
 - Macros stand at least 1.8 um apart. Sign-off keeps a black box's NWell
   where another macro lies within 3 um and cannot tie it, so narrower gaps
-  read as PWell between wells of different nets (rule NW.b1, run r04).
+  read as PWell between wells of different nets (rule NW.b1, run r05).
 - The correlator and tracker sit in the lower band, which faces four of the
   six macros, and write the upper pair through the east corridor. The read
   multiplexer also sits in the lower band, so 128 read bits of the upper pair
@@ -592,13 +784,36 @@ Clocking and power
 ------------------
 
 ``clk_core`` enters in the north slot beside the keep-out, where the
-synthesizer sits. Its tree runs down the east corridor with branches along the
-bands, and must keep insertion under 2.7 ns and skew under 0.6 ns. The
-farthest core flops, at the west end of the lower band, are about 2.3 mm of
-wire from the root. Each lane tree is local to its capture flops at the east
-pins and is planned for about 1.2 ns of insertion with a spread under 0.5 ns,
-since hold at the capture flops limits insertion to about 1.5 ns. Each SRAM
-clock pin is balanced with its read-capture flops.
+synthesizer sits, about 30 um west of the keep-out. The root stands under
+the pin. A trunk runs down the east corridor 20 um clear of the spine, with
+a tap for each band, and the branches run west along the bands. The
+specification allows an insertion of 2.7 ns and a skew of 0.6 ns. Here they
+are bounded as follows.
+
+- Wire. The farthest core flops, at the west end of the lower band, are
+  about 3.0 mm of wire from the root along the trunk (0.15 mm east, 1.2 mm
+  down to the lower band's tap, 1.65 mm west). At the slow corner an
+  ``sg13g2_buf_16`` driving 300 to 500 um of clock wire (2.5 ohm and
+  0.145 fF a micron, the flow's estimate for clock wires) gives about 0.45
+  to 0.6 ns a millimetre, so that path takes about 1.4 to 1.8 ns with the
+  derate. The builder balances the nearer branches to it, and the clock
+  gates and the leaf levels have about 1 ns of the 2.7 ns.
+- Derate. The 5% derates act on the part of a launch and a capture clock
+  path that they do not share. A path between bands, whose clocks part at
+  the trunk, loses about a tenth of that part, 0.27 ns at the full 2.7 ns.
+- SRAM read. Skew between a macro's clock pin and its read-capture flops
+  comes straight off the 0.7 ns of `SRAM paths`_. Each macro's clock pin is
+  therefore balanced with its own capture flops, far tighter than the
+  0.6 ns that the tree may spend elsewhere.
+- Ports. Port delays count from the mean arrival (`Ports`_), so insertion
+  does not reduce them, but a port register that is clocked off the mean
+  loses the difference on its input or its output side. Sign-off holds the
+  port registers within 0.5 ns of the mean, which takes at most an eighth of
+  the 4.17 ns of a MAC output.
+
+Each lane tree is local to its capture flops at the east pins, and its
+budget is derived in `Lane capture`_. Run r04 records the trees as first
+built.
 
 The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
 straps. Metal5 straps cross each macro's Metal4 supply pins. The supply pins
