@@ -26,12 +26,6 @@ set cap_margin 20
 
 # ROUTING
 set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.0}
-# Gcell edges that may stay over their adjusted capacity, by two tracks at most,
-# where the layer still has free tracks. The last few sit over the spine's east
-# end and at the macro edges of the centre gap, and more congestion rounds or
-# other adjustments do not clear them.
-set route_overflow_edges 8
-set route_overflow_tracks 2
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,16 +1,14 @@
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] 3_0_settings.tcl]
 source $outline_file
 read_stage 2_place
 load_timing
 
 # Global routing of the placed design, only to read its congestion; nothing is saved.
+# The layers keep the share of their tracks that the route stage gives them.
 set_routing_layers -signal $min_route_layer-$max_route_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-set congestion_file $results/reports/2_congestion.rpt
-file delete $congestion_file
-global_route -allow_congestion -verbose -congestion_report_file $congestion_file
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # REGIONS OF THE FLOORPLAN
 # Read back from the placed snapshot macros, as the pin stage does.
@@ -19,6 +17,7 @@ set spine_top 0.0
 set spine_west $die_width
 set spine_east 0.0
 set south_row_top 0.0
+set spine {}
 foreach inst [macro_instances $snap_macro] {
   lassign [lmap value [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]] \
     {ord::dbu_to_microns $value}] x0 y0 x1 y1
@@ -29,6 +28,7 @@ foreach inst [macro_instances $snap_macro] {
     set spine_top [expr {max($spine_top, $y1)}]
     set spine_west [expr {min($spine_west, $x0)}]
     set spine_east [expr {max($spine_east, $x1)}]
+    lappend spine [list $x0 $y0 $x1 $y1 [$inst getOrient]]
   }
 }
 set keepout_x [expr {$die_width - $keepout_side}]
@@ -51,14 +51,48 @@ proc region_of {x y} {
   return [expr {$y < $spine_bottom ? "lower band" : "upper band"}]
 }
 
+# SPINE CAPACITY
+# The slot between the spine's columns is closed below Metal5, and the rows
+# across its pin edges get no Metal3, as in the route stage.
+set slot_west $spine_east
+set slot_east $spine_east
+foreach box $spine {
+  lassign $box x0 y0 x1 y1 orient
+  if {$x0 == $spine_west} {
+    set slot_west [expr {min($slot_west, $x1)}]
+  } else {
+    set slot_east [expr {min($slot_east, $x0)}]
+  }
+  set edge [expr {$orient eq "MX" ? $y1 : $y0}]
+  set_global_routing_region_adjustment [list $x0 [expr {$edge - $macro_halo}] $x1 [expr {$edge + $macro_halo}]] \
+    -layer Metal3 -adjustment 1.0
+}
+foreach layer {Metal2 Metal3 Metal4} {
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+    {*}[lmap value [list $slot_west $spine_bottom $slot_east $spine_top] {ord::microns_to_dbu $value}]
+}
+
+# GLOBAL ROUTE
+set congestion_file $results/reports/2_congestion.rpt
+file delete $congestion_file
+tee -variable route_log [list global_route -allow_congestion -verbose -congestion_report_file $congestion_file]
+
 # OVERFLOW BY REGION
-set channel [open $congestion_file]
-set text [read $channel]
-close $channel
+# The router writes no report where nothing overflows, so its summary, whose
+# last column is the total overflow in tracks, must agree with the report.
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow_tracks]} {
+  error "no congestion summary in the output of the global route"
+}
+set text ""
+if {[file exists $congestion_file]} {
+  set channel [open $congestion_file]
+  set text [read $channel]
+  close $channel
+}
 set entries [regexp -all -inline {congestion:(\d+)\s+bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text]
 set listed [regexp -all {violation type:} $text]
-if {[llength $entries] / 6 != $listed} {
-  error "read [expr {[llength $entries] / 6}] of $listed entries of $congestion_file"
+if {[llength $entries] / 6 != $listed || ($listed > 0) != ($overflow_tracks > 0)} {
+  error "read [expr {[llength $entries] / 6}] of $listed entries of $congestion_file for $overflow_tracks tracks over capacity"
 }
 set regions {"west corridor" "spine and halos" "east corridor" "upper band" "lower band" "south row" keep-out}
 foreach region $regions {
