@@ -62,6 +62,41 @@ proc load_tree_timing {} {
   set_propagated_clock [all_clocks]
 }
 
+# EXTRACTION
+# The platform's wire estimates put 2 ohm on each via and leave that value in
+# the database, a tenth of what the technology LEF gives the cuts. Routed
+# nets are extracted with the LEF's cut resistances, which sign-off also uses,
+# so that long nets with many vias are not timed too fast.
+proc lef_cut_resistances {file} {
+  set stream [open $file]
+  set layer {}
+  set cut 0
+  set resistances {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set resistances $layer $ohms
+    }
+  }
+  close $stream
+  if {[dict size $resistances] == 0} {
+    error "no cut resistance in $file"
+  }
+  return $resistances
+}
+
+proc extract_routed {} {
+  set tech [ord::get_db_tech]
+  dict for {name ohms} [lef_cut_resistances $::tech_lef] {
+    [$tech findLayer $name] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::rcx_rules
+}
+
 # Extracted parasitics of a routed stage where they were written, else estimates from the placement.
 proc load_stage_parasitics {name} {
   if {[file exists $::results/$name.spef]} {

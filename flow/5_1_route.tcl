@@ -31,7 +31,7 @@ global_connect
 write_stage 5_1_route
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $rcx_rules
+extract_routed
 write_spef $results/5_1_route.spef
 read_spef $results/5_1_route.spef
 report_stage_slack 5_1_route_slack.rpt "routed, extracted" -new

@@ -32,7 +32,7 @@ global_connect
 write_stage 5_2_eco
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $rcx_rules
+extract_routed
 write_spef $results/5_2_eco.spef
 read_spef $results/5_2_eco.spef
 report_stage_slack 5_2_eco_slack.rpt "after the ECO round"

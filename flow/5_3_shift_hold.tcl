@@ -40,7 +40,7 @@ write_stage 5_3_shift_hold
 
 # EXTRACTED TIMING
 if {$misses > 0} {
-  extract_parasitics -ext_model_file $rcx_rules
+  extract_routed
   write_spef $results/5_3_shift_hold.spef
   read_spef $results/5_3_shift_hold.spef
 } else {

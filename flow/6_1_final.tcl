@@ -35,7 +35,7 @@ foreach gds [list $cell_gds {*}$macro_gds] {
 close $views
 
 # PARASITICS
-extract_parasitics -ext_model_file $rcx_rules
+extract_routed
 write_spef $results/final.spef
 read_spef $results/final.spef
 
