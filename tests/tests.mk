@@ -1,7 +1,7 @@
 VERIF_DIR = $(BUILD)/verif
 STITCH_REPORT = $(PNR_DIR)/reports/2_2_stitch.rpt
 
-.PHONY: scan scan-final xprop
+.PHONY: scan scan-final xprop mutant-proofs
 
 # SCAN SHIFT
 # A pattern through every chain of the stitched netlist, with chain lengths
@@ -21,3 +21,9 @@ xprop: $(SYNTH_DIR)/$(TOP).v
 	WORK_DIR=$(VERIF_DIR)/xprop/rtl SIMULATE='$(SIMULATE)' bash tests/xprop/run.sh rtl
 	WORK_DIR=$(VERIF_DIR)/xprop/netlist SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
 	  bash tests/xprop/run.sh netlist $(SYNTH_DIR)/$(TOP).v
+
+# EQUIVALENT MUTANTS
+# Proofs that mutants 105 and 107 cannot change the block, each also run on a
+# change that is not equivalent, where it must fail
+mutant-proofs:
+	WORK_DIR=$(abspath $(BUILD))/mutants bash tests/mutants/run.sh

@@ -80,6 +80,48 @@ module mem_tb;
 
   int errors = 0;
 
+  // MACRO ENABLES
+  // Each macro must be enabled in exactly the cycles that read or write it,
+  // since an enable held on costs power that no read data shows. The pins are
+  // launched on the falling edge from the requests of that cycle.
+  for (genvar m = 0; m < MACROS; m++) begin : enable_check
+    logic write_expected;
+    logic read_expected;
+
+    always @(negedge clk) begin
+      write_expected = snap_wr_en;
+      read_expected  = snap_rd_en && !snap_wr_en && snap_rd_macro == 3'(m);
+      #1;
+      if (rst_n && {u_snap_mem.u_snap[m].u_sram.u_macro.A_MEN,
+                    u_snap_mem.u_snap[m].u_sram.u_macro.A_WEN,
+                    u_snap_mem.u_snap[m].u_sram.u_macro.A_REN}
+                   !== {write_expected | read_expected, write_expected, read_expected}) begin
+        $display("FAIL snapshot macro %0d enables MEN %b WEN %b REN %b, expected %b %b %b", m,
+                 u_snap_mem.u_snap[m].u_sram.u_macro.A_MEN, u_snap_mem.u_snap[m].u_sram.u_macro.A_WEN,
+                 u_snap_mem.u_snap[m].u_sram.u_macro.A_REN,
+                 write_expected | read_expected, write_expected, read_expected);
+        errors++;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    logic write_expected;
+    logic read_expected;
+    write_expected = phase_wr_en;
+    read_expected  = phase_rd_en && !phase_wr_en;
+    #1;
+    if (rst_n && {u_phase_mem.u_sram.u_macro.A_MEN, u_phase_mem.u_sram.u_macro.A_WEN,
+                  u_phase_mem.u_sram.u_macro.A_REN}
+                 !== {write_expected | read_expected, write_expected, read_expected}) begin
+      $display("FAIL phase macro enables MEN %b WEN %b REN %b, expected %b %b %b",
+               u_phase_mem.u_sram.u_macro.A_MEN, u_phase_mem.u_sram.u_macro.A_WEN,
+               u_phase_mem.u_sram.u_macro.A_REN,
+               write_expected | read_expected, write_expected, read_expected);
+      errors++;
+    end
+  end
+
   task automatic step();
     @(posedge clk);
     #1;

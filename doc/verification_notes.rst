@@ -1,0 +1,172 @@
+Verification notes
+==================
+
+The top-level testbench drives the block at its ports only and checks it
+against the reference model's cases and the specification. Sign-off runs its
+twelve runs in Verilator, measures coverage over them and judges mutants of
+the RTL by them. With the IGNORED check below, sign-off of the bench,
+coverage and mutant checks (``--only lock,design,bench,coverage,mutants``)
+gives these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - bench
+     - 12 of 12 runs pass
+     - all
+   * - coverage, lines
+     - 99.5% (1,201 of 1,207)
+     - 90%
+   * - coverage, branches
+     - 99.1% (634 of 640)
+     - 90%
+   * - mutants over all modules
+     - 28 of 30 caught, 2 more proved equivalent
+     - 85%
+   * - mutants in control logic
+     - 18 of 20 caught
+     - 70%
+
+IGNORED at its limit
+--------------------
+
+The ``regs`` run counts IGNORED up to its limit of 65,535. An ``sts_start``
+that the tracker does not accept is counted at every edge that samples it
+high, so while the tracker is disarmed the run holds ``sts_start`` high and
+ignores one start a cycle. It then reads the register at each step below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - IGNORED
+   * - 65,534 starts after a CLEAR
+     - 0xFFFE
+   * - one more start
+     - 0xFFFF
+   * - 300 more starts
+     - 0xFFFF
+   * - CLEAR
+     - 0
+   * - one more start
+     - 1
+
+Every read compares all 32 bits, so a count that spills into bit 16 fails
+too. The lane and host clocks stop during the two long holds, since nothing
+needs them. The run grows from 63 us to 592 us of simulated time. In two
+sign-off bench runs made one after the other on a loaded machine, the
+``regs`` run took 0.21 s and then 1.30 s in Verilator, and the twelve runs
+4.98 s and 5.14 s, of which the difference is mostly noise in the long runs.
+
+Two broken copies of the register block show that the check fails when it
+should. A count that wraps past 65,535 reads 0x012B at "IGNORED held at its
+limit", and a count that stops at 65,534 fails at "IGNORED at its limit".
+
+Surviving mutants
+-----------------
+
+Four mutants of the default draw survive the bench. Sign-off's own proof of
+a mutant runs on the whole design for a bounded time and decides none of
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+     - Outcome
+   * - 22
+     - ``trk_snap_mem.sv:30``
+     - ``rd_macro == m`` stuck at 1 for macro 4, which is then read with
+       every snapshot read
+     - power only, no port shows it
+   * - 30
+     - ``trk_sram_512x64.sv:30``
+     - MEN of macro 2 stuck at 1
+     - power only, no port shows it
+   * - 105
+     - ``trk_correlator.sv:142``
+     - ``bytes_owed`` has no reset
+     - proved equivalent
+   * - 107
+     - ``trk_tracker.sv:207``
+     - ``step == STEP_SUM`` stuck at 1 over the clipping of ``P'``, so
+       ``ppm_next`` takes the clipped sum in every active tracker step
+     - proved equivalent
+
+Macro enables
+~~~~~~~~~~~~~
+
+The specification fixes when each macro is used. All snapshot macros are
+written together in the two cycles after each snapshot strobe. The combiner
+reads macro ``m`` only for tap pairs ``2m`` and ``2m + 1``, one word per
+snapshot each, and reads the phase macro with every snapshot read. The phase
+macro is written once per snapshot. In an STS of ``S`` snapshots a snapshot
+macro is therefore enabled in ``4S`` cycles and the phase macro in
+``(TAPS/2 + 1) S``.
+
+Mutant 22 also enables macro 4 for the reads of the other five snapshot
+macros, ``10S`` cycles more per STS, and the read select keeps its data off
+``rd_data``. Mutant 30 holds MEN of macro 2 high in every cycle without WEN
+or REN, which the macro ignores. Both cost power and change nothing else, so
+no port of the block can show them. The testbench observes ports only, and
+sign-off's design check refuses a bench that reaches inside the design (item
+``bench/inside``), which a monitor bound to the macro model would do. Both
+therefore stay survivors of the top-level bench.
+
+The unit bench of the memories (``tests/unit/corr/mem_tb.sv``, run by
+``make units``) checks the enables at the macro pins instead. At every falling
+edge, where the wrapper launches them, each macro's MEN, WEN and REN must equal
+what that cycle's requests call for: a write to every snapshot macro, a read
+of the selected one only, and a write winning over a read. The bench passes
+on the RTL. On a copy with mutant 22 it fails in 264 cycles (macro 4 enabled
+for reads of other macros), and on a copy with mutant 30 in 4,613 cycles
+(MEN high with neither WEN nor REN).
+
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
+
+Mutant 107. ``ppm_next`` is read only in the update cycle, when
+``loop_ppm`` and ``trk_ppm`` take it, 27 steps after the snapshot strobe. It
+is written in STEP_SUM (step 17) with ``P'`` clipped from ``loop_ppm`` and
+``correction``. ``correction`` changes only in step 16 and ``loop_ppm`` only
+at the update, so every write of the mutant between STEP_SUM and the update
+stores the same value. Writes after the update, and those before STEP_SUM of
+the next snapshot, are overwritten in STEP_SUM before anything reads them. A
+snapshot strobe or an accepted start restarts the steps, so no update is
+reached without passing STEP_SUM.
+
+Mutant 105. ``bytes_owed`` is read only through ``byte_drop``, which needs
+``sts_active``. A reset clears ``sts_active``, and only an accepted start
+sets it again, with the flush that clears ``bytes_owed`` at the same edge.
+Without its reset the count can differ only while ``sts_active`` is low,
+when nothing reads it.
+
+``tests/mutants/run.sh`` proves both with Yosys, ABC and SymbiYosys, making
+each mutant from the files in ``rtl/``:
+
+- Mutant 107 is proved on a miter of the tracker as written and the changed
+  copy, with every input free, the clock toggling at every step and all
+  registers starting at zero. ABC's ``dprove`` (phase abstraction, then
+  induction) proves the 84 output bits equal in about 30 s.
+- Mutant 105 is proved by a check bound into the correlator, which keeps a
+  copy of ``bytes_owed`` without reset, updated as the mutant updates its
+  own, and asserts that it equals the correlator's whenever ``sts_active``
+  is high. Since the count is read only through ``byte_drop``, this covers
+  the mutant's whole difference. PDR proves it in about 2 s from any start
+  state, with the reset asserted until the first clock edge.
+
+Each proof is also run on a change that is not equivalent, and must fail
+there. ``P'`` written in STEP_LOAD instead is found different by ABC's
+bounded search in frame 55, and a copy of ``bytes_owed`` that the flush does
+not clear fails at step 3. The script passes only when all four outcomes are
+as stated, and takes about 70 s.
+
+The equivalence checker of the flow, run on mutant 107 against the tracker
+as written with registers free to differ, gave no answer within its budget
+of 900 s, because ``ppm_next`` does differ in the steps where nothing reads
+it. The open tools stand in for that reason.
