@@ -31,6 +31,7 @@ set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
+set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set shift_sdc $repo_dir/constraints/havel_trk_shift.sdc
 set shift_hold_margin 0.05
@@ -46,6 +47,7 @@ proc read_corners {name {corners {slow fast}}} {
     read_lef $lef
   }
   define_corners {*}$corners
+  set ::loaded_corners $corners
   foreach corner $corners {
     foreach lib [set ::${corner}_libs] {
       read_liberty -corner $corner $lib
@@ -97,10 +99,25 @@ proc extract_routed {} {
   extract_parasitics -ext_model_file $::rcx_rules
 }
 
+# Sign-off extracts the slow corner with maximum and the fast corner with
+# minimum RC, about 11% from the nominal set that the flow extracts with. Each
+# loaded corner reads the nominal parasitics scaled by that, so that routed
+# repairs and reports see the wires as sign-off does.
+set corner_rc_scale {slow 1.11 typ 1.0 fast 0.89}
+
+proc read_routed_parasitics {spef} {
+  foreach corner $::loaded_corners {
+    set factor [dict get $::corner_rc_scale $corner]
+    set scaled [file rootname $spef]_$corner.spef
+    exec python3 $::repo_dir/scripts/scale_spef.py $spef $scaled --factor $factor --note "$corner corner"
+    read_spef -corner $corner $scaled
+  }
+}
+
 # Extracted parasitics of a routed stage where they were written, else estimates from the placement.
 proc load_stage_parasitics {name} {
   if {[file exists $::results/$name.spef]} {
-    read_spef $::results/$name.spef
+    read_routed_parasitics $::results/$name.spef
   } else {
     estimate_parasitics -placement
   }

@@ -33,7 +33,7 @@ write_stage 5_1_route
 # EXTRACTED TIMING
 extract_routed
 write_spef $results/5_1_route.spef
-read_spef $results/5_1_route.spef
+read_routed_parasitics $results/5_1_route.spef
 report_stage_slack 5_1_route_slack.rpt "routed, extracted" -new
 set report [open $results/reports/5_1_route_slack.rpt a]
 puts $report "router violations: [router_violations $results/reports/5_1_route_drc.rpt]"

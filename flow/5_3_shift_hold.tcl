@@ -12,7 +12,7 @@ foreach {layers adjustment} $route_adjustments {
 # paths nothing.
 set sdc_file $shift_sdc
 load_tree_timing
-read_spef $results/5_2_eco.spef
+read_routed_parasitics $results/5_2_eco.spef
 report_stage_slack 5_3_shift_hold_slack.rpt "shift mode, extracted" -new
 
 set misses 0
@@ -42,7 +42,7 @@ write_stage 5_3_shift_hold
 if {$misses > 0} {
   extract_routed
   write_spef $results/5_3_shift_hold.spef
-  read_spef $results/5_3_shift_hold.spef
+  read_routed_parasitics $results/5_3_shift_hold.spef
 } else {
   file copy -force $results/5_2_eco.spef $results/5_3_shift_hold.spef
 }

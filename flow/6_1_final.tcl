@@ -37,7 +37,7 @@ close $views
 # PARASITICS
 extract_routed
 write_spef $results/final.spef
-read_spef $results/final.spef
+read_routed_parasitics $results/final.spef
 
 # REPORTS
 report_stage_slack final_slack.rpt "final, extracted" -new

@@ -22,7 +22,7 @@ set spef $results/$report_stage.spef
 if {![file exists $spef]} {
   error "no extracted parasitics for $report_stage: $spef is missing"
 }
-read_spef $spef
+read_routed_parasitics $spef
 
 # Drivers left without parasitics
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}

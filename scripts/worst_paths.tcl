@@ -21,7 +21,7 @@ set spef $results/$stage.spef
 if {![file exists $spef]} {
   error "no extracted parasitics for $stage: $spef is missing"
 }
-read_spef $spef
+read_routed_parasitics $spef
 
 # PATHS
 # The worst path to each endpoint, from every path group
