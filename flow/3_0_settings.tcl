@@ -31,7 +31,6 @@ set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set shift_sdc $repo_dir/constraints/havel_trk_shift.sdc
 set shift_hold_margin 0.05
