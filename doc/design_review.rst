@@ -200,3 +200,50 @@ specification.
        16 core cycles after a core reset, and ``host_ack`` stays low while
        either side is in reset
      - ``host_reset``: core reset during reads at several phases
+
+Layout review
+-------------
+
+These findings came from reading the layout runs r04 to r06. The run that
+covers each is named in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - One snapshot-write clock buffer above the spine drove leaves on both
+       sides over about 2.4 mm of net. The core tree's skew read 0.53 ns by
+       our report against a limit of 0.6 ns, and sign-off's
+       ``clock_skew_ns`` read 0.677 ns.
+     - serious
+     - clock gates and inverters on the core clock are copied per band of
+       the spine, each leaf hangs on its own band's copy, and a tap across
+       the spine stops the tree stage; the clock report counts flops, macro
+       clock pins and clock-gate pins at both corners and fails above 0.6 ns
+     - r07 and the release run: 0.210 ns slow, 0.109 ns fast by our report,
+       0.193 ns by sign-off
+   * - L2
+     - Detailed routing started with 1 to 6 gcell edges over the adjusted
+       capacity, at the spine's east end and in the slot between its macro
+       columns.
+     - minor
+     - the slot is closed below Metal5, the rows across the spine's pin
+       edges give up Metal3, a cell-free lane runs east of the spine, and
+       global routing stops the chain on any overflow
+     - r07 and the release run: 0 tracks on 0 gcell edges
+   * - L3
+     - With the slot closed, the snapshot read select reaches the combiner
+       round the spine. Sign-off failed it at -0.316 ns, which the flow did
+       not see, since it extracted vias at 2 ohm and timed the slow corner
+       on nominal wires.
+     - serious
+     - routed extraction takes the technology LEF's cut resistances, and
+       routed stages time the slow corner at maximum and the fast corner at
+       minimum RC; the ECO keeps 0.1 ns of setup in hand
+     - r07 and the release run: sign-off setup +0.200 ns
