@@ -23,7 +23,7 @@ STAMP = python3 scripts/stamp.py
 
 include tools/tools.mk
 
-.PHONY: all ci lint units bench synth place equivalence early check signoff FORCE
+.PHONY: all ci lint units bench synth place equivalence early check signoff signoff-record FORCE
 
 all: ci
 
@@ -98,11 +98,17 @@ check: place
 # SIGN-OFF
 # Everything from the placed design to the GDS and hand-off views, the own
 # floorplan, scan, reset, clock and capture checks, then the whole sign-off
-# run with the release bars. Its figures go into runs/signoff.csv.
-SIGNOFF_FLAGS = --release --record
+# run with the release bars, which holds the figures to runs/signoff.csv.
+# A change that moves them is recorded first by signoff-record, in a run of
+# its own, and the file is committed.
+SIGNOFF_FLAGS = --release
+SIGNOFF_CHECKS = place check route-views route-power route-reports xprop scan scan-final
 
-signoff: place check route-views route-power route-reports xprop scan scan-final
+signoff: $(SIGNOFF_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS)
+
+signoff-record: $(SIGNOFF_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) -j 12 --record
 
 FORCE:
 -include flow/route.mk
