@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow. WNS and TNS are setup at the slow corner in
-the functional mode, hold at the fast corner, overflow in global-route tracks.
+the functional mode, hold the worst of every mode at the fast corner, overflow
+in global-route tracks. The rows of r07 and r08 give sign-off's slack.
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +62,30 @@ the functional mode, hold at the fast corner, overflow in global-route tracks.
      - 1 edge
      - 0
      - 772,239
+   * - r06
+     - 6aa0414
+     - GDS, whole sign-off on the ECO layout
+     - +0.283
+     - 0
+     - +0.099
+     - 1 edge
+     - 0
+     - 772,239
+   * - r07
+     - afae9e1
+     - GDS, sign-off slack, electrical, clocks, routing, antenna
+     - +0.200
+     - 0
+     - +0.068
+     - 0
+     - 0 router
+     - 1,700,649 with macros (flow)
+   * - r08
+     - c116a9f
+     - clean checkout, whole sign-off, figures recorded
+     - +0.200
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 771,907
