@@ -57,8 +57,9 @@ Lane data are launched on the falling edge of the lane clock and must be
 valid 1.5 ns either side of each rising edge at the block's pins. The chip
 must route each lane's clock and its 24 data bits so that this window holds
 at the pins. The capture flops sit at the pins on a short local tree, which
-leaves this margin to the window in run r05 (from
-``scripts/lane_capture_report.tcl``):
+leaves this margin to the window on the release layout (run r08, from
+``scripts/lane_capture_report.tcl``, maximum RC at the slow corner and
+minimum RC at the fast one):
 
 .. list-table::
    :header-rows: 1
@@ -70,29 +71,29 @@ leaves this margin to the window in run r05 (from
      - Hold margin (ns)
    * - I
      - slow
-     - 1.125
-     - 1.556
-     - 0.868
+     - 1.240
+     - 1.559
+     - 0.837
    * - I
      - fast
-     - 0.506
-     - 1.424
-     - 1.169
+     - 0.555
+     - 1.422
+     - 1.157
    * - Q
      - slow
-     - 0.988
-     - 1.462
-     - 0.964
+     - 1.085
+     - 1.540
+     - 0.870
    * - Q
      - fast
-     - 0.429
-     - 1.360
-     - 1.232
+     - 0.464
+     - 1.387
+     - 1.196
 
-The core tree has an insertion of 2.07 ns at the slow corner and 1.11 ns at
-the fast one, with a mean arrival at the registers of 1.52 ns and 0.69 ns
-(run r05, ``scripts/clock_report.tcl``). The host tree is 0.45 ns and
-0.20 ns. The Liberty views carry these insertions as clock-tree arcs, so a
+The core tree has an insertion of 1.87 ns at the slow corner and 0.84 ns at
+the fast one, with a mean arrival at its leaves of 1.68 ns and 0.74 ns
+(run r08, ``scripts/clock_report.tcl``). The host tree is 0.45 ns and
+0.19 ns. The Liberty views carry these insertions as clock-tree arcs, so a
 chip that balances its own registers against the block's reads them there.
 
 Resets
@@ -368,14 +369,18 @@ the block.
      - Limit
      - Measured
      - Run
-   * - static drop, worst rail
+   * - static drop, VDD
      - 3% of the supply
-     - 0.15% (1.8 mV)
-     - sign-off, r05, layout before the ECO
+     - 0.144% (1.73 mV)
+     - sign-off, r08
+   * - static drop, VSS
+     - 3% of the supply
+     - 0.185% (2.22 mV)
+     - sign-off, r08
    * - power at the workload, typical corner
      - 
-     - 45.6 mW
-     - sign-off, r05, layout before the ECO
+     - 44.69 mW
+     - sign-off, r08
 
 Scan test
 ---------
@@ -506,7 +511,7 @@ maximum rule sets, made with open tools, put the total wire capacitance of
 the r05 layout at 0.888 and 1.114 times their own nominal set, and the total
 resistance at 0.886 and 1.114 times. The slow parasitics are therefore the
 nominal ones with every resistance and capacitance times 1.11, and the fast
-ones times 0.89. The typical file is the nominal extraction itself.
+ones times 0.89, as the routed stages of the flow also time them. The typical file is the nominal extraction itself.
 
 The timing models hold setup and hold arcs at every timed input,
 clock-to-output arcs at every output, the insertion, minimum period and pulse
@@ -514,8 +519,8 @@ width of each clock, and a single setup arc on each reset pin, which stands
 for the bound on its assertion. ``scan_en``, ``test_mode``, the scan inputs
 and ``host_wdata[31:24]``, which no register stores, have no arcs. The models
 are the block as built, not its budgets. At the lane pins they ask for data
-stable from 0.33 to 0.56 ns after the rising edge on lane I and from 0.11 to
-0.32 ns on lane Q, at the slow corner with sharp edges (views of the r05
+stable from 0.31 to 0.58 ns after the rising edge on lane I and from 0.26 to
+0.51 ns on lane Q, at the slow corner with sharp edges (views of the r08
 layout), well inside the 1.5 ns either side that the ADC gives. The timing
 tool leaves out path exceptions with ``-through`` or ``-to``, which here are
 the bounds on the crossings inside the block, so the models are at worst
@@ -528,8 +533,8 @@ file has every signal pin with its direction and the arcs listed above
 against the right clock, and that every clock-to-output and clock insertion
 falls from slow through typical to fast. The functional constraints as
 written from the r05 layout, read back with the nominal parasitics at the
-slow corner, give the final stage's slack again (setup +0.581 ns, hold
-+0.323 ns against +0.324 ns).
+slow corner, gave that layout's final slack again (setup +0.581 ns, hold
++0.323 ns against +0.324 ns). This was not repeated on the r08 layout.
 
 Not checked at block level
 --------------------------
@@ -546,6 +551,4 @@ Not checked at block level
 - The slow and fast parasitics against a calibrated extraction at those
   corners.
 - The timing models against flat timing of a chip.
-- The ECO layout of run r05 has not had a whole sign-off run. DRC, LVS,
-  gate-level simulation, power and drop were last run on the layout before
-  the ECO.
+- Layer density, which sign-off's DRC run left out.

@@ -124,8 +124,9 @@ edge, where the wrapper launches them, each macro's MEN, WEN and REN must equal
 what that cycle's requests call for: a write to every snapshot macro, a read
 of the selected one only, and a write winning over a read. The bench passes
 on the RTL. On a copy with mutant 22 it fails in 264 cycles (macro 4 enabled
-for reads of other macros), and on a copy with mutant 30 in 4,613 cycles
-(MEN high with neither WEN nor REN).
+for reads of other macros). A copy whose snapshot wrapper holds MEN high,
+as mutant 30 does in macro 2, fails in 4,613 cycles (MEN high with neither
+WEN nor REN, in every snapshot macro).
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
