@@ -89,3 +89,12 @@ in global-route tracks. The rows of r07 and r08 give sign-off's slack.
      - 0
      - 0
      - 771,907
+   * - r09
+     - 0a46ba9
+     - release 1.0, clean checkout, ``make signoff`` with the release bars
+     - +0.200
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 771,907
