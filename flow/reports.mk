@@ -21,7 +21,7 @@ STAGE_DATABASES = $(PNR_DIR)/2_place.odb $(foreach stage,$(DATED_STAGES),$(ROUTE
 REPORT_STAMPS = $(foreach corner,$(LANE_CORNERS),$(REPORT_DIR)/lane_capture_$(corner).sha) \
   $(foreach run,$(WORST_PATH_RUNS),$(REPORT_DIR)/worst_paths_$(run).sha $(REPORT_DIR)/worst_table_$(run).sha)
 
-.PHONY: route-reports lane-capture worst-paths route-picture
+.PHONY: route-reports lane-capture worst-paths route-picture power-breakdown
 .SECONDARY: $(REPORT_STAMPS) $(WORST_PATH_LISTS)
 
 # LANE CAPTURE
@@ -70,3 +70,14 @@ $(ROUTE_DIR)/layout.png: $(ROUTE_DIR)/picture.sha
 
 route-picture: $(ROUTE_DIR)/layout.png
 	cp $< doc/layout.png
+
+# POWER BREAKDOWN
+# Sign-off's instance power by unit and class, with the workload's register and
+# clock-gate activity, read from the last sign-off or power run in SIGNOFF_RUN.
+SIGNOFF_RUN ?= $(BUILD)/signoff/havel_trk
+POWER_RUN ?= local
+
+power-breakdown:
+	python3 scripts/power_breakdown.py --signoff $(SIGNOFF_RUN) --netlist $(ROUTE_DIR)/final.v \
+	  --run "$(POWER_RUN)" > $(REPORT_DIR)/power_breakdown.txt || (rm -f $(REPORT_DIR)/power_breakdown.txt; exit 1)
+	@sed -n 1,40p $(REPORT_DIR)/power_breakdown.txt
