@@ -11,7 +11,8 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 
 # CLOCK TREE
 set clock_root_cell sg13g2_buf_16
-set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}   ;# weaker buffers left leaves with slow edges and 0.3 ns more skew
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_slew 0.18                   ;# slow corner aim, about 0.12 ns typical against sign-off's 0.15
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_stretch 300.0          ;# widest spread of the registers behind one gate copy, um
 
@@ -25,7 +26,7 @@ set slew_margin 20
 set cap_margin 20
 
 # ROUTING
-set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.0}
+set route_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.0}   ;# at 0.4 one Metal2 edge at a spine pin row stayed a track over
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
