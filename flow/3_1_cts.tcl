@@ -176,11 +176,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set driver_copies 0
+
+# Gates behind those inverters, such as the launch gates of the macro wrappers,
+# are copied first, so that each of their copies is one sink of the inverter
+# in its own band when the inverter is copied.
+set inner_drivers {}
 foreach {driver clock} $clock_drivers {
+  foreach iterm [[[$driver getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_path_cell [$iterm getInst]]} {
+      lappend inner_drivers [$iterm getInst] $clock
+    }
+  }
+}
+set driver_copies 0
+foreach {driver clock} [concat $inner_drivers $clock_drivers] {
   incr driver_copies [copy_clock_driver $driver $clock_gate_stretch [expr {$clock eq "clk_core"}]]
 }
-puts "clock gates and inverters: [expr {[llength $clock_drivers] / 2}], $driver_copies copies"
+puts "clock gates and inverters: [expr {[llength $clock_drivers] / 2}] on the ports' nets, [expr {[llength $inner_drivers] / 2}] behind them, $driver_copies copies"
 check_supplies
 detailed_placement
 
