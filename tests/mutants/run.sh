@@ -111,4 +111,42 @@ EOF
 expect "mutant 105 proved equivalent" "$work/owed/sby.log" "\[owed_mutant\] DONE (PASS"
 expect "bytes_owed never cleared found different" "$work/owed/sby.log" "\[owed_not_cleared\] DONE (FAIL"
 
+# MUTANT 5
+# macro_sel_data without its reset. After a reset every capture register reads
+# zero until a read, and a read loads the select first, so the read data are
+# the same. The snapshot memory runs beside an unreset copy of its select, with
+# the macros' read data free in every cycle.
+mkdir -p "$work/select"
+cat > "$work/select/select.sby" <<EOF
+[tasks]
+mutant
+early
+
+[options]
+mode prove
+multiclock on
+aigsmt none
+
+[engines]
+abc pdr
+
+[script]
+read_verilog -formal sram_512x64_free.v
+mutant: read_slang -G TAPS=$taps --top trk_snap_mem trk_clock_gate.sv sg13g2_slgcp_1.v trk_sram_512x64.sv trk_snap_mem.sv select_check.sv
+early: read_slang -DEARLY_SELECT -G TAPS=$taps --top trk_snap_mem trk_clock_gate.sv sg13g2_slgcp_1.v trk_sram_512x64.sv trk_snap_mem.sv select_check.sv
+chformal -remove trk_snap_mem/no_read_during_write
+prep -top trk_snap_mem
+
+[files]
+$rtl/trk_clock_gate.sv
+$cell
+$rtl/trk_sram_512x64.sv
+$rtl/trk_snap_mem.sv
+$here/select_check.sv
+$here/sram_512x64_free.v
+EOF
+(cd "$work/select" && timeout 1200 sby -f select.sby > sby.log 2>&1)
+expect "mutant 5 proved equivalent" "$work/select/sby.log" "\[select_mutant\] DONE (PASS"
+expect "select loaded a cycle early found different" "$work/select/sby.log" "\[select_early\] DONE (FAIL"
+
 [ $failed -eq 0 ]

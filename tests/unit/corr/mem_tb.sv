@@ -80,6 +80,42 @@ module mem_tb;
 
   int errors = 0;
 
+  // IDLE PINS
+  // Address and data pins hold in a cycle that neither reads nor writes the
+  // macro, since their flops are clocked only for an access.
+  for (genvar m = 0; m < MACROS; m++) begin : idle_check
+    logic [8:0]  last_addr;
+    logic [63:0] last_din;
+    logic        idle;
+
+    always @(negedge clk) begin
+      idle = !snap_wr_en && !(snap_rd_en && snap_rd_macro == 3'(m));
+      #1;
+      if (rst_n && idle && {u_snap_mem.u_snap[m].u_sram.u_macro.A_ADDR, u_snap_mem.u_snap[m].u_sram.u_macro.A_DIN}
+                           !== {last_addr, last_din}) begin
+        $display("FAIL snapshot macro %0d address or data pins changed while idle", m);
+        errors++;
+      end
+      last_addr = u_snap_mem.u_snap[m].u_sram.u_macro.A_ADDR;
+      last_din  = u_snap_mem.u_snap[m].u_sram.u_macro.A_DIN;
+    end
+  end
+
+  always @(negedge clk) begin
+    logic [7:0]  last_addr;
+    logic [15:0] last_din;
+    logic        idle;
+    idle = !phase_wr_en && !phase_rd_en;
+    #1;
+    if (rst_n && idle && {u_phase_mem.u_sram.u_macro.A_ADDR, u_phase_mem.u_sram.u_macro.A_DIN}
+                         !== {last_addr, last_din}) begin
+      $display("FAIL phase macro address or data pins changed while idle");
+      errors++;
+    end
+    last_addr = u_phase_mem.u_sram.u_macro.A_ADDR;
+    last_din  = u_phase_mem.u_sram.u_macro.A_DIN;
+  end
+
   // MACRO ENABLES
   // Each macro must be enabled in exactly the cycles that read or write it,
   // since an enable held on costs power that no read data shows. The pins are
@@ -146,6 +182,17 @@ module mem_tb;
     end
     snap_wr_en  = 1'b0;
     phase_wr_en = 1'b0;
+
+    // idle cycles with moving addresses and data
+    for (int c = 0; c < 40; c++) begin
+      snap_wr_addr  = 9'(c * 83);
+      snap_rd_addr  = 9'(c * 29);
+      snap_wr_data  = {(TAPS / 2){32'(c * 2654435761)}};
+      phase_wr_addr = 8'(c * 53);
+      phase_rd_addr = 8'(c * 17);
+      phase_wr_data = 16'(c * 40503);
+      step();
+    end
 
     // back-to-back reads, data in the second cycle after the request
     for (int r = 0; r < 300; r++) begin
