@@ -247,3 +247,95 @@ covers each is named in ``runs/``.
        routed stages time the slow corner at maximum and the fast corner at
        minimum RC; the ECO keeps 0.1 ns of setup in hand
      - r07 and the release run: sign-off setup +0.200 ns
+
+Power review
+------------
+
+The power plan for release 1.1 was read against the released block and
+sign-off's rules before any change. Its findings are P1 to P5. Rows G1 to G4
+cover the clock gates that the plan added, each with the hazard that the
+gate brings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - An enable that only skips unchanged data, held on by a mutant,
+       changes nothing at a port. The top-level bench cannot be extended and
+       a unit bench does not count at sign-off, so the mutant bars could fall.
+     - serious
+     - gates replace a load enable where there is one (polarity buffer) or
+       narrow an existing gate (accumulators); sign-off's mutants are run
+       after each RTL change, and each new survivor gets a unit-bench catch
+       or a proof, with the draw unchanged
+     - sign-off mutants, r11: 27 of 30 and 18 of 20; mutant 8 caught by the
+       memories' unit bench, mutant 5 proved by ``make mutant-proofs``
+   * - P2
+     - With the power goal pending, ``make signoff`` with the release bars
+       fails, and the README would still say signed off.
+     - serious
+     - a layout that misses the goal is recorded as open, and the README then
+       names 1.0 as the last signed-off release
+     - release record of 1.1
+   * - P3
+     - A gate behind another clock cell is not copied per band by the tree
+       stage, so its sinks span the spine and the stage stops, or its
+       subtree is slow and skew rises.
+     - serious
+     - the tree stage copies the gates behind the ports' inverters per band
+       and patch before it copies the inverters
+     - r11: no core clock net spans the spine; gate lead and port skew
+       against 1.0 in ``runs/``
+   * - P4
+     - The quiet-flop estimate counted the SRAM launch flops and the
+       synchronizers. A latch gate on the falling-edge group that takes its
+       enable before the rising edge passes the previous cycle's request and
+       drops a write.
+     - serious
+     - the launch gate stands on the inverted clock, so its latch takes the
+       request in the high phase, the same half cycle in which the flops take
+       their inputs; synchronizers are not gated
+     - memories' unit bench (enables, idle pins, reads after writes); sign-off
+       slack at the SRAM pins in both modes at both corners
+   * - P5
+     - Changes judged at placement cannot show tree power or the gating
+       checks' lead.
+     - serious
+     - each change is judged on a routed layout with propagated clocks, and
+       its saving is read from sign-off's power
+     - ``signoff run --only power`` on r10 and r11
+   * - G1
+     - The accumulators of a tap group now stop in cycles without a weight
+       for the group. A gate closed at the sub-block end would not restart
+       the sums, and one closed while a weight is due would drop a chip.
+     - serious
+     - the enable is the group's weight during an STS, or the sub-block end,
+       both from reset flops of the accumulate stage
+     - every top-level run with a CIR checks it against the model;
+       correlator unit bench at spacings 4, 8 and 16
+   * - G2
+     - The polarity buffer takes a byte only in a cycle with a push. A gate
+       open at the wrong cycle stores a wrong polarity.
+     - minor
+     - the gate's enable is the push itself, which was the write enable
+     - ``workload``, ``spacing``, ``underrun`` (CIR against the model)
+   * - G3
+     - The launch flops of each snapshot macro hold while the macro is idle.
+       An enable that misses a write leaves stale data at the macro, and one
+       that misses a read leaves a stale address.
+     - serious
+     - the enable is the wrapper's write or read request of that cycle, the
+       same term as MEN
+     - memories' unit bench: enables and idle pins at the macro pins, every
+       word written and read back
+   * - G4
+     - As G3 for the phase macro.
+     - serious
+     - as G3
+     - as G3

@@ -815,6 +815,35 @@ Each lane tree is local to its capture flops at the east pins, and its
 budget is derived in `Lane capture`_. Run r04 records the trees as first
 built.
 
+The specification's goal for power at the workload run is 40.0 mW at the
+typical corner. Release 1.0 drew 44.69 mW, about half of it in flops, and
+nearly all of that in their clock pins, since most registers take a new
+value every cycle or hold on a free clock. The power is cut at the clock.
+
+- Tree. IHP's fanout limit keeps about 740 leaf clusters of 8 pins whatever
+  the cells. A leaf of ``sg13g2_buf_8`` draws more internal power than the
+  23 fF it drives, so the builder sizes each cell by its load from
+  ``sg13g2_buf_2`` to ``sg13g2_buf_16``, within a slew aim of 0.18 ns at the
+  slow corner (about 0.12 ns typical against sign-off's 0.15 ns).
+- Accumulators. A tap group takes a chip only in a cycle with a weight for
+  it, every ``spacing / 4`` cycles, so its gate opens on the weight and at
+  the sub-block end, where the sums restart. At a spacing of 8 it opens in
+  44% of cycles.
+- SRAM launch flops. The address and data flops matter to a macro only in a
+  cycle that enables it, so they are gated by that cycle's request. A latch
+  gate on the rising clock would have to take the request before the rising
+  edge, half a cycle before the flops take their inputs. The gate therefore
+  stands on the inverted clock, where its latch is open in the high phase
+  and takes the request in the same half cycle as the data, and it opens
+  at the falling edge. The enable, MEN's own term, needs no new logic.
+- Loads with an enable, such as the polarity buffer's write, take a gate in
+  place of the enable.
+
+Synchronizers and FIFO pointers stay on free clocks. The resampler and
+rotator run in every cycle of an STS, which is 88% of the workload, and are
+not gated. Run r11 records the saving of each change, about 3.1 mW in the
+tree, 2.0 mW in the accumulators and 2.5 mW in the memories.
+
 The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
 straps. Metal5 straps cross each macro's Metal4 supply pins. The supply pins
 are the TopMetal1 straps, since TopMetal2 belongs to the chip. Sign-off feeds

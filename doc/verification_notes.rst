@@ -4,9 +4,9 @@ Verification notes
 The top-level testbench drives the block at its ports only and checks it
 against the reference model's cases and the specification. Sign-off runs its
 twelve runs in Verilator, measures coverage over them and judges mutants of
-the RTL by them. With the IGNORED check below, sign-off of the bench,
-coverage and mutant checks (``--only lock,design,bench,coverage,mutants``)
-gives these results.
+the RTL by them. On the RTL of release 1.1, with its clock gates, sign-off
+of the bench, coverage and mutant checks
+(``--only lock,design,bench,coverage,mutants``) gives these results.
 
 .. list-table::
    :header-rows: 1
@@ -21,10 +21,10 @@ gives these results.
      - 99.5% (1,201 of 1,207)
      - 90%
    * - coverage, branches
-     - 99.1% (634 of 640)
+     - 99.1% (632 of 638)
      - 90%
    * - mutants over all modules
-     - 28 of 30 caught, 2 more proved equivalent
+     - 27 of 30 caught, 1 more proved equivalent by sign-off
      - 85%
    * - mutants in control logic
      - 18 of 20 caught
@@ -68,9 +68,10 @@ limit", and a count that stops at 65,534 fails at "IGNORED at its limit".
 Surviving mutants
 -----------------
 
-Four mutants of the default draw survive the bench. Sign-off's own proof of
+Five mutants of the default draw survive the bench. Sign-off's own proof of
 a mutant runs on the whole design for a bounded time and decides none of
-them.
+them. Mutant 5 was proved equivalent by sign-off on the RTL of release 1.0,
+and is undecided on the larger design of 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -79,17 +80,22 @@ them.
      - Place
      - Change
      - Outcome
+   * - 5
+     - ``trk_snap_mem.sv:48``
+     - the read select ``macro_sel_data`` has no reset
+     - proved equivalent
+   * - 8
+     - ``trk_sram_256x16.sv:53``
+     - the write request stuck at 1 in the phase wrapper's launch gate
+       enable, so the launch flops are clocked in every cycle
+     - power only, no port shows it
    * - 22
      - ``trk_snap_mem.sv:30``
      - ``rd_macro == m`` stuck at 1 for macro 4, which is then read with
        every snapshot read
      - power only, no port shows it
-   * - 30
-     - ``trk_sram_512x64.sv:30``
-     - MEN of macro 2 stuck at 1
-     - power only, no port shows it
    * - 105
-     - ``trk_correlator.sv:142``
+     - ``trk_correlator.sv:152``
      - ``bytes_owed`` has no reset
      - proved equivalent
    * - 107
@@ -111,9 +117,10 @@ macro is therefore enabled in ``4S`` cycles and the phase macro in
 
 Mutant 22 also enables macro 4 for the reads of the other five snapshot
 macros, ``10S`` cycles more per STS, and the read select keeps its data off
-``rd_data``. Mutant 30 holds MEN of macro 2 high in every cycle without WEN
-or REN, which the macro ignores. Both cost power and change nothing else, so
-no port of the block can show them. The testbench observes ports only, and
+``rd_data``. A wrapper that holds MEN high in every cycle without WEN or REN,
+as mutant 30 of release 1.0's draw did in macro 2, is ignored by the macro.
+Both cost power and change nothing else, so no port of the block can show
+them. The testbench observes ports only, and
 sign-off's design check refuses a bench that reaches inside the design (item
 ``bench/inside``), which a monitor bound to the macro model would do. Both
 therefore stay survivors of the top-level bench.
@@ -124,9 +131,22 @@ edge, where the wrapper launches them, each macro's MEN, WEN and REN must equal
 what that cycle's requests call for: a write to every snapshot macro, a read
 of the selected one only, and a write winning over a read. The bench passes
 on the RTL. On a copy with mutant 22 it fails in 264 cycles (macro 4 enabled
-for reads of other macros). A copy whose snapshot wrapper holds MEN high,
-as mutant 30 does in macro 2, fails in 4,613 cycles (MEN high with neither
-WEN nor REN, in every snapshot macro).
+for reads of other macros). A copy whose snapshot wrapper holds MEN high
+fails in 4,613 cycles (MEN high with neither WEN nor REN, in every snapshot
+macro).
+
+Idle pins
+~~~~~~~~~
+
+The wrappers clock their address and data launch flops only in a cycle that
+reads or writes the macro. Mutant 8 opens the phase wrapper's launch gate in
+every cycle, so its address and data pins follow the inputs while the macro
+is idle, which again costs power and shows at no port. The same unit bench
+checks, at every falling edge, that each macro's address and data pins keep
+their values in a cycle that neither reads nor writes it, and drives moving
+addresses and data through 40 idle cycles. On a copy with mutant 8 it fails
+in 260 cycles, when the fill goes on past the phase macro's 256 words. The
+same change in the snapshot wrapper fails in every snapshot macro.
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
@@ -147,8 +167,14 @@ sets it again, with the flush that clears ``bytes_owed`` at the same edge.
 Without its reset the count can differ only while ``sts_active`` is low,
 when nothing reads it.
 
-``tests/mutants/run.sh`` proves both with Yosys, ABC and SymbiYosys, making
-each mutant from the files in ``rtl/``:
+Mutant 5. After a reset every macro's capture register reads zero, and it
+changes only two cycles after a read request of its macro, in the same edge
+at which that request reaches ``macro_sel_data``. Until then the select
+chooses among zeros, so a select kept from before the reset gives the same
+read data.
+
+``tests/mutants/run.sh`` proves all three with Yosys, ABC and SymbiYosys,
+making each mutant from the files in ``rtl/``:
 
 - Mutant 107 is proved on a miter of the tracker as written and the changed
   copy, with every input free, the clock toggling at every step and all
@@ -160,12 +186,18 @@ each mutant from the files in ``rtl/``:
   is high. Since the count is read only through ``byte_drop``, this covers
   the mutant's whole difference. PDR proves it in about 2 s from any start
   state, with the reset asserted until the first clock edge.
+- Mutant 5 is proved by a check bound into the snapshot memory, which keeps
+  a copy of the read select without reset, selects the macros' read data by
+  it and asserts in every cycle that the result equals ``rd_data``. The
+  macros stand in as modules whose read data take any value in every cycle.
+  PDR proves it in about 6 s from any start state.
 
 Each proof is also run on a change that is not equivalent, and must fail
 there. ``P'`` written in STEP_LOAD instead is found different by ABC's
-bounded search in frame 55, and a copy of ``bytes_owed`` that the flush does
-not clear fails at step 3. The script passes only when all four outcomes are
-as stated, and takes about 70 s.
+bounded search in frame 55, a copy of ``bytes_owed`` that the flush does not
+clear fails at step 3, and a select copy loaded a cycle early from
+``rd_macro`` fails too. The script passes only when all six outcomes are as
+stated, and takes about 80 s.
 
 The equivalence checker of the flow, run on mutant 107 against the tracker
 as written with registers free to differ, gave no answer within its budget
