@@ -23,7 +23,7 @@ xprop: $(SYNTH_DIR)/$(TOP).v
 	  bash tests/xprop/run.sh netlist $(SYNTH_DIR)/$(TOP).v
 
 # EQUIVALENT MUTANTS
-# Proofs that mutants 105 and 107 cannot change the block, each also run on a
+# Proofs that mutants 5, 105 and 107 cannot change the block, each also run on a
 # change that is not equivalent, where it must fail
 mutant-proofs:
 	WORK_DIR=$(abspath $(BUILD))/mutants bash tests/mutants/run.sh
