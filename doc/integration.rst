@@ -57,7 +57,7 @@ Lane data are launched on the falling edge of the lane clock and must be
 valid 1.5 ns either side of each rising edge at the block's pins. The chip
 must route each lane's clock and its 24 data bits so that this window holds
 at the pins. The capture flops sit at the pins on a short local tree, which
-leaves this margin to the window on the release layout (run r08, from
+leaves this margin to the window on the release layout (run r12, from
 ``scripts/lane_capture_report.tcl``, maximum RC at the slow corner and
 minimum RC at the fast one):
 
@@ -71,30 +71,69 @@ minimum RC at the fast one):
      - Hold margin (ns)
    * - I
      - slow
-     - 1.240
-     - 1.559
-     - 0.837
+     - 1.237
+     - 1.664
+     - 0.745
    * - I
      - fast
-     - 0.555
-     - 1.422
-     - 1.157
+     - 0.532
+     - 1.445
+     - 1.139
    * - Q
      - slow
-     - 1.085
-     - 1.540
-     - 0.870
+     - 1.067
+     - 1.524
+     - 0.887
    * - Q
      - fast
-     - 0.464
-     - 1.387
-     - 1.196
+     - 0.463
+     - 1.383
+     - 1.198
 
-The core tree has an insertion of 1.87 ns at the slow corner and 0.84 ns at
-the fast one, with a mean arrival at its leaves of 1.68 ns and 0.74 ns
-(run r08, ``scripts/clock_report.tcl``). The host tree is 0.45 ns and
-0.19 ns. The Liberty views carry these insertions as clock-tree arcs, so a
+The core tree has an insertion of 1.80 ns at the slow corner and 0.81 ns at
+the fast one, with a mean arrival at its leaves of 1.60 ns and 0.70 ns
+(run r12, ``scripts/clock_report.tcl``). The host tree is 0.47 ns and
+0.20 ns. The Liberty views carry these insertions as clock-tree arcs, so a
 chip that balances its own registers against the block's reads them there.
+
+Clock gates stop the core clock of registers that have nothing to take. All
+are ``sg13g2_slgcp_1`` behind the clock-gate wrapper, with ``scan_en`` as
+their test enable, and each enable comes from reset flops of the core domain.
+The duties are those of the workload run (r12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Enable
+     - Share of cycles
+   * - tap accumulators, one gate per group of four taps
+     - a weight for the group during an STS, or the sub-block end
+     - 0.44
+   * - snapshot hold registers
+     - the sub-block end
+     - 0.007
+   * - polarity buffer
+     - a byte pushed
+     - 0.055
+   * - address and data launch flops of each SRAM, on the inverted clock
+     - a read or write of that macro
+     - 0.028 (snapshot), 0.090 (phase)
+   * - read capture flops of each SRAM
+     - read data due
+     - 0.014 (snapshot), 0.083 (phase)
+   * - combiner
+     - its start, then combining
+     - 0.083
+   * - tracker
+     - a snapshot strobe, a loop update in progress, or an accepted start
+     - 0.20
+   * - lane FIFO words, one gate per word, on each lane clock
+     - a write of that word
+     - 0.063
+   * - configuration registers, and the read hold of the host port
+     - a write of the register, and a register access
+     - under 0.001
 
 Resets
 ------
@@ -369,18 +408,57 @@ the block.
      - Limit
      - Measured
      - Run
-   * - static drop, VDD
+   * - static drop, worst rail
      - 3% of the supply
-     - 0.144% (1.73 mV)
-     - sign-off, r08
-   * - static drop, VSS
-     - 3% of the supply
-     - 0.185% (2.22 mV)
-     - sign-off, r08
+     - 0.153% (1.84 mV)
+     - sign-off, r12
    * - power at the workload, typical corner
+     - 40.0 mW (goal)
+     - 37.05 mW
+     - sign-off, r12
+
+The workload is the ``workload`` run of the top-level testbench, 297.4 us
+with an STS of four full segments at +50 ppm, which takes 11,018 nJ. By unit,
+from sign-off's instance power (``scripts/power_breakdown.py``, run r11,
+whose layout r12 signed off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Power (mW)
+     - Of which flops' clock pins
+   * - resampler
+     - 7.78
+     - 2.36
+   * - correlator
+     - 7.61
+     - 2.88
+   * - rotator
+     - 6.25
+     - 1.95
+   * - lanes I and Q, with their FIFOs
+     - 5.04
+     - 1.21
+   * - lane reader
+     - 1.49
+     - 0.74
+   * - snapshot and phase memories
+     - 0.99
+     - 0.26
+   * - combiner, tracker, sequencer and registers
+     - 2.10
+     - 1.14
+   * - tree shared by several units
+     - 2.67
      - 
-     - 44.69 mW
-     - sign-off, r08
+   * - port, repair and hold buffers outside the units
+     - 3.11
+     - 
+
+Each unit's row includes its own gates and the tree cells that clock only
+its registers. The clock network as a whole (1,325 tree cells and 179 gate
+copies) draws 7.04 mW.
 
 Scan test
 ---------
@@ -390,7 +468,9 @@ Every one of the 5,884 flops is a scan flop (``sg13g2_sdfrbpq_1`` or
 placement. Each chain stays within one clock domain, starts with its
 falling-edge flops and never ends on a synchronizer's first stage. The clock
 gates (``sg13g2_slgcp_1``) take ``scan_en`` as their test enable, so every
-gated clock runs during shift.
+gated clock runs during shift. The SRAM launch gates stand on the inverted
+core clock, so in shift their flops still take each bit at the falling edge
+and lead the core chains, as in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +601,8 @@ and ``host_wdata[31:24]``, which no register stores, have no arcs. The models
 are the block as built, not its budgets. At the lane pins they ask for data
 stable from 0.31 to 0.58 ns after the rising edge on lane I and from 0.26 to
 0.51 ns on lane Q, at the slow corner with sharp edges (views of the r08
-layout), well inside the 1.5 ns either side that the ADC gives. The timing
+layout, not read again for r12), well inside the 1.5 ns either side that the
+ADC gives. The timing
 tool leaves out path exceptions with ``-through`` or ``-to``, which here are
 the bounds on the crossings inside the block, so the models are at worst
 tighter than the block.
@@ -534,7 +615,8 @@ against the right clock, and that every clock-to-output and clock insertion
 falls from slow through typical to fast. The functional constraints as
 written from the r05 layout, read back with the nominal parasitics at the
 slow corner, gave that layout's final slack again (setup +0.581 ns, hold
-+0.323 ns against +0.324 ns). This was not repeated on the r08 layout.
++0.323 ns against +0.324 ns). This was not repeated on the r08 or r12
+layouts.
 
 Not checked at block level
 --------------------------

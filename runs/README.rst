@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup at the slow corner in
 the functional mode, hold the worst of every mode at the fast corner, overflow
-in global-route tracks. The rows of r07 and r08 give sign-off's slack.
+in global-route tracks. The rows of r07 to r09 and r12 give sign-off's slack,
+r10 and r11 the flow's at maximum and minimum RC. From r10 on, the stage
+column gives sign-off's power at the workload.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +100,30 @@ in global-route tracks. The rows of r07 and r08 give sign-off's slack.
      - 0
      - 0
      - 771,907
+   * - r10
+     - 0a22b9f
+     - GDS, sign-off power 41.33 mW (tree sized by load)
+     - +0.142
+     - 0
+     - +0.087
+     - 0
+     - 0 router
+     - 1,693,364 with macros (flow)
+   * - r11
+     - 9373dea
+     - GDS, sign-off power 37.05 mW (accumulator, buffer and launch gates)
+     - +0.108
+     - 0
+     - +0.097
+     - 0
+     - 0 router
+     - 1,701,525 with macros (flow)
+   * - r12
+     - 04d8c41
+     - whole sign-off of the r11 layout, figures recorded, 37.05 mW
+     - +0.181 (recovery)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 772,784

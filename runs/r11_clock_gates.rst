@@ -115,11 +115,15 @@ three changes routed with no overflow, and its breakdown
      - 0
      - 0
 
-Sign-off's bench, coverage and mutant checks on the new RTL passed with 27
-of 30 and 18 of 20 mutants caught (1.0: 28 and 18). The survivors are 5, 8,
-22, 105 and 107. Mutant 8, the phase wrapper's launch gate held open, is
-caught by a new idle-pin check of the memories' unit bench, and mutant 5,
-the read select without reset, which sign-off had proved equivalent on the
-RTL of 1.0 but left undecided here, is proved by ``make mutant-proofs``
-(``doc/verification_notes.rst``). The worst setup path at the slow corner
-lost 0.046 ns by the flow's timing. The whole sign-off of this layout is r12.
+Sign-off's bench, coverage and mutant checks were run after each RTL change.
+After the correlator's (``8721d41``) they caught 28 of 30 and 18 of 20 mutants
+with the survivors of 1.0 (22, 30, 105 and 107). After the wrappers'
+(``9373dea``) they caught 27 of 30 and 18 of 20, and the survivors are 5, 8,
+22, 105 and 107. The draw moved with the wrappers' new lines: mutant 8 lies in
+one of them, and the mutant now numbered 30 is caught. Mutant 8, the phase
+wrapper's launch gate held open, is caught by a new idle-pin check of the
+memories' unit bench, and mutant 5, the read select without reset, which
+sign-off had proved equivalent on the RTL of 1.0 but left undecided here, is proved
+by ``make mutant-proofs`` (``doc/verification_notes.rst``). The worst setup
+path at the slow corner lost 0.046 ns by the flow's timing. The whole sign-off
+of this layout is r12.
