@@ -127,3 +127,13 @@ column gives sign-off's power at the workload.
      - 0
      - 0
      - 772,784
+   * - r13
+     - ede7ccf
+     - release 1.1, clean checkout, ``make signoff`` with the release bars,
+       37.05 mW
+     - +0.181 (recovery)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 772,784
