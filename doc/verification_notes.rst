@@ -24,7 +24,8 @@ of the bench, coverage and mutant checks
      - 99.1% (632 of 638)
      - 90%
    * - mutants over all modules
-     - 27 of 30 caught, 1 more proved equivalent by sign-off
+     - 28 of 30 caught, 2 more proved equivalent by sign-off (release run
+       r13); 27 and 1 in the first run on this RTL
      - 85%
    * - mutants in control logic
      - 18 of 20 caught
@@ -69,9 +70,10 @@ Surviving mutants
 -----------------
 
 Five mutants of the default draw survive the bench. Sign-off's own proof of
-a mutant runs on the whole design for a bounded time and decides none of
-them. Mutant 5 was proved equivalent by sign-off on the RTL of release 1.0,
-and is undecided on the larger design of 1.1.
+a mutant runs on the whole design for a bounded time. It proved mutant 5
+equivalent on the RTL of release 1.0 and in runs r12 and r13, and left it
+undecided in the first run on the RTL of 1.1. It decides none of the
+others.
 
 .. list-table::
    :header-rows: 1
