@@ -2,15 +2,17 @@
 """Writes the fan-in cones of named registers of the patched netlist as a Tcl
 list for the ECO stage.
 
-    python3 eco/cone.py NEW.v OLD.v LAYOUT.v LIBERTY OUT.tcl REGISTERS.txt
+    python3 eco/cone.py NEW.v LAYOUT.v LIBERTY OUT.tcl REGISTERS.txt
 
-REGISTERS.txt names the changed registers of NEW.v, one a line. A cone runs from a register's data pin back to registers, macros and ports.
-Gate and net names of NEW.v differ from those of OLD.v, the released
-netlist, so nets are paired by their values on random words instead. A net of NEW.v
-whose signature OLD.v also has is taken from the layout, at the output pin
-of the old cell (LAYOUT.v must still hold that cell under its name). Only the cells
-above those nets are copied, each input naming another copied cell's net or a
-start point: a layout instance and pin, or a port.
+REGISTERS.txt names the changed registers of NEW.v, one a line. A cone runs
+from a register's data pin back to registers, macros and ports. Gate and net
+names of NEW.v differ from those of LAYOUT.v, the released layout's netlist,
+and repair has re-cut some of its gates under their old names, so nets are
+paired by their values on random words instead. A net of NEW.v whose
+signature a net of LAYOUT.v also has is taken from the layout at that net's
+driving pin. Only the cells above those nets are copied, each input naming
+another copied cell's net or a start point: a layout instance and pin, or a
+port.
 """
 
 import hashlib
@@ -168,26 +170,25 @@ def signatures(cells, inputs, directions, functions):
 
 
 def main():
-    if len(sys.argv) != 7:
-        fail("usage: cone.py NEW.v OLD.v LAYOUT.v LIBERTY OUT.tcl REGISTERS.txt")
-    netlist, old_netlist, layout, liberty, out = sys.argv[1:6]
-    registers = open(sys.argv[6]).read().split()
+    if len(sys.argv) != 6:
+        fail("usage: cone.py NEW.v LAYOUT.v LIBERTY OUT.tcl REGISTERS.txt")
+    netlist, layout, liberty, out = sys.argv[1:5]
+    registers = open(sys.argv[5]).read().split()
     if not registers:
-        fail(f"no register in {sys.argv[6]}")
+        fail(f"no register in {sys.argv[5]}")
     directions = read_liberty(liberty)
-    cells, inputs = read_netlist(netlist)
-    old_cells, old_inputs = read_netlist(old_netlist)
-    layout_instances = {plain(name) for name in re.findall(r"^\s*\w+\s+(\\\S+|[\w$\[\]\.]+)\s*\(", open(layout).read(), re.M)}
-
     functions = read_functions(liberty)
+    cells, inputs = read_netlist(netlist)
+    layout_cells, layout_inputs = read_netlist(layout)
+    layout_instances = set(layout_cells)
+
     signature, drivers = signatures(cells, inputs, directions, functions)
-    old_signature, old_drivers = signatures(old_cells, old_inputs, directions, functions)
+    layout_signature, layout_drivers = signatures(layout_cells, layout_inputs, directions, functions)
     old_nets = {}
-    for net, (name, pin) in sorted(old_drivers.items()):
-        if name in layout_instances:
-            word = old_signature(net)
-            if word not in (0, MASK):
-                old_nets.setdefault(word, (name, pin))
+    for net, (name, pin) in sorted(layout_drivers.items()):
+        word = layout_signature(net)
+        if word not in (0, MASK):
+            old_nets.setdefault(word, (name, pin))
 
     # CONES
     cone = {}

@@ -68,10 +68,10 @@ $(ECO_ROUTE)/start.odb: $(ECO_ROUTE)/start.sha
 	cp $(ROUTE_DIR)/final.odb $@
 
 $(ECO_ROUTE)/cone.sha: $(ECO_SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/final.odb FORCE
-	@$(STAMP) $@ eco/cone.py eco/registers.txt $(ECO_SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/final.v
+	@$(STAMP) $@ eco/cone.py eco/registers.txt $(ECO_SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/final.v
 
 $(ECO_ROUTE)/cone.tcl: $(ECO_ROUTE)/cone.sha
-	python3 eco/cone.py $(ECO_SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/final.v $(CELL_LIB_SLOW) $@ eco/registers.txt
+	python3 eco/cone.py $(ECO_SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/final.v $(CELL_LIB_SLOW) $@ eco/registers.txt
 
 $(ECO_ROUTE)/1_patch.sha: $(ECO_ROUTE)/start.odb $(ECO_ROUTE)/cone.tcl FORCE
 	@$(STAMP) $@ eco/1_patch.tcl $(ROUTE_COMMON) $(ECO_ROUTE)/start.odb $(ECO_ROUTE)/cone.tcl $(STITCH_REPORT) -- $(ECO_WORDS)
@@ -103,12 +103,19 @@ $(ECO_ROUTE)/final.sha: $(ECO_ROUTE)/5_3_shift_hold.odb FORCE
 $(ECO_ROUTE)/final.odb: $(ECO_ROUTE)/final.sha
 	$(call eco_stage,flow/6_1_final.tcl,6_1_final)
 
+# Every register's next state against the patched netlist, on random words
 eco-final: $(ECO_ROUTE)/final.odb
+	python3 eco/check_cones.py $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_ROUTE)/final.v $(CELL_LIB_SLOW)
 	$(MAKE) --no-print-directory ROUTE_DIR=$(ECO_ROUTE) ECO_VIEWS_ONLY=1 -o $(ECO_ROUTE)/final.odb $(ECO_ROUTE)/final.gds
 	@cat $(ECO_ROUTE)/reports/final_slack.rpt $(ECO_ROUTE)/reports/final_clocks.rpt
 
-eco-views: eco-final
+# The abstract's pins must be release 1.1's, shape for shape.
+eco-views: eco-final route-views
 	$(MAKE) --no-print-directory ROUTE_DIR=$(ECO_ROUTE) ECO_VIEWS_ONLY=1 -o $(ECO_ROUTE)/final.odb route-views lane-capture
+	sed -n '/^  PIN /,/^  END /p' $(ROUTE_DIR)/views/havel_trk.lef > $(ECO_ROUTE)/views/release_1_1_pins.lef
+	sed -n '/^  PIN /,/^  END /p' $(ECO_ROUTE)/views/havel_trk.lef > $(ECO_ROUTE)/views/pins.lef
+	cmp $(ECO_ROUTE)/views/release_1_1_pins.lef $(ECO_ROUTE)/views/pins.lef
+	@echo "abstract pins equal to release 1.1's: $$(grep -c '^  PIN ' $(ECO_ROUTE)/views/pins.lef) pins"
 
 # SCAN SHIFT OF THE ECO NETLIST
 # Against the ECO's own stitching report, in which one chain is a flop longer.

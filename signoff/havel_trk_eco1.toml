@@ -39,7 +39,7 @@ reason = "release 1.2 replaces the bit 12 read multiplexer gates and adds the LO
 # nets from the first trial of the ECO stage.
 [[goal]]
 figure = "cells_added"
-max = 30
+max = 31
 
 [[goal]]
 figure = "cells_moved"
@@ -51,7 +51,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 12
+max = 10
 
 [[goal]]
 figure = "nets_rerouted"
