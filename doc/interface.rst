@@ -199,8 +199,8 @@ read 0.
      - ``[0]`` ARMED, ``[1]`` STS_BUSY, ``[2]`` CIR_BUSY, ``[3]`` LOCK,
        ``[4]`` LANE_I_ERR, ``[5]`` LANE_Q_ERR, ``[6]`` UNDERRUN,
        ``[7]`` CIR_BAD, ``[8]`` ARM_REFUSED, ``[9]`` FIFO_ERR,
-       ``[10]`` LANE_I_RESET, ``[11]`` LANE_Q_RESET; bits 4 to 6, 8 and 9 are
-       sticky
+       ``[10]`` LANE_I_RESET, ``[11]`` LANE_Q_RESET, ``[12]`` LOCK_LOST
+       (from release 1.2); bits 4 to 6, 8, 9 and 12 are sticky
      - 0
    * - 0x03
      - STS_CFG
@@ -278,6 +278,13 @@ of about Nc/16 per update, far above critical damping, and the model's loop
 slips cycles from a phase error of half a turn. KFREQ 7 locks within about 13
 updates at 50 ppm and pulls in from 20 ppm off.
 
+LOCK_LOST (from release 1.2) is set by a loop update that ends a lock, by the
+rule in the specification's tracker section, and reads 1 from the edge at
+which ``trk_lock`` falls. Only CLEAR and a core reset clear it, so a host that
+clears it before an STS and reads it after ``cir_last`` learns whether that
+STS lost lock. Snapshots after a loss are combined with phase estimates taken
+out of lock, but CIR_BAD is not set.
+
 Requests that meet
 ------------------
 
@@ -286,9 +293,18 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - CLEAR in the cycle that hardware sets a sticky bit
+   * - CLEAR in the cycle that hardware sets a sticky bit, LOCK_LOST included
      - the bit stays set; a lane error stays set for as long as the lane is
        seen in reset
+   * - an update whose lock test fails in the cycle of a lane event (from
+       release 1.2)
+     - the lane event clears ``trk_lock`` and the lock counter, and LOCK_LOST
+       is not set
+   * - an update whose lock test fails in the cycle of an accepted
+       ``sts_start`` (from release 1.2)
+     - cannot meet at the ports, since ``sts_start`` is accepted only while
+       the block is idle, after the last update of the STS; in the tracker the
+       accept drops the update, so LOCK_LOST would not be set
    * - CLEAR and an ignored ``sts_start`` in one cycle
      - IGNORED reads 1 after it
    * - a read of a register that a write changes at the same edge

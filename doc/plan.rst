@@ -246,6 +246,22 @@ it. ``trk_lock`` is high while the counter is 4 or more. It is cleared at an
 accepted ``sts_start`` and when a lane reset is seen, and holds its value
 after the STS.
 
+From release 1.2 the sticky STATUS bit LOCK_LOST records that an update ended
+a lock. ``update`` is the cycle ``t(u_s) - 1`` of an update, ``lock_hit`` is
+its lock test, and ``lock_count`` is the counter before it. ``lane_event`` is
+the cycle that ends with the edge at which a lane reset clears ``trk_lock``,
+and ``sts_accept`` the cycle after ``t0``, which ends with the edge at which
+an accepted ``sts_start`` clears it. LOCK_LOST is set at the edge that starts
+``t(u_s)``, the edge at which ``trk_lock`` falls, when::
+
+    update and not lock_hit and lock_count >= 4 and not lane_event and not sts_accept
+
+A lane event or an accepted ``sts_start`` in the update cycle clears the lock
+itself, so nothing is set. A clear of ``trk_lock`` by an accepted
+``sts_start``, a lane reset or a core reset never sets the bit. CLEAR clears
+it with the rule of the other sticky bits, so a set in the cycle of CLEAR
+wins. A core reset clears it. A loss of lock does not mark the CIR bad.
+
 Each update raises ``trk_valid`` for one cycle, in the core cycle of STS cycle
 ``u_s``, with ``trk_ppm = P'[23:8]``. ``trk_ppm`` changes only at updates, so
 it does not follow the load from PPM_INIT at the start of an STS.
