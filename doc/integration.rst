@@ -253,6 +253,11 @@ MAC
   ahead of the pulses that use them, as the interface description states.
 - The CIR of an STS during which STATUS.CIR_BAD was set must be discarded.
   The host reads STATUS after ``cir_last``.
+- From release 1.2, STATUS.LOCK_LOST tells that the loop lost lock during an
+  STS. The host writes CTRL.CLEAR before ``sts_start`` and reads LOCK_LOST
+  with CIR_BAD after ``cir_last``. Snapshots after a loss were combined with
+  phase estimates out of lock, so the ranging software should treat such a
+  CIR as degraded. The block does not set CIR_BAD for it.
 - CHIP0 gives the lane word of chip 0, for the ranging timestamp.
 
 Port budgets
