@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Compares the next state of every register of the patched netlist with the
-ECO layout's netlist on random words, as eco/cone.py pairs nets.
+ECO layout's netlist on random words and on words biased to mostly ones and
+mostly zeros, as eco/cone.py pairs nets.
 
     python3 eco/check_cones.py NEW.v LAYOUT.v LIBERTY
 
@@ -13,7 +14,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from cone import read_functions, read_liberty, read_netlist, sequential, signatures  # noqa: E402
+from cone import BIASED, MASK, Netlist, biased, random_word, read_functions, read_liberty, read_netlist, sequential  # noqa: E402
 
 
 def main():
@@ -24,8 +25,10 @@ def main():
     functions = read_functions(liberty)
     cells, inputs = read_netlist(netlist)
     layout_cells, layout_inputs = read_netlist(layout)
-    signature, _ = signatures(cells, inputs, directions, functions)
-    layout_signature, _ = signatures(layout_cells, layout_inputs, directions, functions)
+    new = Netlist(cells, inputs, directions, functions)
+    layout = Netlist(layout_cells, layout_inputs, directions, functions)
+    evaluations = [(new.evaluator(word_of, MASK), layout.evaluator(word_of, MASK))
+                   for word_of in [random_word] + [biased(density) for density in BIASED]]
 
     registers = sorted(name for name, (master, pins) in cells.items()
                        if master in directions and sequential(directions, master) and "D" in pins)
@@ -35,9 +38,9 @@ def main():
             faults.append(f"{name} is not in the layout")
             continue
         data = layout_cells[name][1].get("D")
-        if data is None or signature(cells[name][1]["D"]) != layout_signature(data):
+        if data is None or any(first(cells[name][1]["D"]) != second(data) for first, second in evaluations):
             faults.append(f"{name}: next state differs")
-    print(f"{len(registers)} registers compared on random words, {len(faults)} differ")
+    print(f"{len(registers)} registers compared on {len(evaluations)} sets of random words, {len(faults)} differ")
     for fault in faults:
         print(f"ERROR: {fault}")
     sys.exit(1 if faults else 0)

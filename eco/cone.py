@@ -92,13 +92,18 @@ def output_drivers(cells, directions):
 
 
 # SIGNATURES
-# Every net of both netlists is simulated on the same random words: start
-# points by name (register and macro outputs, ports), cells by their Liberty
-# functions. Nets of equal signature are taken as equal; the equivalence
-# checks after the ECO prove it. A signature that is all zeros or all ones
-# matches nothing, since rare decodes would otherwise meet.
+# Every net of both netlists is simulated on the same words: start points by
+# name (register and macro outputs, ports), cells by their Liberty functions.
+# Random words pick the candidates. A pair whose two cones depend on at most
+# 22 start points between them is then simulated on every combination of
+# those, which proves it. A wider pair is taken on 4096 random words, and
+# only where neither value is rare, since rare decodes can meet on every
+# random word and still differ, and only if it also holds on words biased
+# to mostly ones and mostly zeros. Sign-off's equivalence checks prove the
+# result.
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
+EXHAUSTIVE = 22
 
 
 def read_functions(path):
@@ -132,41 +137,148 @@ def random_word(name):
     return int.from_bytes(digest[:WIDTH // 8], "little")
 
 
-def signatures(cells, inputs, directions, functions):
-    drivers = output_drivers(cells, directions)
-    values = {"1'b0": 0, "1'b1": MASK}
-    compiled = {}
+def truth_word(index, count):
+    """Bit k of the word is bit index of k, over all 2**count combinations."""
+    half = 1 << index
+    period = half << 1
+    unit = ((1 << half) - 1) << half
+    repeats = (1 << count) // period
+    return unit * (((1 << (repeats * period)) - 1) // ((1 << period) - 1))
 
-    def value(net):
+
+class Netlist:
+    def __init__(self, cells, inputs, directions, functions):
+        self.cells = cells
+        self.inputs = inputs
+        self.directions = directions
+        self.functions = functions
+        self.drivers = output_drivers(cells, directions)
+        self.supports = {}
+        self.random = self.evaluator(random_word, MASK)
+
+    # A start point is a port, or an output of a register, macro or cell
+    # without a function, named by instance and pin. A complemented output
+    # is the same start point inverted.
+    def start(self, net):
+        if net in ("1'b0", "1'b1"):
+            return None, False
+        if net not in self.drivers:
+            return ("port " + net if net in self.inputs else "open " + net), False
+        name, pin = self.drivers[net]
+        master = self.cells[name][0]
+        if sequential(self.directions, master) or (master, pin) not in self.functions:
+            inverted = pin.endswith("_N")
+            return f"{name}/{pin[:-2] if inverted else pin}", inverted
+        return None, False
+
+    def sources(self, net):
+        name, pin = self.drivers[net]
+        master, pins = self.cells[name]
+        return {p: n for p, n in pins.items() if self.directions[master].get(p) == "input"}
+
+    def evaluator(self, word_of, mask):
+        values = {"1'b0": 0, "1'b1": mask}
+        compiled = {}
+
+        def value(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in values:
+                    stack.pop()
+                    continue
+                key, inverted = self.start(current)
+                if key is not None:
+                    word = 0 if key.startswith("open ") else word_of(key)
+                    values[current] = word ^ mask if inverted else word
+                    stack.pop()
+                    continue
+                sources = self.sources(current)
+                waiting = [n for n in sources.values() if n not in values]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                name, pin = self.drivers[current]
+                master = self.cells[name][0]
+                code = compiled.setdefault((master, pin), compile(self.functions[(master, pin)], master, "eval"))
+                values[current] = eval(code, {}, {"v": {p: values[n] for p, n in sources.items()}}) & mask
+                stack.pop()
+            return values[net]
+
+        return value
+
+    # Start points that a net depends on, or None past the exhaustive limit
+    def support(self, net):
         stack = [net]
         while stack:
             current = stack[-1]
-            if current in values:
+            if current in self.supports:
                 stack.pop()
                 continue
-            if current not in drivers:
-                values[current] = random_word("port " + current) if current in inputs else 0
+            key, _ = self.start(current)
+            if key is not None or current in ("1'b0", "1'b1"):
+                self.supports[current] = frozenset([key] if key else [])
                 stack.pop()
                 continue
-            name, pin = drivers[current]
-            master, pins = cells[name]
-            if sequential(directions, master) or (master, pin) not in functions:
-                base = pin[:-2] if pin.endswith("_N") else pin
-                word = random_word(f"{name}/{base}")
-                values[current] = word ^ MASK if pin.endswith("_N") else word
-                stack.pop()
-                continue
-            sources = {p: n for p, n in pins.items() if directions[master].get(p) == "input"}
-            waiting = [n for n in sources.values() if n not in values]
+            sources = list(self.sources(current).values())
+            waiting = [n for n in sources if n not in self.supports]
             if waiting:
                 stack.extend(waiting)
                 continue
-            code = compiled.setdefault((master, pin), compile(functions[(master, pin)], master, "eval"))
-            values[current] = eval(code, {}, {"v": {p: values[n] for p, n in sources.items()}}) & MASK
+            union = set()
+            for source in sources:
+                if self.supports[source] is None:
+                    union = None
+                    break
+                union |= self.supports[source]
+            self.supports[current] = None if union is None or len(union) > EXHAUSTIVE else frozenset(union)
             stack.pop()
-        return values[net]
+        return self.supports[net]
 
-    return value, drivers
+
+def same_function(first, first_net, second, second_net):
+    """Exhaustive where the two supports allow, else on the random words."""
+    first_support = first.support(first_net)
+    second_support = second.support(second_net)
+    if first_support is not None and second_support is not None:
+        keys = sorted(first_support | second_support)
+        if len(keys) <= EXHAUSTIVE:
+            count = len(keys)
+            mask = (1 << (1 << count)) - 1
+            words = {key: truth_word(index, count) for index, key in enumerate(keys)}
+            first_value = first.evaluator(lambda key: words[key], mask)(first_net)
+            second_value = second.evaluator(lambda key: words[key], mask)(second_net)
+            return first_value == second_value, "proved"
+    word = first.random(first_net)
+    ones = bin(word).count("1")
+    if ones < WIDTH // 64 or ones > WIDTH - WIDTH // 64 or word != second.random(second_net):
+        return False, "rare"
+    for density in BIASED:
+        word_of = biased(density)
+        if first.evaluator(word_of, MASK)(first_net) != second.evaluator(word_of, MASK)(second_net):
+            return False, "biased"
+    return True, "sampled"
+
+
+# Words whose bits are mostly ones or mostly zeros reach the corners of wide
+# cones (a FIFO level at 1, say) that even random words miss.
+BIASED = [(operator, depth, salt) for operator in ("and", "or") for depth in (3, 6) for salt in (1, 2)]
+
+
+def biased(density):
+    operator, depth, salt = density
+    cache = {}
+
+    def word_of(key):
+        if key not in cache:
+            words = [random_word(f"{key}#{salt}#{index}") for index in range(depth)]
+            value = words[0]
+            for word in words[1:]:
+                value = value & word if operator == "and" else value | word
+            cache[key] = value
+        return cache[key]
+
+    return word_of
 
 
 def main():
@@ -181,14 +293,16 @@ def main():
     cells, inputs = read_netlist(netlist)
     layout_cells, layout_inputs = read_netlist(layout)
     layout_instances = set(layout_cells)
-
-    signature, drivers = signatures(cells, inputs, directions, functions)
-    layout_signature, layout_drivers = signatures(layout_cells, layout_inputs, directions, functions)
-    old_nets = {}
-    for net, (name, pin) in sorted(layout_drivers.items()):
-        word = layout_signature(net)
+    new = Netlist(cells, inputs, directions, functions)
+    old = Netlist(layout_cells, layout_inputs, directions, functions)
+    drivers = new.drivers
+    candidates = {}
+    for net in sorted(old.drivers):
+        word = old.random(net)
         if word not in (0, MASK):
-            old_nets.setdefault(word, (name, pin))
+            candidates.setdefault(word, []).append(net)
+    pairing = {"proved": 0, "sampled": 0, "refused": 0}
+    refused = []
 
     # CONES
     cone = {}
@@ -215,9 +329,17 @@ def main():
             if sequential(directions, master):
                 starts[net] = ("pin", name, pin)
                 continue
-            old = old_nets.get(signature(net))
-            if old is not None:
-                starts[net] = ("pin", old[0], old[1])
+            twin = None
+            for candidate in candidates.get(new.random(net), []):
+                equal, how = same_function(new, net, old, candidate)
+                if equal:
+                    twin = candidate
+                    pairing[how] += 1
+                    break
+                pairing["refused"] += 1
+                refused.append(f"{net} ~ {candidate}: {how}")
+            if twin is not None:
+                starts[net] = ("pin", *old.drivers[twin])
                 continue
             cone[net] = name
             for input_pin, input_net in pins.items():
@@ -253,7 +375,11 @@ def main():
                 master, pins = cells[register]
                 stream.write(f"  {{{register}}} {{{master} {{{pins['Q']}}}}}\n")
         stream.write("}\n")
-    print(f"{len(cone)} cells, {len(starts)} start points, {len(roots)} registers")
+    for line in refused:
+        print(f"refused {line}")
+    print(f"{len(cone)} cells, {len(starts)} start points, {len(roots)} registers; "
+          f"layout nets taken: {pairing['proved']} proved on every input, {pairing['sampled']} on random words, "
+          f"{pairing['refused']} candidates refused")
 
 
 if __name__ == "__main__":

@@ -103,8 +103,10 @@ $(ECO_ROUTE)/final.sha: $(ECO_ROUTE)/5_3_shift_hold.odb FORCE
 $(ECO_ROUTE)/final.odb: $(ECO_ROUTE)/final.sha
 	$(call eco_stage,flow/6_1_final.tcl,6_1_final)
 
-# Every register's next state against the patched netlist, on random words
+# The changed registers' next states are proved equal to the patched
+# netlist's, and every other register's is compared on random words.
 eco-final: $(ECO_ROUTE)/final.odb
+	python3 eco/prove_cones.py $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_ROUTE)/final.v $(CELL_LIB_SLOW) eco/registers.txt $(ECO_DIR)/prove
 	python3 eco/check_cones.py $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_ROUTE)/final.v $(CELL_LIB_SLOW)
 	$(MAKE) --no-print-directory ROUTE_DIR=$(ECO_ROUTE) ECO_VIEWS_ONLY=1 -o $(ECO_ROUTE)/final.odb $(ECO_ROUTE)/final.gds
 	@cat $(ECO_ROUTE)/reports/final_slack.rpt $(ECO_ROUTE)/reports/final_clocks.rpt
