@@ -339,3 +339,76 @@ gate brings.
      - serious
      - as G3
      - as G3
+
+ECO review
+----------
+
+The plan for release 1.2, STATUS bit 12 (LOCK_LOST) added as an ECO on the
+routed release 1.1 database, was read against the whole plan, the released
+design and sign-off's rules before any change. Its findings are E1 to E6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A fixed expected 0 for LOCK_LOST fails on correct RTL, since released
+       runs already lose lock: ``control`` writes LOCK_MIN = 0xFFFF at
+       snapshot 6 of STS 0, whose lock bits at chip-0 word 1391 rise at
+       update 3 and fall at update 6.
+     - serious
+     - the expected bit follows the expected per-update lock bits of the
+       chip-0 word actually read, is kept across STSs until CLEAR or a core
+       reset, and is checked after every STS
+     - ECO bench, every run; ``control`` reads the bit set after STS 0
+   * - E2
+     - A new bench run would be the thirteenth, and sign-off's design check
+       allows twelve. An extra bench does not count at a release.
+     - serious
+     - no new run; the checks are folded into ``control`` (loss, CLEAR on
+       the set's edge), ``lane_reset``, ``restart`` and ``core_reset``
+     - ECO sign-off, design and bench checks (twelve runs)
+   * - E3
+     - The routed release database is filled to the last site, so placing
+       the new cells removes fill, and the new flop changes the clock tree's
+       sinks. The frozen check then fails.
+     - serious
+     - the new sink and the gates of the old bit 12 are listed under
+       ``except`` with their reason; fill is taken out only under new cells
+       and put back elsewhere under its own name; targets count logic cells.
+       Sign-off's placement comparison leaves fill out and fails a listed
+       name that matches no change, so fill names are not listed.
+     - ECO sign-off, frozen and goals checks; run r14
+   * - E4
+     - The set term runs from the tracker in the lower band across the
+       spine to the register block in the upper band, and the router moves
+       neighbours and clock trunk wires, so "only the changed nets are
+       re-routed" does not hold and the tree's wires can change.
+     - serious
+     - repeaters count as added cells; the re-routed target follows the
+       first trial; the clock report and the lane capture report are made
+       again on the ECO layout and compared with 1.1's
+     - run r14: nets re-routed, clock and lane capture reports before and
+       after
+   * - E5
+     - The scan shift check compares the traced chains with the stitching
+       report that the frozen flow rebuilds, so the chain that takes the new
+       flop is one flop longer than the report and the check fails.
+     - serious
+     - the ECO stage writes its own stitching report; the scan shift runs on
+       the ECO netlist against it; hold on the two new scan links is timed
+       in shift mode
+     - ``make eco-scan``; ``eco/2_timing.tcl`` in both modes
+   * - E6
+     - An update with a failed lock test in the cycle of a lane event: the
+       RTL gives the lane event priority, and the plan's two rules disagree.
+     - minor
+     - one rule in plan, RTL and model: set = update and not lock_hit and
+       lock_count >= 4 and not lane_event and not sts_accept
+     - ECO bench ``lane_reset`` (lane Q reset timed onto a failed lock
+       test); tracker unit bench; model self-tests

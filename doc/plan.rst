@@ -866,3 +866,108 @@ are the TopMetal1 straps, since TopMetal2 belongs to the chip. Sign-off feeds
 each rail only where the chip's TopMetal2 straps, horizontal at a 200 um
 pitch, land on them. The block's static drop must stay within 3% of the
 supply, as the specification demands, and the chip's share adds to it.
+
+Release 1.2: LOCK_LOST as an ECO
+--------------------------------
+
+Release 1.1 is frozen. Its RTL, constraints and synthesis and layout scripts
+stay as released, so ``make`` rebuilds its database exactly, and the rebuilt
+final DEF is held to the checksum of the release run before anything else
+happens. Release 1.2 adds STATUS bit 12 (LOCK_LOST, see `Tracker`_) as an ECO
+on that routed database. The RTL, bench, model and unit bench changes are
+patches in ``eco/patches``, which ``eco/apply.py`` applies to a copy under
+``build/eco/src``. That copy's design description, bench and model are the
+ECO's.
+
+Patch
+~~~~~
+
+- The tracker gives ``lock_lost_set``, the set term of the rule, and the
+  register block holds ``lock_lost`` beside the other sticky flops, with the
+  same CLEAR term, and reads it at STATUS bit 12.
+- The patched RTL is synthesized with the release's script. Two registers
+  change: the new ``u_regs.lock_lost`` and ``u_regs.read_hold[12]``, whose
+  read multiplexer bit gains a source. Every other register keeps its next
+  state, which sign-off's equivalence check proves on the ECO layout.
+- Gate and net names of the new netlist differ from the layout's, and the
+  release's repair re-cut some gates under their old names (an inverter in
+  front of ``u_regs._0493_`` turned its output over), so names cannot pair
+  nets. The nets of each changed register's fan-in cone are paired with
+  nets of the release layout's netlist by their values on 4096 random words,
+  from registers and ports named alike in both. A cone net with a layout
+  twin is taken from the layout at the twin's driving pin, and only the gates
+  above those nets are copied (``eco/cone.py``). Signatures that are all
+  zeros or all ones pair with nothing, since rare decodes would otherwise
+  meet. ``eco/check_cones.py`` compares the next state of all 5,885
+  registers of the ECO layout with the patched netlist the same way before
+  the views are written, and sign-off's equivalence check proves it.
+
+Bounds from the patch
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off counts the ECO's own targets on logic cells, since its placement
+comparison leaves fill out. They are set from the patch, ahead of any run.
+
+- Cells added, at most 31: the scan flop; its next state
+  ``(lock_lost and not clear) or set`` in at most 12 gates (the set term's
+  five inputs in up to 4, the CLEAR decode of eight address bits, the write
+  strobe and the data bit in up to 6, and the sticky term in 2); the new
+  multiplexer bit in at most 12 (the eleven sources of bit 12 in
+  and-or-invert pairs, their combination and the address terms that no
+  release net gives); and up to 6 repeaters for the set path across the
+  spine and for decode nets that gain a load.
+- Cells moved and resized: none. Every start cell is locked during
+  legalization and held from repair.
+- Cells removed, at most 10: the gates that served only the old bit 12 of the
+  read multiplexer (its and-or-invert tree, at most 7, and up to 3 buffers
+  that repair put on it).
+- Nets re-routed, at most 200. About 75 nets change pins: the new cone's
+  nets, the 35 start nets that gain a load, the clock leaf, reset and scan
+  enable nets of the new flop, the scan link it takes over, and the nets of
+  the removed gates. The router also re-routes neighbours around the
+  crowded gcells it meets, which no rule bounds, so this target follows the
+  first trial (167 nets, run r14) with a fifth in hand. The clock and lane
+  capture reports are made again on the ECO layout and compared with 1.1's.
+
+Place and route
+~~~~~~~~~~~~~~~
+
+The release database is filled to the last site. The ECO stage
+(``eco/1_patch.tcl``) takes all fill out and writes it down, locks every
+other cell, copies the cones by name, removes the gates of the old bit 12
+that now drive nothing, places each new cell at the mean of the cells it
+joins and legalizes only the new cells. Fill goes back under its own name
+and in its own place wherever no new cell, repeater or diode stands, so only
+the fill under new cells is lost.
+
+The tracker's lock registers stand at the east end of the lower band
+(y = 550 to 660 um) and the sticky flops at the east end of the upper band
+(y = 1030 to 1060 um), so the set term crosses the spine's height
+(624 to 1012 um) in the east corridor, about 0.5 mm from ``lock_hit`` to the
+new flop. Placed at the mean of its inputs, the 4-input gate of the set term
+stands in the corridor beside the spine, which halves each wire. At the
+flow's 0.17 fF a micron, 250 um load a ``sg13g2_nor4_1`` with about 45 fF,
+well inside its 300 fF limit at the slow corner, so the set path itself
+needs no repeater.
+Repair with the flow's margins runs on the new nets alone, all start cells
+and nets held, and buffers only where a decode net gained a load past the
+fanout limit.
+
+The new cells' nets are routed incrementally on the routed database. The
+router re-routes neighbours and clock trunk wires too, and the held-wire
+alternative (every other net as special wiring in a scratch session, then
+spliced) was not needed: the trial moved clock arrivals by at most 3 ps and
+the lane capture margins by at most 2 ps (run r14).
+
+Scan and timing
+~~~~~~~~~~~~~~~
+
+The new flop is a core scan flop (``sg13g2_sdfrbpq_1``) on the clock leaf
+net, reset and scan enable nets of ``u_regs.fifo_err``, its clear through the
+test bypass like every other. It joins its chain just ahead of the nearest
+scan flop on the same clock net, ``u_regs.fifo_err``, so every other link
+stays as stitched, and chain 3 grows from 985 to 986 flops. The stage writes
+its own stitching report, against which the scan shift runs through every
+chain of the ECO netlist. The new data paths and the two new scan links are
+timed in both modes at both corners (``eco/2_timing.tcl``), and a miss stops
+the build, since a repair among held cells would be an ECO of its own.
