@@ -893,14 +893,20 @@ Patch
   release's repair re-cut some gates under their old names (an inverter in
   front of ``u_regs._0493_`` turned its output over), so names cannot pair
   nets. The nets of each changed register's fan-in cone are paired with
-  nets of the release layout's netlist by their values on 4096 random words,
-  from registers and ports named alike in both. A cone net with a layout
-  twin is taken from the layout at the twin's driving pin, and only the gates
-  above those nets are copied (``eco/cone.py``). Signatures that are all
-  zeros or all ones pair with nothing, since rare decodes would otherwise
-  meet. ``eco/check_cones.py`` compares the next state of all 5,885
-  registers of the ECO layout with the patched netlist the same way before
-  the views are written, and sign-off's equivalence check proves it.
+  nets of the release layout's netlist by value, from registers and ports
+  named alike in both (``eco/cone.py``). Random words pick the candidates.
+  Where the two cones depend on at most 22 start points between them, the
+  pair is simulated on every combination, which proves it. A wider pair
+  must also agree on words biased to mostly ones and mostly zeros, because
+  a FIFO level bit and another bit of the same subtraction agreed on 4096
+  random words and differ at a level of 1 (run r15). A cone net with a
+  layout twin is taken from the layout at the twin's driving pin, and only
+  the gates above those nets are copied.
+- After the final stage, the two changed registers' next states are proved
+  equal to the patched netlist's by a SAT miter of their cones
+  (``eco/prove_cones.py``), and the other 5,883 registers are compared on
+  random and biased words (``eco/check_cones.py``). Sign-off's equivalence
+  and RTL checks prove all of them.
 
 Bounds from the patch
 ~~~~~~~~~~~~~~~~~~~~~

@@ -205,3 +205,74 @@ The equivalence checker of the flow, run on mutant 107 against the tracker
 as written with registers free to differ, gave no answer within its budget
 of 900 s, because ``ppm_next`` does differ in the steps where nothing reads
 it. The open tools stand in for that reason.
+
+Release 1.2: LOCK_LOST
+----------------------
+
+Release 1.2 keeps the released bench, cases and model and changes them by
+the patches in ``eco/patches``, applied to the copy under ``build/eco/src``.
+The bench keeps its twelve runs. Its expected LOCK_LOST is set by a fall of
+the expected per-update lock bit within one STS, taken from the model's
+bits for the chip-0 word actually read, and is cleared by every CLEAR write
+and core reset. STATUS bit 12 is checked after every STS and in the status
+read after each arming CLEAR. Five STSs have no model bits (the cut and
+re-armed STSs of ``lane_reset``, the overflow STS of ``control``, the
+one-word-off STS of ``pairing`` and the STS added to ``core_reset``), and
+there the bench takes the ``trk_lock`` bits seen at the port. At the words
+that the bench reads, only ``control`` loses lock.
+
+- ``control``: STS 0 locks at update 3 and loses lock at update 6, whose
+  edge is core cycle 1691. The run first measures, with PPM reads aimed at
+  updates 0 to 5, that a host access reaches the core 14 core edges after
+  the host clock restarts, and then places a CLEAR so that it acts at edge
+  1691. LOCK_LOST must read 1 after ``cir_last``, since a set in the CLEAR
+  cycle wins, and 0 after the arming CLEAR of STS 1.
+- ``lane_reset``: lane I is reset while locked, and lane Q is reset so that
+  its lane event falls in the cycle of update 12, whose lock test fails
+  because LOCK_MIN is 0xFFFF. The run checks that ``trk_lock`` is still high
+  after the third edge and that ``trk_valid`` is high and ``trk_lock`` low at
+  the fourth, so both meet in one cycle. A third reset comes after arming,
+  with the lock still held. LOCK_LOST stays 0 in all three.
+- ``restart``: STSs 1 and 2 are accepted while ``trk_lock`` is 1; LOCK 0 and
+  LOCK_LOST unchanged in a STATUS read 4 cycles after the start, and 0
+  after each STS.
+- ``core_reset``: 0 at power-up and in the first STATUS read after the
+  mid-STS core reset (now over bits 0 to 12). An added STS (case ``spacing``,
+  STS 0) locks at update 11 and loses lock at update 12 after a LOCK_MIN
+  write, so the bit reads 1, and 0 after each of the four core resets.
+
+Each new check was seen to fail on a wrong RTL in a copy: bit 12 tied to 0
+or not sticky (``control``, ``core_reset``), CLEAR winning over a set or not
+clearing (``control``), no core reset of the bit (``core_reset``), a set on
+a lane event (``lane_reset``, only the same-cycle case), a set whenever a
+lane event clears a lock (``lane_reset``), a set on an accepted start
+(``restart``, ``spacing``, ``lane_reset``), a set without the update term
+(``lane_reset``), a threshold of 5 (``core_reset``, only the added STS) and
+the bit inverted (every run tried). Moving the bench's CLEAR one edge later
+fails correct RTL in ``control``, and one edge earlier lets the RTL in which
+CLEAR wins pass, so the CLEAR sits on the set's edge.
+
+The tracker's unit bench checks ``lock_lost_set`` against the model in every
+cycle, with 14 directed loss sequences (a loss at count 3 against count 4,
+a failed test in the cycle of a lane event, of an accepted start and of
+both), and the register block's bench checks bit 12 against a set, CLEAR, a
+set in the CLEAR cycle from 0 and from 1, and core reset. Eighteen wrong
+RTL copies were each caught by the bench they aim at, and 16 wrong models
+by the model's self-test. The case files are unchanged: the patched model's
+generator writes them byte for byte as released.
+
+Weaknesses found:
+
+- The CLEAR in ``control`` is placed from the measured host-to-core delay
+  and the plan's statement that LOCK_LOST is set at the edge where
+  ``trk_lock`` falls. A change of either moves it, and the run then fails
+  rather than passing unchecked.
+- In ``trk_tracker``, ``lock_count >= 4`` always equals ``trk_lock``, so a
+  mutant that swaps one for the other cannot be caught.
+- The register block's released check of CLEAR while hardware sets a bit
+  holds ``set_underrun`` through the whole write, so it cannot tell whether
+  CLEAR wins for the older sticky bits. Bit 12 is checked with a one-cycle
+  set in exactly the CLEAR cycle.
+- The tracker bench places an accepted ``sts_start`` only in the update
+  cycle or the one after. At the ports the two cannot meet, since a start
+  is accepted only while the block is idle.
