@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup at the slow corner in
 the functional mode, hold the worst of every mode at the fast corner, overflow
-in global-route tracks. The rows of r07 to r09 and r12 give sign-off's slack,
+in global-route tracks. The rows of r07 to r09, r12, r13 and r15 give sign-off's slack,
 r10 and r11 the flow's at maximum and minimum RC. From r10 on, the stage
 column gives sign-off's power at the workload.
 
@@ -137,3 +137,23 @@ column gives sign-off's power at the workload.
      - 0
      - 0
      - 772,784
+   * - r14
+     - 297f9e2, 5aed758
+     - release 1.2 ECO stage, trials 1 and 2 on the release 1.1 database;
+       trial 1 failed equivalence
+     - +0.106 (flow)
+     - 0
+     - +0.097 (flow)
+     - 0
+     - 0 router
+     - 
+   * - r15
+     - f669d20, 4f3441c
+     - release 1.2 recording sign-off; the first failed equivalence, the
+       second ended in SIGNOFF PASS, 37.05 mW
+     - +0.180 (recovery)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 772,934
