@@ -548,6 +548,13 @@ gives each file, the flow stage that made it, its size and its sha256. Views
 are built, not committed. Each rule depends on a stamp of its inputs'
 content, so a view is made again only when an input changes.
 
+Release 1.2 is integrated from the views of the ECO layout, which
+``make eco-views`` writes the same way into ``build/eco/route/views`` with
+its own manifest. Its abstract's pins are held to release 1.1's, shape for
+shape, so a chip floorplan made for 1.1 takes 1.2 unchanged. Its timing
+models and SPEF are written from the ECO layout, whose re-routed nets move
+some arcs, so the chip's timing must read 1.2's models, not 1.1's.
+
 .. list-table::
    :header-rows: 1
 
