@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup at the slow corner in
 the functional mode, hold the worst of every mode at the fast corner, overflow
-in global-route tracks. The rows of r07 to r09, r12, r13 and r15 give sign-off's slack,
+in global-route tracks. The rows of r07 to r09, r12, r13, r15 and r16 give sign-off's slack,
 r10 and r11 the flow's at maximum and minimum RC. From r10 on, the stage
 column gives sign-off's power at the workload.
 
@@ -151,6 +151,16 @@ column gives sign-off's power at the workload.
      - f669d20, 4f3441c
      - release 1.2 recording sign-off; the first failed equivalence, the
        second ended in SIGNOFF PASS, 37.05 mW
+     - +0.180 (recovery)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 772,934
+   * - r16
+     - c5e3673
+     - release 1.2, clean checkout, ``make signoff``: release 1.1 and the
+       ECO layout both signed off with the release bars, 37.05 mW
      - +0.180 (recovery)
      - 0
      - +0.105
