@@ -16,7 +16,7 @@ RELEASE_DEF_SUM = eco/release_1_1_final_def.sha256
 
 include tools/eco.mk
 
-.PHONY: frozen-base eco-src eco-units eco-bench eco-synth eco-layout eco-final eco-views eco-scan eco-signoff eco-signoff-record
+.PHONY: eco-xprop frozen-base eco-src eco-units eco-bench eco-synth eco-layout eco-final eco-views eco-scan eco-signoff eco-signoff-record
 
 define eco_stage
 	@mkdir -p $(ECO_ROUTE)/logs $(ECO_ROUTE)/reports
@@ -125,8 +125,15 @@ eco-scan: $(ECO_ROUTE)/final.odb
 	WORK_DIR=$(ECO_DIR)/verif/scan_final SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
 	  bash tests/scan/run.sh $(ECO_ROUTE)/final.v $(ECO_ROUTE)/reports/1_patch_stitch.rpt
 
+# FOUR-STATE RESET
+# The patched RTL, then its synthesized netlist
+eco-xprop: $(ECO_SYNTH_DIR)/$(TOP).v
+	WORK_DIR=$(ECO_DIR)/verif/xprop/rtl SIMULATE='$(SIMULATE)' bash tests/xprop/run.sh rtl $(ECO_SRC)/rtl
+	WORK_DIR=$(ECO_DIR)/verif/xprop/netlist SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
+	  bash tests/xprop/run.sh netlist $(ECO_SYNTH_DIR)/$(TOP).v
+
 # SIGN-OFF OF RELEASE 1.2
-ECO_CHECKS = frozen-base eco-units eco-views eco-scan
+ECO_CHECKS = frozen-base eco-units eco-xprop eco-views eco-scan
 
 eco-signoff: $(ECO_CHECKS)
 	signoff run $(ECO_CONFIG) -j 12 $(SIGNOFF_FLAGS)
