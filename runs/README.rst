@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup at the slow corner in
 the functional mode, hold the worst of every mode at the fast corner, overflow
-in global-route tracks. The rows of r07 to r09, r12, r13, r15 and r16 give sign-off's slack,
+in global-route tracks. The rows of r07 to r09, r12, r13 and r15 to r17 give sign-off's slack,
 r10 and r11 the flow's at maximum and minimum RC. From r10 on, the stage
 column gives sign-off's power at the workload.
 
@@ -161,6 +161,16 @@ column gives sign-off's power at the workload.
      - c5e3673
      - release 1.2, clean checkout, ``make signoff``: release 1.1 and the
        ECO layout both signed off with the release bars, 37.05 mW
+     - +0.180 (recovery)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 772,934
+   * - r17
+     - 5b31182
+     - release 1.2, clean checkout, ``make signoff`` with the ECO's reset
+       check: both names signed off with the release bars, 37.05 mW
      - +0.180 (recovery)
      - 0
      - +0.105

@@ -1,7 +1,7 @@
-r16: release 1.2
-================
+r16: first release run of release 1.2
+=====================================
 
-Release 1.2 is ``c5e3673``. We cloned it into an empty folder beside the
+This run was made on ``c5e3673``. We cloned it into an empty folder beside the
 lock and ran ``make signoff`` there with an empty HOME. It built release 1.1
 from its RTL, ran the own checks and signed it off, held the rebuilt final
 DEF to the release 1.1 run's checksum, applied the ECO, ran the ECO's own
@@ -30,3 +30,7 @@ shift passed through every chain of the placed and final 1.1 netlists and
 of the ECO netlist, and the floorplan and scan target check, the four-state
 reset check, the clock reports and the lane capture reports passed.
 ``tb/pending`` is empty.
+
+The four-state reset check of release 1.1 had run here, but none on the
+patched RTL and netlist, so ``make eco-xprop`` joined ``make signoff``
+(``5b31182``) and the release run was made again (r17).
