@@ -27,7 +27,7 @@ include tools/tools.mk
 
 all: ci
 
-ci: lint units bench synth xprop place scan equivalence early check eco-units eco-bench
+ci: lint units bench synth xprop place scan equivalence early check
 
 # LINT
 # Kit models are copied with a final newline, without which the waivers of
@@ -100,14 +100,12 @@ check: place
 # floorplan, scan, reset, clock and capture checks, then the whole sign-off
 # run with the release bars, which holds the figures to runs/signoff.csv.
 # A change that moves them is recorded first by signoff-record, in a run of
-# its own, and the file is committed. Release 1.1 is signed off first, then
-# the ECO of release 1.2 is applied to its database and signed off.
+# its own, and the file is committed.
 SIGNOFF_FLAGS = --release
 SIGNOFF_CHECKS = place check route-views route-power route-reports xprop scan scan-final
 
 signoff: $(SIGNOFF_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-signoff
 
 signoff-record: $(SIGNOFF_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j 12 --record
@@ -120,5 +118,3 @@ FORCE:
 # OWN CHECKS OF SCAN AND RESET
 -include tests/tests.mk
 
-# RELEASE 1.2 (FUNCTIONAL ECO 1)
--include eco/eco.mk

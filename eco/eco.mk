@@ -1,8 +1,12 @@
-# RELEASE 1.2: FUNCTIONAL ECO 1 ON THE RELEASE 1.1 DATABASE
-# The released RTL, bench and model are copied under build/eco/src with the
-# patches of eco/patches applied. The patched RTL is synthesized with the
-# release's script, and the changed registers' cones are copied into the
-# routed release database, which is never written.
+# FUNCTIONAL ECO ON A ROUTED RELEASE DATABASE
+# Kept as the project's tools for functional ECOs; the head's Makefile does not
+# include this file, since the head has no patch. Release 1.2 (sticky
+# LOCK_LOST on the release 1.1 database) was built with it: at that release's
+# commit, make signoff applies eco/patches to a copy of the released RTL,
+# bench and model under build/eco/src, synthesizes the patched RTL with the
+# release's script, copies the changed registers' cones into the routed
+# release database, which is never written, and signs the result off as
+# havel_trk_eco1. The README says how to run it from a release's commit.
 ifndef ECO_VIEWS_ONLY
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src

@@ -274,10 +274,28 @@ def loop_update(ppm, phi, tau, k_theta, k_freq, k_time):
     return ppm_next, dtheta
 
 
+def lock_test(phi, prompt_magnitude, lock_min):
+    return abs(phi) < LOCK_PHASE and prompt_magnitude >= lock_min
+
+
 def lock_step(count, phi, prompt_magnitude, lock_min):
-    if abs(phi) < LOCK_PHASE and prompt_magnitude >= lock_min:
+    if lock_test(phi, prompt_magnitude, lock_min):
         return min(count + 1, 15)
     return 0
+
+
+# LOCK_LOST (from release 1.2)
+
+def lock_lost_set(update, lock_hit, lock_count, lane_event, sts_accept):
+    """Set of STATUS.LOCK_LOST in one core cycle, with lock_count as it was before the update."""
+    return bool(update and not lock_hit and lock_count >= LOCK_COUNT and not lane_event and not sts_accept)
+
+
+def lock_lost_next(lock_lost, set_lost, clear, core_reset=False):
+    """STATUS.LOCK_LOST after one core edge. A set in the cycle of CLEAR wins."""
+    if core_reset:
+        return False
+    return bool((lock_lost and not clear) or set_lost)
 
 
 def tracker_update(taps, ppm, count, cfg):
@@ -470,7 +488,9 @@ def run_sts(registers, i_words, q_words, chip0_word, pol_bytes, taps=TAPS, chang
         if changes and s in changes:
             loop_registers.update(changes[s])
             loop_cfg = decode_config(loop_registers, taps)
-        ppm_next, dtheta, phi, lock_count = tracker_update(snapshot, ppm, lock_count, loop_cfg)
+        ppm_next, dtheta, phi, count_next = tracker_update(snapshot, ppm, lock_count, loop_cfg)
+        lost = lock_lost_set(True, count_next > 0, lock_count, False, False)
+        lock_count = count_next
         snapshots.append(snapshot)
         phases.append(phi)
         pending = {
@@ -481,6 +501,7 @@ def run_sts(registers, i_words, q_words, chip0_word, pol_bytes, taps=TAPS, chang
             "dtheta": dtheta,
             "phi": phi,
             "lock": lock_count >= LOCK_COUNT,
+            "lock_lost": lost,
         }
         updates.append(pending)
 
@@ -493,6 +514,7 @@ def run_sts(registers, i_words, q_words, chip0_word, pol_bytes, taps=TAPS, chang
         "phases": phases,
         "updates": updates,
         "lock": updates[-1]["lock"],
+        "lock_lost": any(u["lock_lost"] for u in updates),
         "cir": combine(snapshots, phases),
         "underrun": any(byte is None for byte in pol_bytes[:polarity_bytes(cfg)]),
         "cycles": cycles,
@@ -561,7 +583,9 @@ def run_sts_cycles(registers, i_words, q_words, chip0_word, pol_bytes, taps=TAPS
 
                 # TRACKER
                 s = len(snapshots) - 1
-                ppm_next, dtheta, phi, lock_count = tracker_update(snapshots[-1], ppm, lock_count, cfg)
+                ppm_next, dtheta, phi, count_next = tracker_update(snapshots[-1], ppm, lock_count, cfg)
+                lost = lock_lost_set(True, count_next > 0, lock_count, False, False)
+                lock_count = count_next
                 phases.append(phi)
                 update = {
                     "snapshot": s,
@@ -571,6 +595,7 @@ def run_sts_cycles(registers, i_words, q_words, chip0_word, pol_bytes, taps=TAPS
                     "dtheta": dtheta,
                     "phi": phi,
                     "lock": lock_count >= LOCK_COUNT,
+                    "lock_lost": lost,
                 }
                 updates.append(update)
                 pending[update["cycle"]] = update
@@ -589,6 +614,7 @@ def run_sts_cycles(registers, i_words, q_words, chip0_word, pol_bytes, taps=TAPS
         "phases": phases,
         "updates": updates,
         "lock": updates[-1]["lock"],
+        "lock_lost": any(u["lock_lost"] for u in updates),
         "cir": combine(snapshots, phases),
         "cycles": cycles,
     }

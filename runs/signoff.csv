@@ -15,19 +15,3 @@ havel_trk,setup_slack_ns,0.181203
 havel_trk,synth_cells,39742
 havel_trk,timed_endpoints,30344
 havel_trk,wire_length_um,3.43116e+06
-havel_trk_eco1,bench_cir_latency_cycles,3119
-havel_trk_eco1,bench_samples_per_cycle,4.0002
-havel_trk_eco1,bench_update_latency_cycles,38
-havel_trk_eco1,cell_area_um2,772934
-havel_trk_eco1,core_area_um2,3.06156e+06
-havel_trk_eco1,die_area_um2,3.21482e+06
-havel_trk_eco1,excepted_endpoints,1992
-havel_trk_eco1,exceptions,15
-havel_trk_eco1,hold_slack_ns,0.105129
-havel_trk_eco1,max_delays_ns,48.0128
-havel_trk_eco1,period_ns,8.0128
-havel_trk_eco1,power_mw,37.0535
-havel_trk_eco1,setup_slack_ns,0.180227
-havel_trk_eco1,synth_cells,39792
-havel_trk_eco1,timed_endpoints,30350
-havel_trk_eco1,wire_length_um,3.43325e+06

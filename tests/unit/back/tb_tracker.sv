@@ -22,6 +22,7 @@ module tb_tracker;
   logic               trk_valid;
   logic [15:0]        trk_ppm;
   logic               trk_lock;
+  logic               lock_lost_set;
   logic               phase_we;
   logic [7:0]         phase_addr;
   logic [15:0]        phase_wdata;
@@ -50,6 +51,7 @@ module tb_tracker;
     .trk_valid      (trk_valid),
     .trk_ppm        (trk_ppm),
     .trk_lock       (trk_lock),
+    .lock_lost_set  (lock_lost_set),
     .phase_we       (phase_we),
     .phase_addr     (phase_addr),
     .phase_wdata    (phase_wdata)
@@ -57,6 +59,13 @@ module tb_tracker;
 
   int errors = 0;
   int updates = 0;
+  int losses = 0;
+
+  // The register block takes the set at the edge that ends its cycle
+  logic lost_seen = 1'b0;
+
+  always @(posedge clk)
+    lost_seen <= lock_lost_set;
 
   task automatic fail(input string what, input int record, input int step, input logic [31:0] got,
                       input logic [31:0] expected);
@@ -79,6 +88,8 @@ module tb_tracker;
       fail("loop_dtheta_en outside an update", record, step, 1, 0);
     if (phase_we)
       fail("phase_we outside an update", record, step, 1, 0);
+    if (lost_seen)
+      fail("lock_lost_set outside an update", record, step, 1, 0);
     if (loop_ppm !== ppm)
       fail("loop_ppm held", record, step, 32'(loop_ppm), 32'(ppm));
   endtask
@@ -95,10 +106,13 @@ module tb_tracker;
     logic [11:0]  gain_value;
     logic [15:0]  lock_min_value;
     logic [7:0]   lane_at;
+    logic [7:0]   accept_at;
     logic [15:0]  phi;
     logic [15:0]  dtheta;
     logic [23:0]  ppm_next;
     int           lock;
+    int           lost;
+    logic [23:0]  ppm_after;
     logic [1023:0] taps;
     int           writes;
 
@@ -136,14 +150,18 @@ module tb_tracker;
           fail("loop_ppm after accept", record, 0, 32'(loop_ppm), 32'(ppm));
         if (trk_lock)
           fail("trk_lock after accept", record, 0, 1, 0);
+        if (lost_seen)
+          fail("lock_lost_set at accept", record, 0, 1, 0);
         ppm_init = $urandom();
         continue;
       end
 
       // SNAPSHOT
-      if ($fscanf(file, "%h %h %h %h %h %h %h %h %d %h\n", index, prompt_value, gain_value, lock_min_value,
-                  lane_at, phi, dtheta, ppm_next, lock, taps) != 10)
+      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %d %d %h\n", index, prompt_value, gain_value,
+                  lock_min_value, lane_at, accept_at, phi, dtheta, ppm_next, lock, lost, taps) != 12)
         $fatal(1, "unreadable snapshot record %0d", record);
+      if (accept_at != 8'hFF && int'(accept_at) < STEP_THETA)
+        $fatal(1, "record %0d: accept before the update cycle", record);
       prompt = prompt_value[4:0];
       gain = gain_value;
       lock_min = lock_min_value;
@@ -151,8 +169,12 @@ module tb_tracker;
       snap_index = index;
       snap_valid = 1'b1;
       writes = 0;
+      ppm_after = ppm_next;
       for (int step = 0; step < gap; step++) begin
         lane_event = (lane_at != 8'hFF) && (step == int'(lane_at));
+        sts_accept = (accept_at != 8'hFF) && (step == int'(accept_at));
+        if (sts_accept)
+          ppm_after = ppm_init;
         if (step == 1)
           snap_valid = 1'b0;
         if (step == 3) begin
@@ -178,29 +200,48 @@ module tb_tracker;
           fail("loop_dtheta", record, step, 32'(loop_dtheta), 32'(dtheta));
 
         // UPDATE
-        if (trk_valid !== (step == STEP_UPDATE))
-          fail("trk_valid timing", record, step, 32'(trk_valid), 32'(step == STEP_UPDATE));
-        if (step == STEP_UPDATE) begin
+        // An accept in the update cycle drops the update
+        if (trk_valid !== (step == STEP_UPDATE && accept_at != 8'(STEP_THETA)))
+          fail("trk_valid timing", record, step, 32'(trk_valid),
+               32'(step == STEP_UPDATE && accept_at != 8'(STEP_THETA)));
+        if (step == STEP_UPDATE && trk_valid) begin
           updates++;
           if (trk_ppm !== ppm_next[23:8])
             fail("trk_ppm", record, step, 32'(trk_ppm), 32'(ppm_next[23:8]));
-          if (trk_lock !== 1'(lock))
-            fail("trk_lock", record, step, 32'(trk_lock), 32'(lock));
         end
-        if (loop_ppm !== ((step < STEP_UPDATE) ? ppm : ppm_next))
+        if (step == STEP_UPDATE && trk_lock !== 1'(lock))
+          fail("trk_lock", record, step, 32'(trk_lock), 32'(lock));
+        if (accept_at != 8'hFF && step > int'(accept_at) && trk_lock)
+          fail("trk_lock after accept", record, step, 1, 0);
+
+        // LOCK LOST
+        if (lost_seen !== (step == STEP_UPDATE && lost != 0))
+          fail("lock_lost_set", record, step, 32'(lost_seen), 32'(step == STEP_UPDATE && lost != 0));
+        if (step == STEP_UPDATE && lost_seen)
+          losses++;
+
+        if (accept_at != 8'hFF && step > int'(accept_at)) begin
+          if (loop_ppm !== ppm_after)
+            fail("loop_ppm after accept", record, step, 32'(loop_ppm), 32'(ppm_after));
+        end else if (loop_ppm !== ((step < STEP_UPDATE) ? ppm : ppm_next))
           fail("loop_ppm", record, step, 32'(loop_ppm), 32'((step < STEP_UPDATE) ? ppm : ppm_next));
         next_cycle();
       end
       lane_event = 1'b0;
+      sts_accept = 1'b0;
+      if (accept_at != 8'hFF)
+        ppm_init = $urandom();
       if (writes != 1)
         fail("phase writes per update", record, 0, 32'(writes), 1);
-      ppm = ppm_next;
+      ppm = ppm_after;
     end
     $fclose(file);
 
-    $display("tracker: %0d updates checked, %0d mismatches", updates, errors);
+    $display("tracker: %0d updates checked, %0d lock losses, %0d mismatches", updates, losses, errors);
     if (updates == 0)
       $fatal(1, "no update was checked");
+    if (losses == 0)
+      $fatal(1, "no lock loss was checked");
     if (errors != 0)
       $fatal(1, "tracker differs from the model");
     $finish;

@@ -58,6 +58,7 @@ module regs_tb;
   logic        set_underrun = 1'b0;
   logic        set_arm_refused = 1'b0;
   logic        set_fifo_err = 1'b0;
+  logic        set_lock_lost;
   logic        ignored_inc = 1'b0;
   logic [15:0] chip0_word = 16'hC0DE;
   logic [23:0] capture_i_word = 24'h123456;
@@ -70,6 +71,14 @@ module regs_tb;
     .scan_en (1'b0),
     .*
   );
+
+  // LOCK_LOST SET
+  // set_in_clear raises the set in exactly the core cycle of a CLEAR, which
+  // only the block's own decode knows.
+  logic lock_lost_pulse = 1'b0;
+  logic set_in_clear = 1'b0;
+
+  assign set_lock_lost = lock_lost_pulse || (set_in_clear && dut.clear);
 
   // CHECK HELPERS
   int errors = 0;
@@ -184,6 +193,22 @@ module regs_tb;
     32'h3, 32'hFFFF, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0
   };
 
+  task automatic expect_status(input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_reg(ADDR_STATUS, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: STATUS read %h, expected %h", what, data, expected));
+    end
+  endtask
+
+  task automatic expect_map(input logic [31:0] values [16]);
+    for (int address = 0; address < 16; address++) begin
+      if (address != 1 && address != 2) begin
+        expect_reg(8'(address), values[address]);
+      end
+    end
+  endtask
+
   task automatic check_config_outputs(input logic [31:0] values [16]);
     if (cfg_sts !== values[3][14:0]) fail("cfg_sts");
     if (cfg_nc !== values[4][4:0]) fail("cfg_nc");
@@ -291,6 +316,58 @@ module regs_tb;
     write_reg(ADDR_CTRL, 32'h4);
     expect_reg(ADDR_STATUS, 32'h0);
 
+    // LOCK_LOST holds until CLEAR and changes no other bit or register
+    core_pulse(lock_lost_pulse);
+    expect_status(32'h1000, "LOCK_LOST set");
+    repeat (100) @(posedge clk_core);
+    expect_status(32'h1000, "LOCK_LOST held");
+    expect_map(shadow);
+    check_config_outputs(shadow);
+    if (arm_count != 2 || disarm_count != 2 || capture_count != 2) begin
+      fail("LOCK_LOST gave a CTRL action");
+    end
+    st_armed = 1'b1;
+    st_sts_busy = 1'b1;
+    st_cir_busy = 1'b1;
+    st_lock = 1'b1;
+    st_cir_bad = 1'b1;
+    st_lane_i_reset = 1'b1;
+    st_lane_q_reset = 1'b1;
+    core_pulse(set_lane_i_err);
+    core_pulse(set_lane_q_err);
+    core_pulse(set_underrun);
+    core_pulse(set_arm_refused);
+    core_pulse(set_fifo_err);
+    expect_status(32'h1FFF, "LOCK_LOST with every other bit");
+    st_armed = 1'b0;
+    st_sts_busy = 1'b0;
+    st_cir_busy = 1'b0;
+    st_lock = 1'b0;
+    st_cir_bad = 1'b0;
+    st_lane_i_reset = 1'b0;
+    st_lane_q_reset = 1'b0;
+    write_reg(ADDR_CTRL, 32'h4);
+    expect_status(32'h0, "CLEAR of LOCK_LOST");
+
+    // A set of LOCK_LOST in the CLEAR cycle wins, from 0 and from 1
+    set_in_clear = 1'b1;
+    write_reg(ADDR_CTRL, 32'h4);
+    set_in_clear = 1'b0;
+    expect_status(32'h1000, "LOCK_LOST set in the CLEAR cycle from 0");
+    set_in_clear = 1'b1;
+    write_reg(ADDR_CTRL, 32'h4);
+    set_in_clear = 1'b0;
+    expect_status(32'h1000, "LOCK_LOST set in the CLEAR cycle from 1");
+
+    // CLEAR while another sticky bit is set clears LOCK_LOST
+    set_underrun = 1'b1;
+    write_reg(ADDR_CTRL, 32'h4);
+    set_underrun = 1'b0;
+    expect_status(32'h40, "CLEAR of LOCK_LOST beside UNDERRUN");
+    write_reg(ADDR_CTRL, 32'h4);
+    expect_status(32'h0, "CLEAR of UNDERRUN");
+    expect_map(shadow);
+
     // IGNORED counts, clears and saturates
     repeat (5) core_pulse(ignored_inc);
     expect_reg(ADDR_IGNORED, 32'd5);
@@ -374,13 +451,18 @@ module regs_tb;
     end
     check_config_outputs(reset_values);
 
-    // An access in the first cycle after a core reset ends
+    // An access in the first cycle after a core reset ends, which also
+    // clears LOCK_LOST. The set waits for the last reset's synchronizer.
+    repeat (4) @(posedge clk_core);
+    core_pulse(lock_lost_pulse);
+    expect_status(32'h1000, "LOCK_LOST set before a core reset");
     @(posedge clk_core);
     rst_core_pin_n = 1'b0;
     #40;
     rst_core_pin_n = 1'b1;
     write_reg(ADDR_CHANNEL, 32'd16);
     expect_reg(ADDR_CHANNEL, 32'd16);
+    expect_status(32'h0, "LOCK_LOST after a core reset");
 
     // Both sides in reset together
     rst_core_pin_n = 1'b0;
