@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-read_stage 2_2_stitch
+read_stage 2_3_stitch
 load_timing
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
@@ -15,6 +15,13 @@ report_slack 2_place_slack.rpt "design repaired"
 # rebuilt cones took equivalence from one minute to nine.
 repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap
 detailed_placement
+
+# Spare islands keep these places through the tree and every later stage.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 check_placement -verbose
 check_supplies
 check_constrained

@@ -240,6 +240,16 @@ detailed_placement
 # two largest alone drew 10.6 mW at the workload, a quarter of the block.
 clock_tree_synthesis -sink_clustering_size 8 -root_buf $clock_root_cell -buf_list $clock_buffers -max_slew $clock_slew
 unset_dont_touch $held
+
+# Spare flops are sinks now, so repair may no longer touch them.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spare flops held: $spare_flops"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $results/reports/3_1_cts_tree.rpt

@@ -68,14 +68,21 @@ $(PNR_RESULTS)/2_1_global.sha: $(PNR_RESULTS)/1_5_pdn.odb FORCE
 $(PNR_RESULTS)/2_1_global.odb: $(PNR_RESULTS)/2_1_global.sha
 	$(call pnr_stage,flow/2_1_global.tcl,2_1_global)
 
-$(PNR_RESULTS)/2_2_stitch.sha: $(PNR_RESULTS)/2_1_global.odb FORCE
-	@$(STAMP) $@ flow/2_2_stitch.tcl $(PNR_COMMON) $(PNR_RESULTS)/2_1_global.odb -- $(PNR_WORDS)
+$(PNR_RESULTS)/2_2_spares.sha: $(PNR_RESULTS)/2_1_global.odb FORCE
+	@$(STAMP) $@ flow/2_2_spares.tcl flow/3_0_settings.tcl $(PNR_COMMON) $(PNR_RESULTS)/2_1_global.odb -- $(PNR_WORDS)
 
-$(PNR_RESULTS)/2_2_stitch.odb: $(PNR_RESULTS)/2_2_stitch.sha
-	$(call pnr_stage,flow/2_2_stitch.tcl,2_2_stitch)
+$(PNR_RESULTS)/2_2_spares.odb: $(PNR_RESULTS)/2_2_spares.sha
+	$(call pnr_stage,flow/2_2_spares.tcl,2_2_spares)
+	@cat $(PNR_RESULTS)/reports/2_2_spares.rpt | tail -4
 
-$(PNR_RESULTS)/2_place.sha: $(PNR_RESULTS)/2_2_stitch.odb FORCE
-	@$(STAMP) $@ flow/2_place.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_RESULTS)/2_2_stitch.odb -- $(PNR_WORDS)
+$(PNR_RESULTS)/2_3_stitch.sha: $(PNR_RESULTS)/2_2_spares.odb FORCE
+	@$(STAMP) $@ flow/2_3_stitch.tcl $(PNR_COMMON) $(PNR_RESULTS)/2_2_spares.odb -- $(PNR_WORDS)
+
+$(PNR_RESULTS)/2_3_stitch.odb: $(PNR_RESULTS)/2_3_stitch.sha
+	$(call pnr_stage,flow/2_3_stitch.tcl,2_3_stitch)
+
+$(PNR_RESULTS)/2_place.sha: $(PNR_RESULTS)/2_3_stitch.odb FORCE
+	@$(STAMP) $@ flow/2_place.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_RESULTS)/2_3_stitch.odb -- $(PNR_WORDS)
 
 $(PNR_RESULTS)/2_place.odb: $(PNR_RESULTS)/2_place.sha
 	$(call pnr_stage,flow/2_place.tcl,2_place)

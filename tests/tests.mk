@@ -1,5 +1,5 @@
 VERIF_DIR = $(BUILD)/verif
-STITCH_REPORT = $(PNR_DIR)/reports/2_2_stitch.rpt
+STITCH_REPORT = $(PNR_DIR)/reports/2_3_stitch.rpt
 
 .PHONY: scan scan-final xprop mutant-proofs
 
@@ -16,11 +16,13 @@ scan-final: $(ROUTE_DIR)/final.odb $(STITCH_REPORT)
 	  bash tests/scan/run.sh $(ROUTE_DIR)/final.v $(STITCH_REPORT)
 
 # FOUR-STATE RESET
-# The RTL, then the synthesized netlist
-xprop: $(SYNTH_DIR)/$(TOP).v
+# The RTL, the synthesized netlist, then the placed one with scan and spares
+xprop: $(SYNTH_DIR)/$(TOP).v place
 	WORK_DIR=$(VERIF_DIR)/xprop/rtl SIMULATE='$(SIMULATE)' bash tests/xprop/run.sh rtl
 	WORK_DIR=$(VERIF_DIR)/xprop/netlist SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
 	  bash tests/xprop/run.sh netlist $(SYNTH_DIR)/$(TOP).v
+	WORK_DIR=$(VERIF_DIR)/xprop/placed SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
+	  bash tests/xprop/run.sh netlist $(PLACED_NETLIST)
 
 # EQUIVALENT MUTANTS
 # Proofs that mutants 5, 105 and 107 cannot change the block, each also run on a

@@ -3,7 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=${1:-$root/build/pnr/2_place.v}
-report=${2:-$root/build/pnr/reports/2_2_stitch.rpt}
+report=${2:-$root/build/pnr/reports/2_3_stitch.rpt}
 work=${WORK_DIR:-$root/build/verif/scan}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-read_stage 2_1_global
+read_stage 2_2_spares
 
 set block [ord::get_db_block]
 
@@ -191,7 +191,7 @@ foreach net [lsort -unique $ties] {
 }
 
 # REPORT
-set report [open $results/reports/2_2_stitch.rpt w]
+set report [open $results/reports/2_3_stitch.rpt w]
 set index 0
 foreach chain $chains {
   set falling 0
@@ -216,4 +216,4 @@ foreach chain $chains {
 }
 close $report
 
-write_stage 2_2_stitch
+write_stage 2_3_stitch
