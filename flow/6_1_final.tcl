@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] 3_0_settings.tcl]
 read_corners 5_3_shift_hold
-load_tree_timing
 global_connect
 
 # PORT NET NAMES
@@ -38,6 +37,10 @@ close $views
 extract_routed
 write_spef $results/final.spef
 read_routed_parasitics $results/final.spef
+
+# The port budgets follow the tree's arrivals with wires, so the constraints
+# come after the parasitics, as in the views.
+load_tree_timing
 
 # REPORTS
 report_stage_slack final_slack.rpt "final, extracted" -new

@@ -15,14 +15,16 @@ set corner [flow_setting CAPTURE_REPORT_CORNER slow]
 set report_file $results/reports/${report_stage}_lane_capture_$corner.rpt
 file delete $report_file
 read_corners $report_stage [list $corner]
-load_tree_timing
 
-# Only extracted parasitics count here, so a stage without its SPEF stops the report.
+# Only extracted parasitics count here, so a stage without its SPEF stops the
+# report. They come before the constraints, whose port budgets follow the
+# tree's arrivals with wires.
 set spef $results/$report_stage.spef
 if {![file exists $spef]} {
   error "no extracted parasitics for $report_stage: $spef is missing"
 }
 read_routed_parasitics $spef
+load_tree_timing
 
 # Drivers left without parasitics
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}

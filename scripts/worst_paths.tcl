@@ -16,12 +16,12 @@ set output $results/reports/${stage}_worst_${mode}_$check.paths
 file delete $output
 
 read_corners $stage [list $corner]
-load_tree_timing
 set spef $results/$stage.spef
 if {![file exists $spef]} {
   error "no extracted parasitics for $stage: $spef is missing"
 }
 read_routed_parasitics $spef
+load_tree_timing
 
 # PATHS
 # The worst path to each endpoint, from every path group
