@@ -72,3 +72,55 @@ route-views: $(ROUTE_DIR)/final.gds $(VIEW_FILES)
 # PIN TABLE
 pin-table: $(ROUTE_DIR)/final.odb
 	python3 scripts/pin_table.py $(ROUTE_DIR)/final.def doc/pins.rst
+
+# CONSTRAINTS READ BACK
+# Each mode's constraints are timed again from the views alone, in a session
+# a corner with the netlist, the kit's Liberty and that corner's parasitics,
+# and held to the final stage's own slack. The runs are the figures that the
+# final stage reports: its slack report times the functional mode at both
+# corners, and its worst-path reports give setup at the slow and hold at the
+# fast corner in each mode. Recovery and removal count in setup and hold
+# there, and so they do here.
+.PHONY: views-readback
+
+READBACK_RUNS = func_slow func_fast shift_slow shift_fast
+readback_checks_func_slow = setup hold
+readback_checks_func_fast = setup hold
+readback_checks_shift_slow = setup
+readback_checks_shift_fast = hold
+READBACK_REPORTS = $(foreach run,$(READBACK_RUNS),$(REPORT_DIR)/views_readback_$(run).rpt)
+
+# The final stage's figures are rounded to 1 ps, and its slack report times
+# both corners in one session, which moved slow hold by 2.6 ps on the r18
+# layout. At the fast corner its port budgets count from that corner's
+# mean-arrival register, where the views' constraints name the slow corner's,
+# which moved functional hold by up to 6 ps. The fast parasitics read as the
+# slow view moved slow setup by 140 ps, far outside either tolerance.
+READBACK_TOLERANCE = 0.004 fast=0.008
+
+readback_mode = $(word 1,$(subst _, ,$(1)))
+readback_corner = $(word 2,$(subst _, ,$(1)))
+readback_views = $(VIEW_DIR)/havel_trk_$(call readback_mode,$(1)).sdc \
+  $(VIEW_DIR)/havel_trk_$(filter $(call readback_corner,$(1))_%,$(VIEW_CORNERS)).spef
+readback_env = READBACK_MODE=$(call readback_mode,$(1)) READBACK_CORNER=$(call readback_corner,$(1)) \
+  READBACK_CHECKS="$(readback_checks_$(1))"
+
+.SECONDARY: $(READBACK_RUNS:%=$(REPORT_DIR)/views_readback_%.sha)
+
+$(REPORT_DIR)/views_readback_%.sha: $(ROUTE_DIR)/final.odb $(VIEW_SPEFS) $(VIEW_SDCS) FORCE
+	@$(STAMP) $@ scripts/sdc_readback.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/final.v $(call readback_views,$*) \
+	  -- $(ROUTE_WORDS) $(call readback_env,$*)
+
+$(REPORT_DIR)/views_readback_%.rpt: $(REPORT_DIR)/views_readback_%.sha
+	$(call route_stage,scripts/sdc_readback.tcl,views_readback_$*,$(call readback_env,$*))
+
+$(REPORT_DIR)/views_readback.sha: $(READBACK_REPORTS) $(WORST_PATH_REPORTS) $(ROUTE_DIR)/final.odb FORCE
+	@$(STAMP) $@ scripts/sdc_readback.py $(READBACK_REPORTS) $(REPORT_DIR)/final_slack.rpt $(WORST_PATH_REPORTS) \
+	  -- $(READBACK_TOLERANCE)
+
+$(REPORT_DIR)/views_readback.rpt: $(REPORT_DIR)/views_readback.sha
+	python3 scripts/sdc_readback.py $(addprefix --tolerance ,$(READBACK_TOLERANCE)) --final-slack func=$(REPORT_DIR)/final_slack.rpt \
+	  $(addprefix --worst ,$(WORST_PATH_REPORTS)) --out $@ $(READBACK_REPORTS)
+
+views-readback: $(REPORT_DIR)/views_readback.rpt
+	@cat $<
