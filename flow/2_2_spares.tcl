@@ -142,7 +142,10 @@ proc island_box {x y} {
   return [list [expr {$x - $width / 2}] [expr {$y - $height / 2}] [expr {$x + $width / 2}] [expr {$y + $height / 2}]]
 }
 set cover [expr {[tcl::mathfunc::min {*}[dict values $spare_max_distance]] - ([lindex $island_size 0] + [lindex $island_size 1]) / 2}]
-set spacing [expr {$cover * $spare_grid_share}]
+set spacing $spare_pitch
+if {$cover < $spacing} {
+  error [format "islands cover %.1f um, less than the grid spacing of %.1f um" $cover $spacing]
+}
 
 proc grid_point {x y parity} {
   global core_x0 core_y0 spacing
@@ -190,6 +193,7 @@ foreach inst [$block getInsts] {
   }
   lappend points $x $y
 }
+
 set nearest [lrepeat [expr {[llength $points] / 2}] 1e9]
 
 # ISLAND PLACES
@@ -321,7 +325,7 @@ set core_y0_dbu [[$block getCoreArea] yMin]
 proc place_cell {inst x y} {
   global site_dbu row_dbu core_x0_dbu core_y0_dbu row_orient
   set x_dbu [expr {$core_x0_dbu + round(([ord::microns_to_dbu $x] - $core_x0_dbu) / double($site_dbu)) * $site_dbu}]
-  set y_dbu [expr {$core_y0_dbu + round(([ord::microns_to_dbu $y] - $core_y0_dbu) / double($row_dbu)) * $row_dbu}]
+  set y_dbu [expr {$core_y0_dbu + int(floor(([ord::microns_to_dbu $y] - $core_y0_dbu) / double($row_dbu))) * $row_dbu}]
   $inst setOrient [dict get $row_orient $y_dbu]
   $inst setLocation $x_dbu $y_dbu
   $inst setPlacementStatus PLACED

@@ -91,23 +91,9 @@ set place_setup_margin 0.2             ;# ns, with ideal clocks
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # SPARES
-# Mix, pitch and distances are derived in the plan.
-set spare_mix {
-  nand sg13g2_nand2_1 2
-  nor  sg13g2_nor2_1  2
-  and  sg13g2_and2_1  1
-  or   sg13g2_or2_1   1
-  aoi  sg13g2_a21oi_1 1
-  xor  sg13g2_xor2_1  1
-  mux  sg13g2_mux2_1  1
-  inv  sg13g2_inv_1   2
-  buf  sg13g2_buf_2   1
-  bufx sg13g2_buf_8   1
-  flop sg13g2_sdfrbpq_1 1
-}
-set spare_max_distance {nand 200 nor 200 and 200 or 200 aoi 200 xor 200 mux 200 inv 200 buf 200 bufx 200 flop 200}
+# Mix, spacing and largest distances come from the plan's derivation.
+source [file join [file dirname [info script]] spares.tcl]
 set spare_tie_fanout 8                ;# inputs on one tie cell, Liberty's fanout limit
-set spare_row_width 30.0              ;# island width before it wraps to the next row, um
+set spare_row_width 24.0              ;# island width before it wraps to the next row, um
 set spare_pin_edge_clear 30.0         ;# rows in front of a spine macro's pin edge, from the edge, um
-set spare_grid_share 1.0              ;# grid spacing over the covered distance
 set spare_crowded 0.75                ;# gcell usage over capacity, Metal2 to Metal5, that an island avoids
