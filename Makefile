@@ -27,7 +27,7 @@ include tools/tools.mk
 
 all: ci
 
-ci: lint units bench synth xprop place scan equivalence early check
+ci: lint units bench synth xprop place scan equivalence early check spare-check spare-probe
 
 # LINT
 # Kit models are copied with a final newline, without which the waivers of
@@ -102,7 +102,7 @@ check: place
 # A change that moves them is recorded first by signoff-record, in a run of
 # its own, and the file is committed.
 SIGNOFF_FLAGS = --release
-SIGNOFF_CHECKS = place check route-views route-power route-reports xprop scan scan-final
+SIGNOFF_CHECKS = place check route-views views-readback route-power route-reports spare-report xprop scan scan-final
 
 signoff: $(SIGNOFF_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS)
@@ -115,6 +115,7 @@ FORCE:
 -include flow/reports.mk
 -include flow/views.mk
 
-# OWN CHECKS OF SCAN AND RESET
+# OWN CHECKS OF SCAN, RESET AND SPARES
 -include tests/tests.mk
+-include flow/spares.mk
 

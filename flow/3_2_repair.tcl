@@ -42,8 +42,12 @@ foreach bterm [$block getBTerms] {
   set inner [odb::dbNet_create $block port_net_$port_buffers]
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm disconnect
       $iterm connect $inner
+      $inst setDoNotTouch $held
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner

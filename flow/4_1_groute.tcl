@@ -84,6 +84,7 @@ if {$markers ne "NULL"} {
 set congestion_file $results/reports/4_1_groute_congestion.rpt
 file delete $congestion_file
 tee -variable route_log [list global_route -congestion_report_file $congestion_file -verbose]
+source [file join [file dirname [info script]] spare_usage.tcl]
 estimate_parasitics -global_routing
 report_stage_slack 4_1_groute_slack.rpt "repaired on global routes"
 

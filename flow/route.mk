@@ -2,7 +2,7 @@
 # The placed database is copied in, so these stages never write into the placement results.
 ROUTE_DIR = $(BUILD)/route
 ROUTE_ENV = FLOW_RESULTS=$(abspath $(ROUTE_DIR)) FLOW_THREADS=4 FLOW_SDC=$(abspath $(FUNC_SDC))
-ROUTE_COMMON = flow/config.tcl flow/common.tcl flow/3_0_settings.tcl scripts/scale_spef.py $(SDC_FILES)
+ROUTE_COMMON = flow/config.tcl flow/spares.tcl flow/common.tcl flow/3_0_settings.tcl scripts/scale_spef.py $(SDC_FILES)
 
 define route_stage
 	@mkdir -p $(ROUTE_DIR)/logs
@@ -39,7 +39,7 @@ route-cts: $(ROUTE_DIR)/3_2_repair.odb
 
 # Global routing stops the chain while any gcell edge is over capacity.
 $(ROUTE_DIR)/4_1_groute.sha: $(ROUTE_DIR)/3_2_repair.odb FORCE
-	@$(STAMP) $@ flow/4_1_groute.tcl $(ROUTE_COMMON) $< -- $(ROUTE_WORDS)
+	@$(STAMP) $@ flow/4_1_groute.tcl flow/spare_usage.tcl $(ROUTE_COMMON) $< -- $(ROUTE_WORDS)
 
 $(ROUTE_DIR)/4_1_groute.odb: $(ROUTE_DIR)/4_1_groute.sha
 	$(call route_stage,flow/4_1_groute.tcl,4_1_groute)
