@@ -119,3 +119,6 @@ FORCE:
 -include tests/tests.mk
 -include flow/spares.mk
 
+# METAL-ONLY TRIAL ON SPARES
+-include eco/metal.mk
+
