@@ -57,7 +57,7 @@ deck's extra rule sets, which run on one core each and grow with the
    * - cell area
      - 772,934 um2
      - 828,324 um2
-     - spares and ties 55,400 um2, the rest repair
+     - spares and ties 58,514 um2, repair cells 3,100 um2 less
    * - coverage, mutants
      - 99.5%, 99.1%; 28 of 30, 18 of 20
      - the same
@@ -78,7 +78,7 @@ release 1.2 kept:
      - 10.553
      - 12.244
      - +1.69: the 258 spare flops' clock pins take 1.28 (19.9 fJ a
-       transition), and repair sized 145 more flops to drive 2
+       transition), and 64 more flops are at drive 2 (358 against 294)
    * - clock tree
      - 6.471
      - 7.449
