@@ -412,3 +412,81 @@ design and sign-off's rules before any change. Its findings are E1 to E6.
        lock_count >= 4 and not lane_event and not sts_accept
      - ECO bench ``lane_reset`` (lane Q reset timed onto a failed lock
        test); tracker unit bench; model self-tests
+
+Re-spin review
+--------------
+
+The plan for release 1.3, the release 1.2 function re-spun with spare
+islands, was read against the requirements, the whole plan, the released
+design, its flow and checks, and sign-off's rules on ECOs, spares and the
+lock. Its findings are S1 to S6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare flops with the clock tied low are unclocked registers, so the
+       placement stage's unclocked check stops the flow, and the floorplan
+       check counts every cell with a scan input as a scan flop, so "N of
+       N+k on chains" fails.
+     - serious
+     - spare flops are sinks of the core tree and links of the core chains
+       (clock from a leaf, data tied low, clear tied high); spare gates have
+       tied inputs and floating outputs, outside every timed path
+     - CI: placement stage (``check_setup``), ``make check``, ``make scan``
+       and ``make spare-check``; ``make scan-final`` and ``make
+       spare-report`` on the final layout (runs r18, r19)
+   * - S2
+     - A held (``dont_touch``) spare flop stops the tree builder.
+     - serious
+     - gates and ties held from creation, flops only once the tree is built
+     - ``make spare-check`` fails a held flop before the tree,
+       ``make spare-report`` an unheld one after it; run r18 through the
+       tree stage with 258 spare flops
+   * - S3
+     - With the lock holding release 1.2's RTL, a checkout of ``ede7ccf`` or
+       ``5b31182`` beside the lock fails its lock check, so "rebuilt from
+       their own commits" fails as written.
+     - serious
+     - old releases are rebuilt in a checkout with no lock beside it, where
+       the lock check is not applicable (it passed in r13 and r17), and
+       their final DEFs are held to the release runs' checksums;
+       ``havel_trk_eco1`` and its limits leave the head
+     - run r20: ``make signoff`` of ``5b31182`` without the lock, both DEFs
+       equal to r13's and r15's
+   * - S4
+     - A spare flop with a tied clock later joins a leaf with metal only, a
+       ninth load on leaves of eight, and a trial on a dummy net shows
+       neither that nor shift hold on a new scan link.
+     - serious
+     - spare flops already sit on the tree and chains (S1); the trial makes
+       a small real change into an existing cone and runs sign-off's frozen
+       check with the base layers kept, timing in both modes at both
+       corners and the electrical checks
+     - run r21, ``make metal-trial`` on a copy of the release layout
+   * - S5
+     - The distance of 200 um came from wire RC at the full period, but a
+       small spare driving that wire costs 0.4 to 0.5 ns at the slow corner,
+       against the half-cycle paths into the SRAM wrappers.
+     - minor
+     - the reach of each kind is derived from its drive and the old
+       driver's extra load against the read-capture slack of those paths;
+       stronger drives where they reach further
+     - ``scripts/spare_plan.py`` (checked against the timer by
+       ``--check``); distances in ``make spare-report``
+   * - S6
+     - Moving islands for congestion conflicts with the distance rule in
+       front of the spine's north-east pin edge, and no global route was
+       named.
+     - minor
+     - islands are placed from a global route of the placed design before
+       the tree, coverage first, stepping to the nearest gcell that is not
+       crowded; none in the rows in front of the spine's pin edges
+     - stage report ``2_2_spares.rpt``; usage round each island in ``make
+       spare-report``

@@ -548,12 +548,9 @@ gives each file, the flow stage that made it, its size and its sha256. Views
 are built, not committed. Each rule depends on a stamp of its inputs'
 content, so a view is made again only when an input changes.
 
-Release 1.2 is integrated from the views of the ECO layout, which
-``make eco-views`` writes the same way into ``build/eco/route/views`` with
-its own manifest. Its abstract's pins are held to release 1.1's, shape for
-shape, so a chip floorplan made for 1.1 takes 1.2 unchanged. Its timing
-models and SPEF are written from the ECO layout, whose re-routed nets move
-some arcs, so the chip's timing must read 1.2's models, not 1.1's.
+Release 1.3 is a new layout with the pins, pin order and outline of
+releases 1.1 and 1.2, so a chip floorplan made for them takes it unchanged.
+Its timing models and SPEF are new, and the chip's timing must read them.
 
 .. list-table::
    :header-rows: 1
@@ -624,11 +621,56 @@ shape on every pin, with the supply pins on TopMetal1 alone and the
 obstruction exactly the die less the keep-out. It checks that each Liberty
 file has every signal pin with its direction and the arcs listed above
 against the right clock, and that every clock-to-output and clock insertion
-falls from slow through typical to fast. The functional constraints as
-written from the r05 layout, read back with the nominal parasitics at the
-slow corner, gave that layout's final slack again (setup +0.581 ns, hold
-+0.323 ns against +0.324 ns). This was not repeated on the r08 or r12
-layouts.
+falls from slow through typical to fast.
+
+``make views-readback`` reads each mode's constraints back from the views
+alone: in one session a corner, the final netlist, the kit's Liberty of that
+corner, the corner's SPEF and the mode's SDC, with propagated clocks. The
+slack it finds is held to the final stage's own reports, functional setup
+and hold at both corners, shift setup at the slow and shift hold at the fast
+corner, within 4 ps at the slow corner and 8 ps at the fast one. The views'
+constraints name the slow corner's reference register for the port budgets,
+which moves fast-corner hold by a few picoseconds. The check fails on a
+clock period cut by 0.5 ns and on the fast parasitics read as the slow view.
+It runs in ``make signoff``.
+
+Spare cells
+-----------
+
+The block holds 258 spare islands for metal-only changes, on a diamond grid
+of 70 um over every region with logic. Each island has one two-input NAND,
+NOR, AND and OR (drive 2), an ``a21oi_2``, an ``xor2_1``, a ``mux2_1``, an
+``inv_4``, a ``buf_2``, a ``buf_8`` and a core scan flop
+(``sg13g2_sdfrbpq_1``), with three low and one high tie cell. No island
+stands in the keep-out, a macro halo or the 30 um in front of a spine pin
+edge. Every register or logic gate has a spare of each kind within 86 um
+(run r19), against the plan's reach of 92 to 175 um by kind.
+
+- Cells are named ``spare_<island>_<kind><n>``, with the island as its grid
+  column and row (``spare_c13r20_nand0``) and the kinds ``nand``, ``nor``,
+  ``and``, ``or``, ``aoi``, ``xor``, ``mux``, ``inv``, ``buf``, ``bufx``,
+  ``flop``, ``tielo`` and ``tiehi``. The spare map is
+  ``build/route/reports/spares.rpt`` (``make spare-report``), which lists
+  each island with its box, each spare flop with its clock leaf, chain and
+  position, and the global route's usage round each island.
+- Gate inputs are tied low through the island's tie cells and gate outputs
+  float, so every spare gate is static. The spare flop has its data input
+  tied low, its clear tied high, its clock on a leaf of the core tree and
+  its scan input and output on a core chain.
+- Every spare is held (``dont_touch``) and fixed in place. A change takes a
+  gate's inputs off the tie net and onto the nets it needs, and drives the
+  net of its choice from the gate's output. A spare flop needs only its data
+  input and its output, which already drives the next link of its chain, so
+  the tree's leaves and the chains' order stay.
+- A change keeps every cell where it is, fill included, and touches only
+  metal and vias. ``eco/metal_only.tcl`` makes one from a list of pin
+  moves and routes the touched nets incrementally, with antenna repair by
+  jumpers only; run r21 made a trial change with island ``c13r20`` and
+  signed it off with the base layers frozen.
+- The reach in the plan assumes a change on the tightest half-cycle paths
+  into the SRAM wrappers. The core reset's recovery into the wrappers
+  (+0.180 ns in release 1.2) and the data launch into them have too little
+  slack for any spare, and a change there needs time made for it first.
 
 Not checked at block level
 --------------------------

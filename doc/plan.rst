@@ -870,6 +870,10 @@ supply, as the specification demands, and the chip's share adds to it.
 Release 1.2: LOCK_LOST as an ECO
 --------------------------------
 
+This section describes release 1.2 as built at its own commit. From release
+1.3 on, LOCK_LOST is part of the RTL, bench and model, and ``eco/patches`` is
+gone. The ECO stage scripts stay in ``eco/`` for the next functional change.
+
 Release 1.1 is frozen. Its RTL, constraints and synthesis and layout scripts
 stay as released, so ``make`` rebuilds its database exactly, and the rebuilt
 final DEF is held to the checksum of the release run before anything else
@@ -977,3 +981,146 @@ its own stitching report, against which the scan shift runs through every
 chain of the ECO netlist. The new data paths and the two new scan links are
 timed in both modes at both corners (``eco/2_timing.tcl``), and a miss stops
 the build, since a repair among held cells would be an ECO of its own.
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 re-spins the layout of release 1.2 with spare islands in the
+placement, so that the next change can be made in metal alone. The function,
+outline, pins and pin order, floorplan, power grid, clocks, modes,
+constraints and every target of release 1.2 stay. The RTL, bench and model
+are release 1.2's with the ECO patches folded in.
+
+An island holds a two-input NAND, NOR, AND and OR gate, an and-or-invert
+(``a21oi``), an exclusive OR, a 2:1 multiplexer, an inverter, a plain and a
+strong buffer and a core scan flop (``sg13g2_sdfrbpq_1``), with its own tie
+cells. ``scripts/spare_plan.py`` derives the drive of each kind, the largest
+distance from any register or gate to a spare of each kind and the island
+spacing from the placed design and the slow Liberty. ``make spare-plan``
+writes the tables at the end of this section (``doc/spare_tables.rst``) and
+the spare settings of the flow (``flow/spares.tcl``).
+
+Cell profile
+~~~~~~~~~~~~
+
+The cells of the placed netlist are counted by function. Wider NAND, NOR,
+AND and OR gates count with their two-input family, since a change builds
+them from two-input spares, and ``a21o``, ``a22oi``, ``a221oi`` and
+``o21ai`` count with the and-or-invert. Tie cells, clock gates, spares and
+the buffers and inverters that repair inserted are left out. The remaining
+37,467 logic cells set the share.
+
+Reach of a spare
+~~~~~~~~~~~~~~~~
+
+A metal-only change puts a spare into an existing net. With the island
+``d`` um away, the net's old driver drives ``d`` um of wire and the spare's
+input in place of its old sinks, and the spare drives ``d`` um of wire back
+to them. The change adds:
+
+- the old driver's delay into the new load, less its delay into the old one,
+- the spare's delay, with the slower input edge that the wire gives it,
+- the Elmore delay of both wires,
+- the delay that the old sinks lose to the spare's slower edge.
+
+We take the most common gate (``sg13g2_a22oi_1``) as old driver and sink,
+with two of its input pins as the old load. Wires carry the platform's
+signal resistance and capacitance per micron, both scaled by 1.12, the
+larger of the flow's slow-corner scaling (1.11) and sign-off's maximum RC
+(1.12). Cell delays and slews come from the NLDM tables. Each kind takes its
+worst input pin and edge, and a spare flop the worse of its data side and
+its clock-to-output side. The sum is multiplied by 1.05 for sign-off's late
+derate. ``scripts/spare_plan.py --check`` holds the model against the timer:
+its Liberty reader agrees within 1 ps on 18 arcs, and the added delay of four
+spares at 50 and 150 um within 0.04 ns with the same wires read from a SPEF.
+
+Budget
+~~~~~~
+
+The tightest paths that a change would join are the half-cycle paths into
+the SRAM wrappers. Read capture has at least 0.613 ns of slack in release
+1.2's sign-off at the slow corner. We keep 0.1 ns of it, the setup margin of
+repair after the tree, for the routed detour and coupling of the new wires,
+which leaves 0.513 ns for the added delay. Clock uncertainty and derates of
+the existing path are inside the sign-off slack and are not taken again.
+
+Two tighter groups take no spare from an island. The core reset reaches the
+wrappers' falling-edge control flops with 0.180 ns of recovery slack through
+a buffered tree that a change has no reason to cut. The data launch into the
+wrappers has 0.219 ns, and a two-input spare adds about 0.11 ns even beside
+its island, so a change on those paths needs more time for them.
+
+Drives and mix
+~~~~~~~~~~~~~~
+
+Where drive 1 of a kind reaches less than 150 um, the mix takes a stronger
+drive if it reaches at least 5% further. At this budget no gate reaches
+150 um even at drive 2, so the mix holds the two-input gates and the
+and-or-invert at drive 2, ``sg13g2_inv_4`` and ``sg13g2_buf_2``. The strong
+buffer is ``sg13g2_buf_8``, which reaches farthest into a net of 8 pins.
+The exclusive OR and the multiplexer exist only at drive 1 and reach 53 and
+59 um, which no grid of a sensible count can serve, so they do not set the
+grid and their distance is the grid's farthest spare.
+
+Each island holds one spare of each kind. At the count that the reach needs,
+2% of the logic cells is fewer than one of each kind an island, so the
+profile adds no second spare of any kind. Gate inputs and the flop's data
+input are tied low and the flop's clear high, at most 8 inputs on one tie
+cell (Liberty's fanout limit), which gives three low and one high tie cell.
+
+Grid and count
+~~~~~~~~~~~~~~
+
+Islands stand on a diamond grid, the points of a square grid whose column
+and row add up to an even number. Every point lies within the grid spacing
+(Manhattan) of such a point, so it needs half the islands of a square grid
+with islands at the square centres. A spare lies within half its island's
+extent of the island's centre (rows of 24 um, three rows). The spacing is
+the largest multiple of 5 um at which every logic cell has an island within
+the shortest reach of the kinds that set the grid (about 96 um, the
+and-or-invert), less that half extent: 70 um. The derivation counts 212
+islands with every island on or near its grid point. The spare stage placed
+258 (run r18), because macros, halos and the pin-edge rows push islands off
+their points and its later rounds cover what that leaves.
+
+The count comes out at about three times the 2% that the statement of work
+gives as its order. Two percent would allow a grid of 145 um, whose farthest
+spare at 190 um adds 1.03 ns, and release 1.2 has 591 setup and recovery
+checks with less slack than that (``func``, slow corner), 505 of them in the
+snapshot wrappers. We keep the distance derived from the tightest paths, as
+the re-spin requires, and pay in cells: 258 islands of 11 spares and 4 ties
+(run r18), 2,838 spares and 1,032 ties, 7.6% of the logic cells and about
+2% of the core area. Each spare flop is another sink of the core tree and
+another link of a core chain.
+
+Islands in the layout
+~~~~~~~~~~~~~~~~~~~~~
+
+- The spare stage (``flow/2_2_spares.tcl``) runs after global placement and
+  before scan stitching, the tree and repair. It routes the global placement
+  globally to read each gcell's usage over capacity on Metal2 to Metal5.
+- Grid points are taken from the most uncovered logic down. An island aims
+  at the centre of the logic that no island covers yet and takes the nearest
+  place whose gcells stay at or below 75% usage, else the least crowded
+  allowed place. The first two rounds search half a spacing around the aim,
+  on the even and then the odd grid points, and a last round a whole
+  spacing. Cells that global placement left over a macro are left out,
+  since legalization moves them to its edge.
+- No island stands in the keep-out, a placement blockage, a macro's halo or
+  the 30 um in front of a spine macro's pin edge, which are the rows where
+  the spine's pins are reached.
+- Cells are named ``spare_<island>_<kind><n>``, the island by its grid
+  column and row (``c13r20``). Gates and ties are held (``dont_touch``)
+  from creation, so repair never uses them. Flops join ``clk_core`` and
+  ``scan_en`` at creation and the core chains at stitching, where they are
+  ordered by location like every other scan flop, and are held once the tree
+  is built, because a held flop stops the tree builder. Every spare keeps
+  its legalized place from the end of placement on.
+- A change that uses a spare flop connects only its data input, away from
+  its tie, and its output, which already drives the next link of its chain.
+  Its clock leaf and chain order stay.
+
+Spare tables
+~~~~~~~~~~~~
+
+.. include:: spare_tables.rst

@@ -4,9 +4,9 @@ Verification notes
 The top-level testbench drives the block at its ports only and checks it
 against the reference model's cases and the specification. Sign-off runs its
 twelve runs in Verilator, measures coverage over them and judges mutants of
-the RTL by them. On the RTL of release 1.1, with its clock gates, sign-off
-of the bench, coverage and mutant checks
-(``--only lock,design,bench,coverage,mutants``) gives these results.
+the RTL by them. On the RTL of release 1.3, which holds release 1.2's
+function, sign-off's bench, coverage and mutant checks give these results
+(run r19).
 
 .. list-table::
    :header-rows: 1
@@ -206,12 +206,14 @@ as written with registers free to differ, gave no answer within its budget
 of 900 s, because ``ppm_next`` does differ in the steps where nothing reads
 it. The open tools stand in for that reason.
 
-Release 1.2: LOCK_LOST
-----------------------
+LOCK_LOST
+---------
 
-Release 1.2 keeps the released bench, cases and model and changes them by
-the patches in ``eco/patches``, applied to the copy under ``build/eco/src``.
-The bench keeps its twelve runs. Its expected LOCK_LOST is set by a fall of
+Release 1.2 added LOCK_LOST by patches to the released bench, model and unit
+benches. From release 1.3 on, the patched files are the project's own, and
+the checks below run on them in ``make ci`` and ``make signoff``. The model
+generates the case files byte for byte as released. The bench keeps its
+twelve runs. Its expected LOCK_LOST is set by a fall of
 the expected per-update lock bit within one STS, taken from the model's
 bits for the chip-0 word actually read, and is cleared by every CLEAR write
 and core reset. STATUS bit 12 is checked after every STS and in the status

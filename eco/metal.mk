@@ -7,6 +7,9 @@ TRIAL_CHANGE = eco/trials/metal_1.tcl
 TRIAL_ENV = FLOW_RESULTS=$(abspath $(TRIAL_DIR)) FLOW_THREADS=4 FLOW_SDC=$(abspath $(FUNC_SDC))
 TRIAL_CHECKS = frozen,placement,routing,antenna,parasitics,corners,slack,clocks,electrical,lvs,drc
 
+# The GDS of the copy comes from a call of make on it, which must not see these rules.
+ifneq ($(ROUTE_DIR),$(TRIAL_DIR))
+
 .PHONY: metal-trial metal-trial-layout
 
 define trial_stage
@@ -43,3 +46,4 @@ metal-trial: metal-trial-layout
 	  'keep = ["base_layers", "ports", "pins", "pin_order", "outline"]' \
 	  'reason = "a metal-only change keeps every cell, fill included, where it is"' >> $(TRIAL_DIR)/havel_trk.toml
 	signoff run $(TRIAL_DIR)/havel_trk.toml --only $(TRIAL_CHECKS) -j 8 --out $(SIGNOFF_WORK)/trial
+endif

@@ -18,8 +18,10 @@ UNITS = [
     ("combiner", ("u_combiner",), 0xf06292),
     ("memory wrappers", ("u_snap_mem", "u_phase_mem"), 0x4db6ac),
     ("registers and control", ("u_regs", "u_sequencer", "u_rst_core", "u_rst_host"), 0xe0e0e0),
+    ("spare islands", (), 0xc6ff00),
     ("buffers, clock trees", (), 0x757575),
 ]
+SPARE_UNIT = [label for label, _, _ in UNITS].index("spare islands")
 MACRO_COLOUR = 0x37474f
 KEEPOUT_COLOUR = 0xd84315
 PIN_COLOUR = 0xffffff
@@ -108,6 +110,8 @@ def read_def(path):
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return SPARE_UNIT
     top = name.split(".", 1)[0]
     for index, (_, prefixes, _) in enumerate(UNITS):
         if top in prefixes:

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup at the slow corner in
 the functional mode, hold the worst of every mode at the fast corner, overflow
-in global-route tracks. The rows of r07 to r09, r12, r13 and r15 to r17 give sign-off's slack,
+in global-route tracks. The rows of r07 to r09, r12, r13, r15 to r17 and r19 on give sign-off's slack,
 r10 and r11 the flow's at maximum and minimum RC. From r10 on, the stage
 column gives sign-off's power at the workload.
 
@@ -171,6 +171,38 @@ column gives sign-off's power at the workload.
      - 5b31182
      - release 1.2, clean checkout, ``make signoff`` with the ECO's reset
        check: both names signed off with the release bars, 37.05 mW
+     - +0.180 (recovery)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 772,934
+   * - r18
+     - 4713112 to 2e004f4
+     - release 1.3, first layouts with spare islands: 62 islands on a
+       provisional grid, then 258 on the derived 70 um grid; global route 0
+       overflow after two layouts over by 1 and 2 tracks
+     - +0.124 (own report)
+     - 0
+     - +0.070 (own report)
+     - 0
+     - 
+     - 
+   * - r19
+     - 298fcf7 (layout of r18)
+     - release 1.3, whole sign-off of the spare layout with ``--record``:
+       SIGNOFF PASS, 39.05 mW
+     - +0.225 (setup)
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 828,324
+   * - r20
+     - 5b31182
+     - release 1.2 rebuilt from its own commit without the lock:
+       ``make signoff``, both names signed off, both final DEFs equal to
+       r13's and r15's
      - +0.180 (recovery)
      - 0
      - +0.105
