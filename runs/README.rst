@@ -189,7 +189,7 @@ column gives sign-off's power at the workload.
      - 
      - 
    * - r19
-     - 298fcf7 (layout of r18)
+     - 0cb891d (layout of r18)
      - release 1.3, whole sign-off of the spare layout with ``--record``:
        SIGNOFF PASS, 39.05 mW
      - +0.225 (setup)
@@ -209,3 +209,24 @@ column gives sign-off's power at the workload.
      - 0
      - 0
      - 772,934
+   * - r21
+     - 5cc705c, copy of r19
+     - metal-only trial from island c13r20 (AND, flop, OR): frozen with the
+       base layers kept, timing, electrical, LVS and DRC pass, 8 nets
+       re-routed
+     - +0.225 (setup)
+     - 0
+     - +0.103
+     - 
+     - 0
+     - 828,324
+   * - r22
+     - 5cc705c
+     - release 1.3, clean checkout, ``make signoff``: SIGNOFF PASS with the
+       release bars, 39.05 mW
+     - +0.225 (setup)
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 828,324

@@ -19,8 +19,8 @@ minutes::
     SIGNOFF PASS havel_trk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 DRC took 56 minutes against 19 for release 1.2, most of it in two of the
-deck's extra rule sets, which run on one core each and grow with the
-3,870 spare and tie cells.
+deck's extra rule sets, which ran on one core each. The release run r22
+checked the same GDS in 18 minutes.
 
 .. list-table:: Against release 1.2 (sign-off, r15 and r19)
    :header-rows: 1
