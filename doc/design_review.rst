@@ -419,7 +419,8 @@ Re-spin review
 The plan for release 1.3, the release 1.2 function re-spun with spare
 islands, was read against the requirements, the whole plan, the released
 design, its flow and checks, and sign-off's rules on ECOs, spares and the
-lock. Its findings are S1 to S6.
+lock. Its findings are C1 to C6. Up to release 1.3 they were numbered S1
+to S6, which the second review also uses.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +431,7 @@ lock. Its findings are S1 to S6.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - C1
      - Spare flops with the clock tied low are unclocked registers, so the
        placement stage's unclocked check stops the flow, and the floorplan
        check counts every cell with a scan input as a scan flop, so "N of
@@ -442,14 +443,14 @@ lock. Its findings are S1 to S6.
      - CI: placement stage (``check_setup``), ``make check``, ``make scan``
        and ``make spare-check``; ``make scan-final`` and ``make
        spare-report`` on the final layout (runs r18, r19)
-   * - S2
+   * - C2
      - A held (``dont_touch``) spare flop stops the tree builder.
      - serious
      - gates and ties held from creation, flops only once the tree is built
      - ``make spare-check`` fails a held flop before the tree,
        ``make spare-report`` an unheld one after it; run r18 through the
        tree stage with 258 spare flops
-   * - S3
+   * - C3
      - With the lock holding release 1.2's RTL, a checkout of ``ede7ccf`` or
        ``5b31182`` beside the lock fails its lock check, so "rebuilt from
        their own commits" fails as written.
@@ -460,17 +461,17 @@ lock. Its findings are S1 to S6.
        ``havel_trk_eco1`` and its limits leave the head
      - run r20: ``make signoff`` of ``5b31182`` without the lock, both DEFs
        equal to r13's and r15's
-   * - S4
+   * - C4
      - A spare flop with a tied clock later joins a leaf with metal only, a
        ninth load on leaves of eight, and a trial on a dummy net shows
        neither that nor shift hold on a new scan link.
      - serious
-     - spare flops already sit on the tree and chains (S1); the trial makes
+     - spare flops already sit on the tree and chains (C1); the trial makes
        a small real change into an existing cone and runs sign-off's frozen
        check with the base layers kept, timing in both modes at both
        corners and the electrical checks
      - run r21, ``make metal-trial`` on a copy of the release layout
-   * - S5
+   * - C5
      - The distance of 200 um came from wire RC at the full period, but a
        small spare driving that wire costs 0.4 to 0.5 ns at the slow corner,
        against the half-cycle paths into the SRAM wrappers.
@@ -480,7 +481,7 @@ lock. Its findings are S1 to S6.
        stronger drives where they reach further
      - ``scripts/spare_plan.py`` (checked against the timer by
        ``--check``); distances in ``make spare-report``
-   * - S6
+   * - C6
      - Moving islands for congestion conflicts with the distance rule in
        front of the spine's north-east pin edge, and no global route was
        named.
@@ -490,3 +491,77 @@ lock. Its findings are S1 to S6.
        crowded; none in the rows in front of the spine's pin edges
      - stage report ``2_2_spares.rpt``; usage round each island in ``make
        spare-report``
+
+Metal-only ECO review
+---------------------
+
+The plan for release 1.4, STS_CFG bit 15 (BAD_UNLOCKED) added as a
+metal-only ECO on the routed release 1.3 database, was read against the
+requirements, the whole plan, the released RTL and bench, the ECO and spare
+scripts, and sign-off's rules on the frozen table, equivalence, ECOs and
+spares. Its findings are M1 to M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The bound on re-routed nets was the number of nets in the change
+       list, but the metal-only stage routes them with every other net free,
+       and the router rips up neighbours and trunk wires. Release 1.2 changed
+       about 75 nets and re-routed 167 in its first trial and 104 in its
+       release layout. The trial's 8 came from one island in a quiet region,
+       not from the islands beside the spine's pin edges that the register
+       unit needs.
+     - serious
+     - the changed nets are routed in a scratch session that holds every
+       other net as special wiring, and their wiring is spliced into the ECO
+       DEF; the bound is the list's net count, taken before the first ECO
+       run; should the splice fail, the bound comes from a scratch trial of
+       the same list on the same islands, and the run record says so
+     - ECO sign-off, frozen check and its ``nets_rerouted`` goal; the
+       metal-only stage's routing with every other net held, and its splice
+   * - M2
+     - The STS_CFG read select taps address decode nets that repair built up
+       to the Liberty fanout limit of 8, the same nets that the release 1.2
+       ECO had to buffer. One more spare input makes 9 pins, the electrical
+       check fails, and no buffer may be added. Reset and tracker nets stand
+       at the limit as well.
+     - serious
+     - every net that gains a load is checked in the list; at 8 pins the
+       load moves to another net of the same value, or a spare buffer takes
+       over some existing sinks together with the new ones and the path of
+       each moved sink is timed again; the clear joins a reset net of 7 pins
+       or fewer
+     - ECO sign-off, electrical check; the fanout table of the change list
+   * - M3
+     - With LOCK_MIN above the channel's prompt magnitude the loop never
+       locks, the lock counter stays below 4 and LOCK_LOST is never set. The
+       CIR is then combined wholly out of lock with CIR_BAD clear, which is
+       the case the change is meant to catch.
+     - serious
+     - the enable covers any CIR combined out of lock (BAD_UNLOCKED), so
+       CIR_BAD is also set at ``comb_start`` when ``trk_lock`` is low
+     - ECO bench: an STS that never locks, with BAD_UNLOCKED at 1
+   * - M4
+     - The planned row for a lane event in the cycle of an update said that
+       nothing sets CIR_BAD, which reads as CIR_BAD clear. The lane's stream
+       error has already set it one edge earlier, in the same STS.
+     - minor
+     - the row says that LOCK_LOST is not set and that CIR_BAD already
+       reads 1 from the stream error
+     - ECO bench ``lane_reset``
+   * - M5
+     - Firmware written for release 1.3 does see a change if it writes ones
+       to STS_CFG. The released ``regs`` run writes 0xFFFFFFFF and expects
+       0x7FFF back, but release 1.4 reads 0xFFFF and leaves BAD_UNLOCKED at 1.
+     - minor
+     - the condition is stated: bit 15, like every unlisted bit, is written
+       as 0; the bench change moves the ``regs`` run's read-back mask for
+       STS_CFG to 0xFFFF
+     - ECO bench ``regs`` (mask 0xFFFF); integration notes, "Bring-up"

@@ -244,6 +244,18 @@ The procedure is:
 The tracker then stays armed for any number of STSs. A host reset alone
 keeps the offset and the arming.
 
+Register bits that the interface description does not list must be written
+as 0. From release 1.4 this matters for STS_CFG: a write of all ones, which
+reads back 0x7FFF on release 1.3, reads 0xFFFF on release 1.4 and sets
+BAD_UNLOCKED. Firmware written for release 1.3 sees no change as long as it
+writes bit 15 as 0.
+
+ID reads the same on release 1.4 as on release 1.3, and no port changed, so
+firmware tells the two apart by writing STS_CFG with BAD_UNLOCKED at 1 and
+reading it back. Bit 15 reads 1 on release 1.4 and 0 on earlier releases.
+The check fits into step 7, before STS_CFG is programmed with the value that
+is to be used.
+
 MAC
 ---
 
@@ -257,7 +269,15 @@ MAC
   STS. The host writes CTRL.CLEAR before ``sts_start`` and reads LOCK_LOST
   with CIR_BAD after ``cir_last``. Snapshots after a loss were combined with
   phase estimates out of lock, so the ranging software should treat such a
-  CIR as degraded. The block does not set CIR_BAD for it.
+  CIR as degraded. The block sets CIR_BAD for it only with
+  STS_CFG.BAD_UNLOCKED at 1.
+- From release 1.4, STS_CFG bit 15 (BAD_UNLOCKED) lets CIR_BAD alone flag a
+  CIR combined out of lock. With the bit at 1, CIR_BAD is also set by a loss
+  of lock during the STS or its combining, and when combining starts with
+  ``trk_lock`` low, which covers a loop that never locked. Firmware that
+  discards a CIR on CIR_BAD alone should write the bit as 1 whenever it
+  programs STS_CFG. At 0 the block behaves as release 1.3, and LOCK_LOST is
+  the same either way.
 - CHIP0 gives the lane word of chip 0, for the ranging timestamp.
 
 Port budgets

@@ -206,7 +206,8 @@ read 0.
      - STS_CFG
      - RW
      - ``[1:0]`` NSEG - 1, ``[7:2]`` NSB - 1, ``[11:8]`` GAP,
-       ``[14:12]`` SPACING (2 to 6; other values act as 3)
+       ``[14:12]`` SPACING (2 to 6; other values act as 3),
+       ``[15]`` BAD_UNLOCKED (from release 1.4); ``[31:16]`` read 0
      - 0x31FF
    * - 0x04
      - CHANNEL
@@ -272,18 +273,30 @@ read 0.
      - 0
 
 The STS_CFG reset value selects four segments of 64 sub-blocks, a gap of one
-sub-block and a spacing of 8 (0x31FF). LOOP_GAIN resets to KTHETA 1, KFREQ 7,
-KTIME 15 (0x0F71). With the phase gain of 1/2, KFREQ 4 gives a frequency gain
-of about Nc/16 per update, far above critical damping, and the model's loop
-slips cycles from a phase error of half a turn. KFREQ 7 locks within about 13
-updates at 50 ppm and pulls in from 20 ppm off.
+sub-block, a spacing of 8 and BAD_UNLOCKED at 0 (0x31FF). LOOP_GAIN resets to
+KTHETA 1, KFREQ 7, KTIME 15 (0x0F71). With the phase gain of 1/2, KFREQ 4
+gives a frequency gain of about Nc/16 per update, far above critical damping,
+and the model's loop slips cycles from a phase error of half a turn. KFREQ 7
+locks within about 13 updates at 50 ppm and pulls in from 20 ppm off.
 
 LOCK_LOST (from release 1.2) is set by a loop update that ends a lock, by the
 rule in the specification's tracker section, and reads 1 from the edge at
 which ``trk_lock`` falls. Only CLEAR and a core reset clear it, so a host that
 clears it before an STS and reads it after ``cir_last`` learns whether that
 STS lost lock. Snapshots after a loss are combined with phase estimates taken
-out of lock, but CIR_BAD is not set.
+out of lock, and CIR_BAD is set for it only with BAD_UNLOCKED at 1.
+
+CIR_BAD marks a CIR that must not be used. While an STS runs or its CIR is
+combined (STS_BUSY or CIR_BUSY), it is set by a stream error: a lane seen in
+reset, an underrun or a FIFO error. With STS_CFG.BAD_UNLOCKED at 1 (from
+release 1.4) it is also set by a loop update that sets LOCK_LOST, and at the
+start of combining when ``trk_lock`` is low, which covers a loop that never
+locked or held lock for too few updates to set LOCK_LOST. CIR_BAD then holds
+until the next accepted ``sts_start``, which clears it unless a stream error
+is seen in that same cycle. It is not sticky, so CLEAR leaves it. A core reset
+clears it. BAD_UNLOCKED is read in the cycle that uses it. With the bit at 0
+the block behaves as release 1.3, and LOCK_LOST does not depend on it. The
+exact cycles are in the specification's CIR quality section.
 
 Requests that meet
 ------------------
@@ -305,6 +318,19 @@ Requests that meet
      - cannot meet at the ports, since ``sts_start`` is accepted only while
        the block is idle, after the last update of the STS; in the tracker the
        accept drops the update, so LOCK_LOST would not be set
+   * - a write of STS_CFG.BAD_UNLOCKED at the edge at which a loss of lock or
+       the start of combining would set CIR_BAD (from release 1.4)
+     - the set sees the old value of the bit, since the write takes effect at
+       its access edge; a write of 1 at that edge does not set CIR_BAD, and a
+       write of 0 does not stop the set
+   * - CLEAR while CIR_BAD is set, or in the cycle that sets it (from release
+       1.4)
+     - CIR_BAD is not sticky, so CLEAR leaves it; it holds until the next
+       accepted ``sts_start`` or a core reset
+   * - an update whose lock test fails in the cycle of a lane event, with
+       BAD_UNLOCKED at 1 (from release 1.4)
+     - LOCK_LOST is not set, so the update adds no CIR_BAD term; CIR_BAD
+       already reads 1, since the lane's stream error set it one edge earlier
    * - CLEAR and an ignored ``sts_start`` in one cycle
      - IGNORED reads 1 after it
    * - a read of a register that a write changes at the same edge

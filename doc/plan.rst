@@ -260,7 +260,8 @@ A lane event or an accepted ``sts_start`` in the update cycle clears the lock
 itself, so nothing is set. A clear of ``trk_lock`` by an accepted
 ``sts_start``, a lane reset or a core reset never sets the bit. CLEAR clears
 it with the rule of the other sticky bits, so a set in the cycle of CLEAR
-wins. A core reset clears it. A loss of lock does not mark the CIR bad.
+wins. A core reset clears it. A loss of lock marks the CIR bad only with
+BAD_UNLOCKED set (see `CIR quality`_).
 
 Each update raises ``trk_valid`` for one cycle, in the core cycle of STS cycle
 ``u_s``, with ``trk_ppm = P'[23:8]``. ``trk_ppm`` changes only at updates, so
@@ -415,6 +416,32 @@ be started only while armed and idle (no STS running and no CIR being sent).
 The block is idle again from the cycle after the edge that takes ``cir_last``,
 so an ``sts_start`` in that cycle is accepted.
 Any other ``sts_start`` is counted in IGNORED and does nothing else.
+
+CIR quality
+-----------
+
+The sequencer holds CIR_BAD (STATUS bit 7), which marks a CIR that must not
+be used. ``stream_error`` is high in a cycle in which a lane is seen in
+reset, and in a cycle that sets UNDERRUN or FIFO_ERR. A lane reset is seen
+here one edge before LANE_I_ERR or LANE_Q_ERR reads 1. At the edge that ends
+the cycle of an accepted ``sts_start``, CIR_BAD takes ``stream_error``. In
+every other cycle with ``sts_busy`` or ``cir_busy`` high, CIR_BAD is set at
+the end of the cycle when::
+
+    stream_error or (BAD_UNLOCKED and (lock_lost_set or (comb_start and not trk_lock)))
+
+``lock_lost_set`` is the LOCK_LOST set term of `Tracker`_, so CIR_BAD then
+reads 1 from the edge at which ``trk_lock`` falls, together with LOCK_LOST.
+``comb_start`` is high in the first cycle of combining, one cycle after
+``sts_run`` falls. Its term marks a CIR combined by a loop that never
+locked, or locked for fewer updates than LOCK_LOST needs. Outside these
+cycles CIR_BAD holds, so a set lasts until the next accepted ``sts_start``.
+CLEAR does not touch it, and a core reset clears it.
+
+BAD_UNLOCKED is STS_CFG bit 15 (from release 1.4), reset 0. It is read in
+the cycle that uses it, and a write takes effect at its access edge. At 0
+the rule reduces to ``stream_error``, which is the behaviour of release 1.3.
+LOCK_LOST does not depend on the bit.
 
 Clocks, resets and modes
 ------------------------
