@@ -176,6 +176,18 @@ module xprop_tb;
     access(1'b1, address, data, unused);
   endtask
 
+  // Every bit of STATUS (CIR_BAD among them) and of STS_CFG (BAD_UNLOCKED
+  // from release 1.4) must be known once the core reset has acted.
+  task automatic check_known(input string when);
+    logic [31:0] value;
+    access(1'b0, REG_STATUS, 32'h0, value);
+    if ($isunknown(value))
+      fail($sformatf("STATUS %b unknown %s", value, when));
+    access(1'b0, REG_STS_CFG, 32'h0, value);
+    if ($isunknown(value))
+      fail($sformatf("STS_CFG %b unknown %s", value, when));
+  endtask
+
   task automatic core_cycles(input int count);
     repeat (count) @(negedge clk_core);
   endtask
@@ -222,6 +234,7 @@ module xprop_tb;
     #9.4;
     rst_host_n = 1'b1;
     core_cycles(60);
+    check_known("after the first release");
 
     write_reg(REG_STS_CFG, ONE_SUB_BLOCK);
     write_reg(REG_CTRL, CTRL_CAPTURE);
@@ -240,6 +253,7 @@ module xprop_tb;
     #0.7;
     rst_core_n = 1'b1;
     core_cycles(40);
+    check_known("after a core reset in mid-STS");
     write_reg(REG_STS_CFG, ONE_SUB_BLOCK);
     write_reg(REG_CTRL, CTRL_ARM);
     run_sts(1500);
@@ -265,6 +279,7 @@ module xprop_tb;
     write_reg(REG_CTRL, CTRL_CLEAR);
     write_reg(REG_CTRL, CTRL_ARM);
     run_sts(1500);
+    check_known("after the last STS");
 
     // A run that never reached the outputs would prove nothing
     if (updates < 4 || cir_lasts < 4 || acks < 9)
