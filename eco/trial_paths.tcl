@@ -10,7 +10,8 @@ load_tree_timing
 # one corner and mode a session
 set block [ord::get_db_block]
 set endpoints {}
-set stream [open $results/reports/metal_only.rpt]
+set stage_report [flow_setting ECO_STAGE_REPORT $results/reports/metal_only.rpt]
+set stream [open $stage_report]
 foreach line [split [read $stream] "\n"] {
   set names {}
   if {[regexp {^\S+\s+(\S+)\s+->\s+(\S+)$} $line -> old new]} {
@@ -31,7 +32,7 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 if {$endpoints eq {}} {
-  error "no register pin on the nets of metal_only.rpt"
+  error "no register pin on the nets of $stage_report"
 }
 
 set report [open $results/reports/trial_paths_${mode}_$corner.rpt w]

@@ -22,6 +22,7 @@ UNITS = [
     ("buffers, clock trees", (), 0x757575),
 ]
 SPARE_UNIT = [label for label, _, _ in UNITS].index("spare islands")
+USED_COLOUR = 0xff1744
 MACRO_COLOUR = 0x37474f
 KEEPOUT_COLOUR = 0xd84315
 PIN_COLOUR = 0xffffff
@@ -109,6 +110,20 @@ def read_def(path):
     return design
 
 
+# Spares that a metal-only change moved pins of, from its stage report's
+# "cell/pin  old -> new" lines
+def read_used(path):
+    used = set()
+    with open(path) as stream:
+        for line in stream:
+            found = re.match(r"(spare_(c\d+r\d+)_\w+)/\w+\s+\S+\s+->\s+\S+$", line.strip())
+            if found:
+                used.add(found.group(1))
+    if not used:
+        fail(f"no spare pin moves in {path}")
+    return used
+
+
 def unit_of(name):
     if name.startswith("spare_"):
         return SPARE_UNIT
@@ -124,8 +139,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--views", required=True, help="'lef PATH' lines, as the final stage writes them")
     parser.add_argument("--width", type=int, default=680)
+    parser.add_argument("--used", help="a metal-only stage report whose spares' islands are ringed")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    used = read_used(arguments.used) if arguments.used else set()
 
     macros = read_macros(read_views(arguments.views))
     design = read_def(arguments.def_file)
@@ -141,7 +158,9 @@ def main():
     die_layer = layout.layer(102, 0)
     pin_layer = layout.layer(103, 0)
     label_layer = layout.layer(104, 0)
+    used_layer = layout.layer(105, 0) if used else None
     scale = design["units"]
+    used_islands = {}
 
     counts = [0] * len(UNITS)
     blocks = 0
@@ -162,6 +181,20 @@ def main():
             unit = unit_of(name)
             top.shapes(unit_layers[unit]).insert(box)
             counts[unit] += 1
+            if name in used:
+                island = name.split("_")[1]
+                used_islands[island] = used_islands.get(island, box) + box
+    missing = used - {name for name, *_ in design["components"]}
+    if missing:
+        fail(f"used spares not in {arguments.def_file}: {' '.join(sorted(missing))}")
+
+    # Used islands as rings 20 um outside the cells of each
+    ring = round(20 * scale)
+    for box in used_islands.values():
+        outer = box.enlarged(ring, ring)
+        top.shapes(used_layer).insert(db.Path([db.Point(outer.left, outer.bottom), db.Point(outer.left, outer.top),
+                                               db.Point(outer.right, outer.top), db.Point(outer.right, outer.bottom),
+                                               db.Point(outer.left, outer.bottom)], round(6 * scale)))
 
     x0, y0, x1, y1 = design["die"]
     die = db.Box(x0, y0, x1, y1)
@@ -193,6 +226,8 @@ def main():
     legend_y = y1 - round(40 * scale)
     legend = [(label, layer) for (label, _, _), layer in zip(UNITS, unit_layers)]
     legend += [("SRAM macros", macro_layer), ("keep-out", keepout_layer), ("pins", pin_layer)]
+    if used:
+        legend.append(("used islands", used_layer))
     text_layers = []
     for row, (label, layer) in enumerate(legend):
         y = legend_y - row * round(95 * scale)
@@ -226,13 +261,16 @@ def main():
     style(die_layer, 0xbdbdbd, 0)
     style(pin_layer, PIN_COLOUR, 0)
     style(label_layer, 0xe0e0e0, 1)
+    if used:
+        style(used_layer, USED_COLOUR, 0)
 
     area = die.enlarged(round(40 * scale), round(40 * scale)) + legend_box
     height = round(arguments.width * area.height() / area.width())
     view.save_image_with_options(arguments.out, arguments.width, height, 0, 1, 0,
                                  area.to_dtype(layout.dbu), False)
     summary = ", ".join(f"{label} {count}" for (label, _, _), count in zip(UNITS, counts))
-    print(f"{arguments.out}: {arguments.width} x {height} px, {blocks} macros, {len(design['pins'])} pins; {summary}")
+    marked = f", {len(used_islands)} used islands ringed" if used else ""
+    print(f"{arguments.out}: {arguments.width} x {height} px, {blocks} macros, {len(design['pins'])} pins; {summary}{marked}")
 
 
 if __name__ == "__main__":
