@@ -4,7 +4,8 @@ equal those of the patched netlist.
 
     python3 eco/prove_cones.py NEW.v LAYOUT.v LIBERTY REGISTERS.txt WORK
 
-Each register's data cone is cut out of both netlists at the same named
+REGISTERS.txt names one register a line, by its name in the patched netlist,
+followed by its name in the layout where a spare holds it. Each register's data cone is cut out of both netlists at the same named
 start points (register and macro outputs, ports), written as two modules of
 kit cells, and compared by a SAT miter in Yosys, with the cells' functions
 read from the Liberty file. Exit 0 only if every miter is proved.
@@ -38,7 +39,8 @@ def cone_cells(netlist, root):
     return cells, starts
 
 
-def module(name, netlist, root, keys):
+def module(name, netlist, root, keys, renamed=None):
+    renamed = renamed or {}
     cells, starts = cone_cells(netlist, root)
     names = {}
 
@@ -55,6 +57,7 @@ def module(name, netlist, root, keys):
         key, inverted = netlist.start(net)
         if key is None:
             continue
+        key = renamed.get(key, key)
         body.append(f"  assign {wire(net)} = {'~' if inverted else ''}k{keys.index(key)};")
     for cell in sorted(cells):
         master, pins = netlist.cells[cell]
@@ -76,18 +79,32 @@ def main():
     functions = read_functions(liberty)
     new = Netlist(*read_netlist(new_path), directions, functions)
     layout = Netlist(*read_netlist(layout_path), directions, functions)
-    registers = Path(register_file).read_text().split()
+    registers = []
+    for line in Path(register_file).read_text().splitlines():
+        words = line.split()
+        if len(words) not in (0, 1, 2):
+            sys.exit(f"prove_cones.py: cannot read '{line}' in {register_file}")
+        if words:
+            registers.append((words[0], words[-1]))
     if not registers:
         sys.exit(f"prove_cones.py: no register in {register_file}")
+    for register, held_by in registers:
+        for netlist, name, path in ((new, register, new_path), (layout, held_by, layout_path)):
+            if name not in netlist.cells:
+                sys.exit(f"prove_cones.py: no register {name} in {path}")
+
+    # A spare's output is the same start point as the patched register's
+    renamed = {f"{held_by}/Q": f"{register}/Q" for register, held_by in registers if held_by != register}
 
     failed = 0
-    for index, register in enumerate(registers):
+    for index, (register, held_by) in enumerate(registers):
         new_root = new.cells[register][1]["D"]
-        layout_root = layout.cells[register][1]["D"]
+        layout_root = layout.cells[held_by][1]["D"]
+        layout_keys = {layout.start(net)[0] for net in cone_cells(layout, layout_root)[1] if layout.start(net)[0]}
         keys = sorted({new.start(net)[0] for net in cone_cells(new, new_root)[1] if new.start(net)[0]}
-                      | {layout.start(net)[0] for net in cone_cells(layout, layout_root)[1] if layout.start(net)[0]})
+                      | {renamed.get(key, key) for key in layout_keys})
         new_text, new_count = module("cone_new", new, new_root, keys)
-        layout_text, layout_count = module("cone_layout", layout, layout_root, keys)
+        layout_text, layout_count = module("cone_layout", layout, layout_root, keys, renamed)
         folder = work / f"register{index}"
         folder.mkdir(exist_ok=True)
         (folder / "cones.v").write_text(new_text + layout_text)
