@@ -10,7 +10,13 @@ SPARE_CHECK = $(PNR_DIR)/reports/2_place_spares.rpt
 SPARE_SCRIPTS = scripts/spare_report.tcl flow/config.tcl flow/spares.tcl flow/common.tcl $(SPARE_REPORT_SETTINGS)
 SPARE_WORDS = $(PLACE_AND_ROUTE) $(TOOL_VERSIONS)
 
-.PHONY: spare-report spare-check spare-probe spare-plan
+# On an ECO folder SPARE_REPORT_USED names the metal-only stage's report, and
+# the report then lists the spares used and their reach. A relative path is
+# taken from the folder, as the report itself does.
+SPARE_REPORT_USED ?=
+SPARE_USED_FILE = $(if $(SPARE_REPORT_USED),$(if $(filter /%,$(SPARE_REPORT_USED)),$(SPARE_REPORT_USED),$(ROUTE_DIR)/$(SPARE_REPORT_USED)))
+
+.PHONY: spare-report spare-check spare-probe spare-used-probe spare-plan
 
 # Runs the report on the results folder $(1) with the options $(3), logging to $(2)
 define spare_run
@@ -23,11 +29,12 @@ endef
 
 # FINAL LAYOUT
 $(ROUTE_DIR)/reports/spares.sha: $(ROUTE_DIR)/final.odb FORCE
-	@$(STAMP) $@ $(SPARE_SCRIPTS) $< $(SPARE_USAGE) -- $(SPARE_WORDS)
+	@$(STAMP) $@ $(SPARE_SCRIPTS) $< $(SPARE_USAGE) $(SPARE_USED_FILE) -- $(SPARE_WORDS)
 
 $(SPARE_REPORT): $(ROUTE_DIR)/reports/spares.sha
 	$(call spare_run,$(ROUTE_DIR),$(ROUTE_DIR)/logs/spare_report.log,\
-	  SPARE_REPORT_STAGE=final SPARE_REPORT_TREE=1 SPARE_REPORT_USAGE=$(abspath $(SPARE_USAGE)))
+	  SPARE_REPORT_STAGE=final SPARE_REPORT_TREE=1 SPARE_REPORT_USAGE=$(abspath $(SPARE_USAGE)) \
+	  SPARE_REPORT_USED=$(if $(SPARE_USED_FILE),$(abspath $(SPARE_USED_FILE))))
 
 spare-report: $(SPARE_REPORT)
 	@grep -e "^RESULT" -e "islands," $<
@@ -38,7 +45,7 @@ $(PNR_DIR)/reports/2_place_spares.sha: place FORCE
 
 $(SPARE_CHECK): $(PNR_DIR)/reports/2_place_spares.sha
 	$(call spare_run,$(PNR_DIR),$(PNR_DIR)/logs/2_place_spares.log,\
-	  SPARE_REPORT_STAGE=2_place SPARE_REPORT_TREE=0 SPARE_REPORT_USAGE=none)
+	  SPARE_REPORT_STAGE=2_place SPARE_REPORT_TREE=0 SPARE_REPORT_USAGE=none SPARE_REPORT_USED=)
 
 spare-check: $(SPARE_CHECK)
 	@grep -e "^RESULT" -e "islands," $<
@@ -48,6 +55,27 @@ spare-check: $(SPARE_CHECK)
 spare-probe: place
 	WORK_DIR=$(BUILD)/verif/spare_probe PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)' \
 	  bash tests/spares/run.sh $(PNR_DIR)/2_place.odb 0
+
+# JOIN BEYOND REACH
+# On an ECO folder the report must fail when every reach is cut to 1 um, and
+# name a used spare's join as beyond it.
+SPARE_USED_PROBE = $(BUILD)/verif/spare_used_probe
+
+spare-used-probe: $(ROUTE_DIR)/final.odb
+	@test -n "$(SPARE_USED_FILE)" || (echo "spare-used-probe: set SPARE_REPORT_USED to the metal-only stage's report"; exit 1)
+	@mkdir -p $(SPARE_USED_PROBE)
+	@echo 'foreach kind [dict keys $$spare_max_distance] {dict set spare_max_distance $$kind 1.0}' \
+	  > $(SPARE_USED_PROBE)/settings.tcl
+	@if FLOW_RESULTS=$(abspath $(ROUTE_DIR)) FLOW_THREADS=4 SPARE_REPORT_STAGE=final SPARE_REPORT_TREE=1 \
+	    SPARE_REPORT_USAGE=$(abspath $(SPARE_USAGE)) SPARE_REPORT_USED=$(abspath $(SPARE_USED_FILE)) \
+	    SPARE_REPORT_SETTINGS=$(abspath $(SPARE_USED_PROBE))/settings.tcl \
+	    SPARE_REPORT_FILE=$(abspath $(SPARE_USED_PROBE))/spares.rpt \
+	    $(PLACE_AND_ROUTE) scripts/spare_report.tcl > $(SPARE_USED_PROBE)/report.log 2>&1; then \
+	  echo "SPARE USED PROBE FAIL: the report passes with every reach at 1 um"; exit 1; fi
+	@grep -e "^RESULT" -e "spares used in" $(SPARE_USED_PROBE)/report.log
+	@grep -m 3 "^  used spare pin .* beyond the 1.0 um reach" $(SPARE_USED_PROBE)/report.log || \
+	  (echo "SPARE USED PROBE FAIL: no join beyond reach named, log $(SPARE_USED_PROBE)/report.log"; exit 1)
+	@echo "SPARE USED PROBE PASS: the report fails on joins beyond a reach of 1 um"
 
 # PLAN
 # The mix, the reach of each kind and the island spacing, derived from the

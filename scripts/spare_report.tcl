@@ -62,6 +62,16 @@ if {$usage_file ne "none" && ![file isfile $usage_file]} {
   error "spare report: the routing usage report $usage_file is missing"
 }
 
+# The report of a metal-only stage names the spares that an ECO uses. A path
+# without a folder is taken from the results folder.
+set used_file [flow_setting SPARE_REPORT_USED ""]
+if {$used_file ne ""} {
+  set used_file [file join $results $used_file]
+  if {![file isfile $used_file]} {
+    error "spare report: the ECO stage report $used_file is missing"
+  }
+}
+
 if {[file extension $stage] eq ".odb"} {
   set database [file normalize $stage]
   read_libraries
@@ -142,6 +152,56 @@ foreach island $islands {
     if {$found ne $expected} {
       fail "island $island has $kind numbers \{$found\}, where the mix gives $count from 0"
     }
+  }
+}
+
+# SPARES USED BY THE ECO
+# Every pin move of the stage report must be found in the layout as written,
+# so a report of another layout does not pass.
+set used {}
+if {$used_file ne ""} {
+  set stream [open $used_file]
+  set text [read $stream]
+  close $stream
+  set moves {}
+  set new_nets {}
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq "" || [regexp {^[a-z][a-z -]*: \d+$} $line]} continue
+    if {[regexp {^new net (\S+)$} $line -> net_name]} {
+      lappend new_nets $net_name
+    } elseif {[regexp {^(\S+)/([^/\s]+)\s+\S+\s+->\s+(\S+)$} $line -> inst_name pin net_name]} {
+      dict set moves $inst_name/$pin [list $inst_name $pin $net_name]
+    } else {
+      error "spare report: unread line in $used_file: $line"
+    }
+  }
+  if {$moves eq {}} {
+    error "spare report: no pin moves in $used_file"
+  }
+  foreach net_name $new_nets {
+    if {[$block findNet $net_name] eq "NULL"} {
+      fail "$used_file adds net $net_name, which the layout does not hold"
+    }
+  }
+  dict for {key move} $moves {
+    lassign $move inst_name pin net_name
+    set inst [$block findInst $inst_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    if {$iterm eq "NULL"} {
+      fail "$used_file moves pin $key, which the layout does not hold"
+      continue
+    }
+    set net [$iterm getNet]
+    set net_now [expr {$net eq "NULL" ? "(open)" : [$net getName]}]
+    if {$net_now ne $net_name} {
+      fail "$used_file moves $key to net $net_name, but the layout has it on $net_now"
+    }
+    if {![info exists kind_of($inst)]} continue
+    if {$kind_of($inst) in {tielo tiehi}} {
+      fail "$used_file moves pin $key of a tie cell"
+      continue
+    }
+    dict set used $inst 1
   }
 }
 
@@ -403,15 +463,75 @@ proc tie_fault {iterm island levels} {
   return ""
 }
 
+proc input_ports {net} {
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+# A used spare's inputs must have left the tie nets for driven nets.
+proc used_input_fault {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "used spare input [pin_name $iterm] has no net"
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    if {[input_ports $net] eq {}} {
+      return "used spare input [pin_name $iterm] is floating: net [$net getName] has no driver"
+    }
+    return ""
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {[string match sg13g2_tie* $master]} {
+    return "used spare input [pin_name $iterm] is still tied: net [$net getName] is driven by [plain [[$driver getInst] getName]]"
+  }
+  return ""
+}
+
+proc load_count {net} {
+  return [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+}
+
 set gate_inputs 0
 set tie_faults 0
 set output_faults 0
 set touch_faults 0
+set used_gates 0
+set used_inputs 0
+set used_input_faults 0
+set used_output_faults 0
 set flops {}
 foreach inst [lsort -command compare_instance_names $spares] {
   set island $island_of($inst)
   if {$kind_of($inst) eq "flop"} {
     lappend flops $inst
+    continue
+  }
+  if {[dict exists $used $inst]} {
+    incr used_gates
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr used_inputs
+        set fault [used_input_fault $iterm]
+        if {$fault ne ""} {
+          fail $fault
+          incr used_input_faults
+        }
+      } elseif {[$iterm getIoType] eq "OUTPUT" && ([$iterm getNet] eq "NULL" || [load_count [$iterm getNet]] == 0)} {
+        fail "used spare output [pin_name $iterm] drives nothing"
+        incr used_output_faults
+      }
+    }
+    if {![$inst isDoNotTouch]} {
+      fail "spare gate [$inst getName] has no dont_touch"
+      incr touch_faults
+    }
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -425,7 +545,7 @@ foreach inst [lsort -command compare_instance_names $spares] {
       }
     } elseif {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
       set net [$iterm getNet]
-      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      set loads [load_count $net]
       if {$loads > 0} {
         fail "output [pin_name $iterm] is not floating: net [$net getName] has [counted $loads {other pin}]"
         incr output_faults
@@ -439,8 +559,14 @@ foreach inst [lsort -command compare_instance_names $spares] {
 }
 set gates [expr {[llength $spares] - [llength $flops]}]
 lappend lines "TIES, OUTPUTS AND DONT_TOUCH OF SPARE GATES"
-lappend lines [format "%5d gates, %5d inputs, %3d not on a tie net of their own island" $gates $gate_inputs $tie_faults]
-lappend lines [format "%5d gates, %3d outputs that are not floating" $gates $output_faults]
+set unused_label [expr {$used_file eq "" ? "gates" : "unused gates"}]
+lappend lines [format "%5d %s, %5d inputs, %3d not on a tie net of their own island" [expr {$gates - $used_gates}] \
+  $unused_label $gate_inputs $tie_faults]
+lappend lines [format "%5d %s, %3d outputs that are not floating" [expr {$gates - $used_gates}] $unused_label $output_faults]
+if {$used_file ne ""} {
+  lappend lines [format "%5d used gates, %5d inputs, %3d tied, open or undriven" $used_gates $used_inputs $used_input_faults]
+  lappend lines [format "%5d used gates, %3d outputs that drive nothing" $used_gates $used_output_faults]
+}
 lappend lines [format "%5d gates, %3d without dont_touch" $gates $touch_faults]
 lappend lines ""
 
@@ -598,7 +724,11 @@ foreach inst $flops {
   set ties {}
   foreach {pin level} {D lo RESET_B hi} {
     set iterm [$inst findITerm $pin]
-    set fault [tie_fault $iterm $island $level]
+    if {[dict exists $used $inst]} {
+      set fault [used_input_fault $iterm]
+    } else {
+      set fault [tie_fault $iterm $island $level]
+    }
     if {$fault ne ""} {
       fail $fault
       lappend ties -
@@ -664,6 +794,208 @@ if {$usage_file eq "none"} {
   }
 }
 lappend lines ""
+
+# USED SPARES
+if {$used_file ne ""} {
+  set used_spares [lsort -command compare_instance_names [dict keys $used]]
+  lappend lines "USED SPARES"
+  lappend lines "From $used_file"
+  lappend lines [format "%-8s %-5s %-16s %s" island kind cell instance]
+  set used_count {}
+  set used_islands {}
+  foreach island $islands {
+    foreach kind $kinds {
+      foreach inst $used_spares {
+        if {$island_of($inst) ne $island || $kind_of($inst) ne $kind} continue
+        lappend lines [format "%-8s %-5s %-16s %s" $island $kind [[$inst getMaster] getName] [$inst getName]]
+        dict incr used_count $kind
+        dict set used_islands $island 1
+      }
+    }
+  }
+  set heading [format "%-8s" kind]
+  set used_row [format "%-8s" used]
+  set left_row [format "%-8s" left]
+  foreach kind $kinds {
+    set count [expr {[dict exists $used_count $kind] ? [dict get $used_count $kind] : 0}]
+    append heading [format " %5s" $kind]
+    append used_row [format " %5d" $count]
+    append left_row [format " %5d" [expr {[dict get $totals $kind] - $count}]]
+  }
+  lappend lines $heading $used_row $left_row
+  lappend lines ""
+
+  # REACH OF USED SPARES
+  # Existing cells are all but spares. The scan link that a spare flop's
+  # output already drove is no load of the change.
+  proc distance {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+  }
+
+  proc pin_centre {object} {
+    if {[string match *dbBTerm* $object]} {
+      set box [$object getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [centre [$object getInst]]
+  }
+
+  proc object_name {object} {
+    if {[string match *dbBTerm* $object]} {
+      return "port [$object getName]"
+    }
+    return [pin_name $object]
+  }
+
+  proc existing {iterm} {
+    return [expr {![info exists ::kind_of([$iterm getInst])]}]
+  }
+
+  proc scan_link_load {iterm} {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return 1
+    }
+    set inst [$iterm getInst]
+    if {[cell_function [$inst getMaster]] ni {buffer inverter}} {
+      return 0
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      return 0
+    }
+    foreach {type item inversions} [scan_reach [$output getNet]] {
+      if {$type eq "link" || [string match scan_out* $item]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  set join_lines {}
+  set link_nets {}
+  set joins 0
+  set joins_within 0
+  foreach inst $used_spares {
+    set kind $kind_of($inst)
+    set limit [dict get $spare_max_distance $kind]
+    set here [centre $inst]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm getSigType] ni {SIGNAL CLOCK} || ($kind eq "flop" && $pin ni {D RESET_B Q})} continue
+      lappend pins [list [expr {[$iterm getIoType] eq "INPUT" ? 0 : 1}] $pin $iterm]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -index 1 $pins]] {
+      set iterm [lindex $entry 2]
+      set net [$iterm getNet]
+      set class fault
+      set other -
+      set length {}
+      if {$net ne "NULL" && [$iterm getIoType] eq "INPUT"} {
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [info exists kind_of([$driver getInst])]} {
+          if {[dict exists $used [$driver getInst]]} {
+            set class link
+            set other [pin_name $driver]
+          } elseif {$kind_of([$driver getInst]) ni {tielo tiehi}} {
+            fail "used spare input [pin_name $iterm] is driven by [plain [[$driver getInst] getName]], a spare that $used_file does not use"
+          }
+        } elseif {$driver ne "NULL" || [input_ports $net] ne {}} {
+          set class join
+          set best -1
+          foreach object [concat [$net getITerms] [$net getBTerms]] {
+            if {$object eq $iterm || ([string match *dbITerm* $object] && ![existing $object])} continue
+            set gap [distance $here [pin_centre $object]]
+            if {$best < 0 || $gap < $best} {
+              set best $gap
+              set other [object_name $object]
+            }
+          }
+          set length $best
+        }
+      } elseif {$net ne "NULL" && [$iterm getIoType] eq "OUTPUT"} {
+        set spare_loads 0
+        set scan_links 0
+        set best -1
+        foreach object [concat [$net getITerms] [$net getBTerms]] {
+          if {$object eq $iterm} continue
+          if {[string match *dbITerm* $object] && ![existing $object]} {
+            incr spare_loads
+            continue
+          }
+          if {$kind eq "flop" && [string match *dbITerm* $object] && [scan_link_load $object]} {
+            incr scan_links
+            continue
+          }
+          set gap [distance $here [pin_centre $object]]
+          if {$gap > $best} {
+            set best $gap
+            set other [object_name $object]
+          }
+        }
+        if {$best >= 0} {
+          set class join
+          set length $best
+        } elseif {$spare_loads > 0} {
+          set class link
+          set other [pin_name $iterm]
+        } elseif {$scan_links > 0} {
+          fail "used spare output [pin_name $iterm] drives only its scan link"
+        }
+      }
+      set shown -
+      set result [expr {$class eq "fault" ? "FAIL" : "-"}]
+      if {$class eq "join"} {
+        incr joins
+        set shown [format %.1f [microns $length]]
+        set result pass
+        if {[microns $length] > $limit} {
+          set result FAIL
+          fail [format "used spare pin %s joins net %s %.1f um from %s, beyond the %.1f um reach of its kind (%s)" \
+            [pin_name $iterm] [$net getName] [microns $length] $other $limit $kind]
+        } else {
+          incr joins_within
+        }
+      } elseif {$class eq "link"} {
+        dict set link_nets $net 1
+      }
+      lappend join_lines [format "%-28s %-5s %-5s %-32s %-44s %8s %7s %s" [pin_name $iterm] $kind $class \
+        [expr {$net eq "NULL" ? "-" : [$net getName]}] $other $shown [expr {$class eq "join" ? [format %.1f $limit] : "-"}] $result]
+    }
+  }
+
+  lappend lines "REACH OF USED SPARES"
+  lappend lines "A join is measured between cell centres from the spare to the nearest existing cell on an input's net, or to the farthest existing load of an output, against the reach of the spare's kind"
+  lappend lines [format "%-28s %-5s %-5s %-32s %-44s %8s %7s %s" pin kind class net "existing cell or link driver" distance limit result]
+  lappend lines {*}$join_lines
+  lappend lines ""
+
+  lappend lines "LINKS BETWEEN SPARES"
+  lappend lines "Links are new wires driven by a used spare and have no distance limit, since the timing of the changed paths judges them"
+  lappend lines [format "%-32s %-28s %4s %8s" net driver pins length]
+  foreach net [lsort -command compare_instance_names [dict keys $link_nets]] {
+    set objects [concat [$net getITerms] [$net getBTerms]]
+    set longest 0
+    foreach first $objects {
+      foreach second $objects {
+        set longest [expr {max($longest, [distance [pin_centre $first] [pin_centre $second]])}]
+      }
+    }
+    lappend lines [format "%-32s %-28s %4d %8.1f" [$net getName] [pin_name [net_driver $net]] [llength $objects] \
+      [microns $longest]]
+  }
+  lappend lines ""
+  if {$joins_within == $joins} {
+    set within "[counted $joins join] within reach"
+  } else {
+    set within "$joins_within of [counted $joins join] within reach"
+  }
+  lappend lines "[counted [llength $used_spares] spare] used in [counted [dict size $used_islands] island], $within,\
+[counted [dict size $link_nets] link]"
+  lappend lines ""
+}
 
 # RESULT
 if {$failures eq {}} {
