@@ -25,7 +25,7 @@ reason = "a metal-only change keeps every cell, fill included, where it is, and 
 # A metal-only change adds, removes, resizes and moves no cell. The bound on
 # re-routed nets is the list's own count, taken from the list before the
 # first ECO run: 10 new nets, 12 existing nets that gain or lose a pin and the
-# 8 tie nets whose spare inputs move, in five islands.
+# 9 tie nets whose spare inputs move, in five islands.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -44,7 +44,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 31
 
 [power]
 # Feed points where the chip's TopMetal2 straps, 200 um apart on each rail,

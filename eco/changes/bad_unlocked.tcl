@@ -86,10 +86,12 @@ eco_connect spare_c24r08_nand0 A eco2_busy_unlocked
 eco_connect spare_c24r08_nand0 B $comb_start
 eco_connect spare_c24r08_nand0 Y eco2_combine_unlocked_n
 
+# A held Metal2 wire runs over the output of the island's AND, so its
+# multiplexer makes the AND with A0 left on its low tie.
 eco_net eco2_lock_lost_unlocked
-eco_connect spare_c24r13_and0 A eco2_busy_unlocked
-eco_connect spare_c24r13_and0 B $lock_lost_set
-eco_connect spare_c24r13_and0 X eco2_lock_lost_unlocked
+eco_connect spare_c24r13_mux0 S eco2_busy_unlocked
+eco_connect spare_c24r13_mux0 A1 $lock_lost_set
+eco_connect spare_c24r13_mux0 X eco2_lock_lost_unlocked
 
 eco_net eco2_combine_out_of_lock
 eco_connect spare_c24r13_nor0 A eco2_combine_unlocked_n
