@@ -48,8 +48,10 @@ $(VIEW_LIBS): $(VIEW_DIR)/havel_trk_%.lib: $(VIEW_DIR)/havel_trk_%.lib.sha
 
 # CONSTRAINTS
 # Each mode as timed at the slow corner after the tree
-$(VIEW_SDCS:=.sha): $(VIEW_DIR)/havel_trk_%.sdc.sha: $(VIEW_DIR)/havel_trk_slow_1p08V_125C.spef $(ROUTE_DIR)/final.odb FORCE
-	@$(STAMP) $@ $(ROUTE_DIR)/final.odb $(VIEW_DIR)/havel_trk_slow_1p08V_125C.spef $(VIEW_SCRIPTS) $(SDC_FILES) -- $(ROUTE_WORDS)
+$(VIEW_SDCS:=.sha): $(VIEW_DIR)/havel_trk_%.sdc.sha: $(VIEW_DIR)/havel_trk_slow_1p08V_125C.spef $(VIEW_DIR)/havel_trk_fast_1p32V_m40C.spef \
+  $(ROUTE_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(ROUTE_DIR)/final.odb $(VIEW_DIR)/havel_trk_slow_1p08V_125C.spef $(VIEW_DIR)/havel_trk_fast_1p32V_m40C.spef \
+	  $(VIEW_SCRIPTS) $(SDC_FILES) -- $(ROUTE_WORDS)
 
 $(VIEW_SDCS): $(VIEW_DIR)/havel_trk_%.sdc: $(VIEW_DIR)/havel_trk_%.sdc.sha
 	$(call route_stage,flow/6_2_views.tcl,6_2_sdc_$*,VIEW_KIND=constraints VIEW_MODE=$* FLOW_SDC=$(abspath constraints/havel_trk_$*.sdc))
