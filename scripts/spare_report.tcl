@@ -159,6 +159,7 @@ foreach island $islands {
 # Every pin move of the stage report must be found in the layout as written,
 # so a report of another layout does not pass.
 set used {}
+set kept_ties {}
 if {$used_file ne ""} {
   set stream [open $used_file]
   set text [read $stream]
@@ -169,6 +170,8 @@ if {$used_file ne ""} {
     if {[string trim $line] eq "" || [regexp {^[a-z][a-z -]*: \d+$} $line]} continue
     if {[regexp {^new net (\S+)$} $line -> net_name]} {
       lappend new_nets $net_name
+    } elseif {[regexp {^tie kept (\S+) on (\S+)$} $line -> pin_key net_name]} {
+      dict set kept_ties $pin_key $net_name
     } elseif {[regexp {^(\S+)/([^/\s]+)\s+\S+\s+->\s+(\S+)$} $line -> inst_name pin net_name]} {
       dict set moves $inst_name/$pin [list $inst_name $pin $net_name]
     } else {
@@ -473,11 +476,20 @@ proc input_ports {net} {
   return $ports
 }
 
-# A used spare's inputs must have left the tie nets for driven nets.
+# A used spare's inputs must have left the tie nets for driven nets, but for
+# those that the change keeps on their tie as a constant.
 proc used_input_fault {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     return "used spare input [pin_name $iterm] has no net"
+  }
+  if {[dict exists $::kept_ties [pin_name $iterm]]} {
+    set driver [net_driver $net]
+    if {[dict get $::kept_ties [pin_name $iterm]] ne [$net getName] || $driver eq "NULL"
+        || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return "used spare input [pin_name $iterm] is declared kept on a tie, but its net [$net getName] is not that tie"
+    }
+    return ""
   }
   set driver [net_driver $net]
   if {$driver eq "NULL"} {
@@ -565,6 +577,7 @@ lappend lines [format "%5d %s, %5d inputs, %3d not on a tie net of their own isl
 lappend lines [format "%5d %s, %3d outputs that are not floating" [expr {$gates - $used_gates}] $unused_label $output_faults]
 if {$used_file ne ""} {
   lappend lines [format "%5d used gates, %5d inputs, %3d tied, open or undriven" $used_gates $used_inputs $used_input_faults]
+  lappend lines [format "%5d used inputs kept on their tie as constants: %s" [dict size $kept_ties] [expr {[dict size $kept_ties] ? [join [dict keys $kept_ties] " "] : "none"}]]
   lappend lines [format "%5d used gates, %3d outputs that drive nothing" $used_gates $used_output_faults]
 }
 lappend lines [format "%5d gates, %3d without dont_touch" $gates $touch_faults]
@@ -901,6 +914,9 @@ if {$used_file ne ""} {
             set other [pin_name $driver]
           } elseif {$kind_of([$driver getInst]) ni {tielo tiehi}} {
             fail "used spare input [pin_name $iterm] is driven by [plain [[$driver getInst] getName]], a spare that $used_file does not use"
+          } elseif {[dict exists $kept_ties [pin_name $iterm]]} {
+            set class tie
+            set other [pin_name $driver]
           }
         } elseif {$driver ne "NULL" || [input_ports $net] ne {}} {
           set class join
@@ -946,7 +962,7 @@ if {$used_file ne ""} {
         }
       }
       set shown -
-      set result [expr {$class eq "fault" ? "FAIL" : "-"}]
+      set result [expr {$class eq "fault" ? "FAIL" : $class eq "tie" ? "kept" : "-"}]
       if {$class eq "join"} {
         incr joins
         set shown [format %.1f [microns $length]]

@@ -92,6 +92,7 @@ eco_net eco2_lock_lost_unlocked
 eco_connect spare_c24r13_mux0 S eco2_busy_unlocked
 eco_connect spare_c24r13_mux0 A1 $lock_lost_set
 eco_connect spare_c24r13_mux0 X eco2_lock_lost_unlocked
+eco_keep_tie spare_c24r13_mux0 A0
 
 eco_net eco2_combine_out_of_lock
 eco_connect spare_c24r13_nor0 A eco2_combine_unlocked_n
