@@ -526,6 +526,7 @@ spares. Its findings are M1 to M5.
        the same list on the same islands, and the run record says so
      - ECO sign-off, frozen check and its ``nets_rerouted`` goal; the
        metal-only stage's routing with every other net held, and its splice
+       (r23: 31 nets re-routed for 31 in the list; r24: goal met)
    * - M2
      - The STS_CFG read select taps address decode nets that repair built up
        to the Liberty fanout limit of 8, the same nets that the release 1.2
@@ -538,7 +539,8 @@ spares. Its findings are M1 to M5.
        over some existing sinks together with the new ones and the path of
        each moved sink is timed again; the clear joins a reset net of 7 pins
        or fewer
-     - ECO sign-off, electrical check; the fanout table of the change list
+     - ECO sign-off, electrical check (r24, 19 of 19); the fanout table of
+       the change list, at most 6 pins after
    * - M3
      - With LOCK_MIN above the channel's prompt magnitude the loop never
        locks, the lock counter stays below 4 and LOCK_LOST is never set. The
@@ -547,7 +549,8 @@ spares. Its findings are M1 to M5.
      - serious
      - the enable covers any CIR combined out of lock (BAD_UNLOCKED), so
        CIR_BAD is also set at ``comb_start`` when ``trk_lock`` is low
-     - ECO bench: an STS that never locks, with BAD_UNLOCKED at 1
+     - ECO bench ``control``: an STS that never locks, with BAD_UNLOCKED
+       at 1 (r24)
    * - M4
      - The planned row for a lane event in the cycle of an update said that
        nothing sets CIR_BAD, which reads as CIR_BAD clear. The lane's stream
@@ -555,7 +558,7 @@ spares. Its findings are M1 to M5.
      - minor
      - the row says that LOCK_LOST is not set and that CIR_BAD already
        reads 1 from the stream error
-     - ECO bench ``lane_reset``
+     - ECO bench ``lane_reset`` (r24)
    * - M5
      - Firmware written for release 1.3 does see a change if it writes ones
        to STS_CFG. The released ``regs`` run writes 0xFFFFFFFF and expects
@@ -564,4 +567,4 @@ spares. Its findings are M1 to M5.
      - the condition is stated: bit 15, like every unlisted bit, is written
        as 0; the bench change moves the ``regs`` run's read-back mask for
        STS_CFG to 0xFFFF
-     - ECO bench ``regs`` (mask 0xFFFF); integration notes, "Bring-up"
+     - ECO bench ``regs`` (mask 0xFFFF, r24); integration notes, "Bring-up"
