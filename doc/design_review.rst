@@ -219,14 +219,14 @@ covers each is named in ``runs/``.
    * - L1
      - One snapshot-write clock buffer above the spine drove leaves on both
        sides over about 2.4 mm of net. The core tree's skew read 0.53 ns by
-       our report against a limit of 0.6 ns, and sign-off's
+       the flow's clock report against a limit of 0.6 ns, and sign-off's
        ``clock_skew_ns`` read 0.677 ns.
      - serious
      - clock gates and inverters on the core clock are copied per band of
        the spine, each leaf hangs on its own band's copy, and a tap across
        the spine stops the tree stage; the clock report counts flops, macro
        clock pins and clock-gate pins at both corners and fails above 0.6 ns
-     - r07 and the release run: 0.210 ns slow, 0.109 ns fast by our report,
+     - r07 and the release run: 0.210 ns slow, 0.109 ns fast by the flow's clock report,
        0.193 ns by sign-off
    * - L2
      - Detailed routing started with 1 to 6 gcell edges over the adjusted

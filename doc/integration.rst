@@ -410,7 +410,7 @@ TopMetal1 straps run vertically from y = 22.46 um up to the top of the core,
 or up to the keep-out where they lie beneath it. TopMetal2 belongs to the
 chip.
 
-We expect the chip's TopMetal2 straps to run horizontally at a pitch of
+The chip's TopMetal2 straps are expected to run horizontally at a pitch of
 200 um on each rail, VDD at y = 50 + 200k um and VSS at y = 150 + 200k um
 from the block's origin. They feed the block only where they land on its
 TopMetal1 straps of the same net, which gives 190 feed points a rail.

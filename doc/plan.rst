@@ -349,7 +349,7 @@ the 32 cycles from an accepted ``sts_start`` to STS cycle 0 hold four
 centring steps, so the level has reached the centre when the STS starts.
 
 During an STS the resampler takes ``4 (1 + P 2^-30)`` samples a cycle and
-the level drifts with the tracked offset. We size for 50 ppm either way over
+the level drifts with the tracked offset. The FIFO is sized for 50 ppm either way over
 the longest STS. Four segments of 64 sub-blocks with gaps of 15 keep the
 resampler running for 301 sub-blocks and 36 cycles, 38,564 cycles in all,
 and 50 ppm drifts 7.7 samples (1.93 words) over them. At 50 ppm the
@@ -1050,7 +1050,7 @@ to them. The change adds:
 - the Elmore delay of both wires,
 - the delay that the old sinks lose to the spare's slower edge.
 
-We take the most common gate (``sg13g2_a22oi_1``) as old driver and sink,
+The model takes the most common gate (``sg13g2_a22oi_1``) as old driver and sink,
 with two of its input pins as the old load. Wires carry the platform's
 signal resistance and capacitance per micron, both scaled by 1.12, the
 larger of the flow's slow-corner scaling (1.11) and sign-off's maximum RC
@@ -1066,7 +1066,7 @@ Budget
 
 The tightest paths that a change would join are the half-cycle paths into
 the SRAM wrappers. Read capture has at least 0.613 ns of slack in release
-1.2's sign-off at the slow corner. We keep 0.1 ns of it, the setup margin of
+1.2's sign-off at the slow corner. The plan keeps 0.1 ns of it, the setup margin of
 repair after the tree, for the routed detour and coupling of the new wires,
 which leaves 0.513 ns for the added delay. Clock uncertainty and derates of
 the existing path are inside the sign-off slack and are not taken again.
@@ -1114,7 +1114,7 @@ The count comes out at about three times the 2% that the statement of work
 gives as its order. Two percent would allow a grid of 145 um, whose farthest
 spare at 190 um adds 1.03 ns, and release 1.2 has 591 setup and recovery
 checks with less slack than that (``func``, slow corner), 505 of them in the
-snapshot wrappers. We keep the distance derived from the tightest paths, as
+snapshot wrappers. The plan keeps the distance derived from the tightest paths, as
 the re-spin requires, and pay in cells: 258 islands of 11 spares and 4 ties
 (run r18), 2,838 spares and 1,032 ties, 7.6% of the logic cells and about
 2% of the core area. Each spare flop is another sink of the core tree and

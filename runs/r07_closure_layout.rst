@@ -24,7 +24,7 @@ corners::
     clk_core    fast    4923      7    115     0.671     0.736     0.780     0.836    0.109
 
 The earliest core leaf is the phase macro's clock pin (1.548 ns at the slow
-corner), which our skew counts and sign-off's ``clock_skew_ns`` does not,
+corner), which the flow's skew counts and sign-off's ``clock_skew_ns`` does not,
 since sign-off spreads the late arrivals of registers only. Both read the same
 4,923 flops. Sign-off gives 0.193 ns, against 0.677 ns in r06.
 
@@ -64,7 +64,7 @@ stage that made it:
   nominal. The routed stages and the final reports now read the nominal SPEF
   scaled by 1.11 at the slow and 0.89 at the fast corner (``6415b36``). The
   ECO round then saw the path at -0.415 ns and mended it with 11 resizes and
-  8 buffers. On the same path our timing at maximum RC read -0.221 ns where
+  8 buffers. On the same path the flow's timing at maximum RC read -0.221 ns where
   sign-off read -0.160 ns, so the scaled parasitics err on the safe side.
 
 The ECO round first repaired setup to a margin of 0, which left sign-off at
@@ -137,10 +137,10 @@ What limits the margin
 ----------------------
 
 The worst setup path at the slow corner is still the snapshot read select
-round the spine (+0.154 ns by our timing), whose NAND2 drives about 1.7 mm of
+round the spine (+0.154 ns by the flow's timing), whose NAND2 drives about 1.7 mm of
 wire. Its cells were last changed by the ECO. The next setup paths, into the
 snapshot macros' data inputs and the register read hold, have +0.35 ns and
-more. Hold is limited by the shift mode at the fast corner (+0.060 ns by our
+more. Hold is limited by the shift mode at the fast corner (+0.060 ns by the flow's
 timing, +0.068 ns by sign-off) on ``scan_in[7]`` into the host chain's first
 flop, behind its port buffer.
 

@@ -1,7 +1,7 @@
 r08: whole sign-off from a clean checkout
 =========================================
 
-We cloned ``c116a9f`` into an empty folder and ran ``make signoff`` there.
+``c116a9f`` was cloned into an empty folder and ``make signoff`` ran there.
 The chain built everything from the RTL: synthesis, floorplan, scan,
 placement, the trees, repair, global and detailed routing, the ECO round,
 shift-mode hold, GDS, the hand-off views and the supply feed points. The own
@@ -19,8 +19,8 @@ The sign-off step of that make call stopped at once, because version 1.6d of
 the command no longer takes ``--release`` and ``--record`` together (it
 compares a release with the record, and the record is written in a run of
 its own). The Makefile now runs ``--release`` in ``make signoff`` and has a
-``signoff-record`` target for the record. On the same build folder we ran
-``signoff run signoff/havel_trk.toml -j 12 --record``, which took 55 minutes,
+``signoff-record`` target for the record. On the same build folder
+``signoff run signoff/havel_trk.toml -j 12 --record`` ran next; it took 55 minutes,
 most of it in DRC, and ended::
 
     PASS  slack        42 of 42 items passed

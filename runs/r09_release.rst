@@ -1,8 +1,8 @@
 r09: release 1.0
 ================
 
-Release 1.0 is ``0a46ba9``. We cloned it into an empty folder and ran
-``make signoff`` there, which built the whole chain from the RTL, ran the own
+Release 1.0 is ``0a46ba9``. It was cloned into an empty folder and
+``make signoff`` ran there, which built the whole chain from the RTL, ran the own
 checks and then ``signoff run signoff/havel_trk.toml -j 12 --release``. The
 make call exited 0. Its sign-off step ended::
 

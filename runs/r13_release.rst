@@ -1,8 +1,8 @@
 r13: release 1.1
 ================
 
-Release 1.1 is ``ede7ccf``. We cloned it into an empty folder and ran
-``make signoff`` there, which built the whole chain from the RTL, ran the own
+Release 1.1 is ``ede7ccf``. It was cloned into an empty folder and
+``make signoff`` ran there, which built the whole chain from the RTL, ran the own
 checks and then ``signoff run signoff/havel_trk.toml -j 12 --release``. The
 make call exited 0 after 29 minutes. Its sign-off step ended::
 

@@ -1,8 +1,8 @@
 r16: first release run of release 1.2
 =====================================
 
-This run was made on ``c5e3673``. We cloned it into an empty folder beside the
-lock and ran ``make signoff`` there with an empty HOME. It built release 1.1
+This run was made on ``c5e3673``. It was cloned into an empty folder beside the
+lock and ``make signoff`` ran there with an empty HOME. It built release 1.1
 from its RTL, ran the own checks and signed it off, held the rebuilt final
 DEF to the release 1.1 run's checksum, applied the ECO, ran the ECO's own
 checks and signed the ECO layout off, both with the release bars. The make

@@ -3,8 +3,8 @@ r17: release 1.2
 
 Release 1.2 is ``5b31182``. It differs from the commit of r16 by the
 four-state reset check of the patched RTL and its synthesized netlist in
-``make signoff``, and by documents. We cloned it into an empty folder beside
-the lock and ran ``make signoff`` there with an empty HOME, beside a CI run
+``make signoff``, and by documents. It was cloned into an empty folder beside
+the lock and ``make signoff`` ran there with an empty HOME, beside a CI run
 of the same commit. The make call exited 0 after 52 minutes::
 
     SIGNOFF PASS havel_trk: 30 passed; not applicable: frozen, rebuilt, levels, faults

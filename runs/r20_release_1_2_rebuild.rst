@@ -3,8 +3,8 @@ r20: release 1.2 rebuilt from its own commit without the lock
 
 Release 1.3 folds release 1.2's patches into the sources, and the lock now
 holds those sources, so a checkout of ``5b31182`` beside the lock would fail
-its lock check. We cloned ``5b31182`` into a folder with nothing beside it
-and ran ``make signoff`` there with an empty HOME. Sign-off found no lock to
+its lock check. ``5b31182`` was cloned into a folder with nothing beside it
+and ``make signoff`` ran there with an empty HOME. Sign-off found no lock to
 compare and marked the check not applicable. It passed in the release runs
 of both releases (r13 for 1.1, r17 for 1.2). The make call exited 0 after
 54 minutes::

@@ -1,8 +1,8 @@
 r22: release run of release 1.3
 ===============================
 
-This run was made on ``5cc705c``. We cloned it into an empty folder beside the
-lock and ran ``make signoff`` there with an empty HOME. It built the block
+This run was made on ``5cc705c``. It was cloned into an empty folder beside the
+lock and ``make signoff`` ran there with an empty HOME. It built the block
 from its RTL, with the spare islands, ran the own checks and the whole
 sign-off with the release bars. The make call exited 0 after 26 minutes::
 

@@ -20,9 +20,9 @@ The output of the AND in island ``c24r13`` lies under a Metal2 wire of net
 re-route moves such a wire (``_1728_`` was one of the five neighbours that
 the earlier scratch trial re-routed), but a held net cannot move. The AND of
 island ``c24r12`` was tried next and failed the same way under ``net2234``.
-We then listed the Metal2 wires over every spare output in the sequencer's
-islands from the release DEF and took island ``c24r13``'s multiplexer, whose
-output track is free, as the AND (S and A1 the two terms, A0 left on its low
+A listing of the Metal2 wires over every spare output in the sequencer's
+islands, from the release DEF, showed island ``c24r13``'s multiplexer with a
+free output track; the list takes it as the AND (S and A1 the two terms, A0 left on its low
 tie). The list marks that input with ``eco_keep_tie`` so the spare report
 accepts it, and the change touches one more tie net.
 

@@ -1,8 +1,8 @@
 r25: release run of release 1.4
 ===============================
 
-This run was made on ``3ae75ca``. We cloned it into an empty folder beside
-the lock and ran ``make signoff`` there with an empty HOME. It rebuilt
+This run was made on ``3ae75ca``. It was cloned into an empty folder beside
+the lock and ``make signoff`` ran there with an empty HOME. It rebuilt
 release 1.3 from its RTL and signed it off with the release bars, then
 built the metal-only ECO on that database and signed it off. The make call
 exited 0 after 30 minutes::
