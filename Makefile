@@ -27,7 +27,7 @@ include tools/tools.mk
 
 all: ci
 
-ci: lint units bench synth xprop place scan equivalence early check spare-check spare-probe eco-units eco-ci
+ci: lint units bench synth xprop place scan equivalence early check spare-check spare-probe
 
 # LINT
 # Kit models are copied with a final newline, without which the waivers of
@@ -98,8 +98,7 @@ check: place
 # SIGN-OFF
 # Everything from the placed design to the GDS and hand-off views, the own
 # floorplan, scan, reset, clock and capture checks, then the whole sign-off
-# run with the release bars, which holds the figures to runs/signoff.csv,
-# then release 1.4's metal-only ECO on that layout and its own sign-off.
+# run with the release bars, which holds the figures to runs/signoff.csv.
 # A change that moves them is recorded first by signoff-record, in a run of
 # its own, and the file is committed.
 SIGNOFF_FLAGS = --release
@@ -107,7 +106,6 @@ SIGNOFF_CHECKS = place check route-views views-readback route-power route-report
 
 signoff: $(SIGNOFF_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-signoff
 
 signoff-record: $(SIGNOFF_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j 12 --record
@@ -123,7 +121,4 @@ FORCE:
 
 # METAL-ONLY TRIAL ON SPARES
 -include eco/metal.mk
-
-# METAL-ONLY ECO 2 (RELEASE 1.4)
--include eco/eco2.mk
 

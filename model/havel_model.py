@@ -15,6 +15,7 @@ START_LATENCY = 32
 UPDATE_DELAY = 36
 LOCK_PHASE = 4096
 LOCK_COUNT = 4
+STS_CFG_MASK = 0xFFFF  # BAD_UNLOCKED at bit 15 from release 1.4
 
 REGISTER_RESET = {
     "STS_CFG": 0x31FF,
@@ -75,8 +76,14 @@ def decode_config(registers, taps=TAPS):
         "prompt": prompt,
         "q_offset": q_offset,
         "lock_min": regs["LOCK_MIN"] & 0xFFFF,
+        "bad_unlocked": bool((sts_cfg >> 15) & 1),
         "taps": taps,
     }
+
+
+def sts_cfg_read(written):
+    """STS_CFG as read back after a write of the 32-bit value written."""
+    return written & STS_CFG_MASK
 
 
 # STS TIMELINE
@@ -298,6 +305,39 @@ def lock_lost_next(lock_lost, set_lost, clear, core_reset=False):
     return bool((lock_lost and not clear) or set_lost)
 
 
+# CIR_BAD (from release 1.4)
+
+def unlocked_set(bad_unlocked, lock_lost_set, comb_start, trk_lock):
+    """Set of STATUS.CIR_BAD by STS_CFG.BAD_UNLOCKED in one core cycle of an STS or its combining.
+
+    bad_unlocked is the bit as it is in that cycle, so a write at the cycle's
+    closing edge is not seen. comb_start is the first cycle of combining.
+    """
+    return bool(bad_unlocked and (lock_lost_set or (comb_start and not trk_lock)))
+
+
+def cir_bad_next(cir_bad, accept, busy, stream_error, unlocked, core_reset=False):
+    """STATUS.CIR_BAD after one core edge. busy is sts_busy or cir_busy; CLEAR has no part in it."""
+    if core_reset:
+        return False
+    if accept:
+        return bool(stream_error)
+    if busy:
+        return bool(cir_bad or stream_error or unlocked)
+    return bool(cir_bad)
+
+
+def sts_cir_bad(stream_error, updates, unlocked_at_combine):
+    """CIR_BAD after cir_last of an STS whose only stream error is given.
+
+    Each update carries its own BAD_UNLOCKED; unlocked_at_combine is the bit
+    at the start of combining, where trk_lock still holds the last update's
+    lock.
+    """
+    lost = any(u["bad_unlocked"] and u["lock_lost"] for u in updates)
+    return bool(stream_error or lost or (unlocked_at_combine and not updates[-1]["lock"]))
+
+
 def tracker_update(taps, ppm, count, cfg):
     """Loop update from one snapshot: (P', dtheta, phi, new lock count)."""
     k = cfg["prompt"]
@@ -502,11 +542,13 @@ def run_sts(registers, i_words, q_words, chip0_word, pol_bytes, taps=TAPS, chang
             "phi": phi,
             "lock": lock_count >= LOCK_COUNT,
             "lock_lost": lost,
+            "bad_unlocked": loop_cfg["bad_unlocked"],
         }
         updates.append(pending)
 
     front.run(pending["cycle"], ppm)
     front.run(cycles, pending["ppm"], pending["dtheta"])
+    underrun = any(byte is None for byte in pol_bytes[:polarity_bytes(cfg)])
 
     return {
         "config": cfg,
@@ -515,8 +557,9 @@ def run_sts(registers, i_words, q_words, chip0_word, pol_bytes, taps=TAPS, chang
         "updates": updates,
         "lock": updates[-1]["lock"],
         "lock_lost": any(u["lock_lost"] for u in updates),
+        "cir_bad": sts_cir_bad(underrun, updates, loop_cfg["bad_unlocked"]),
         "cir": combine(snapshots, phases),
-        "underrun": any(byte is None for byte in pol_bytes[:polarity_bytes(cfg)]),
+        "underrun": underrun,
         "cycles": cycles,
         "sample_range": (front.lowest, front.highest),
         "chip_i": front.chip_i,
@@ -596,6 +639,7 @@ def run_sts_cycles(registers, i_words, q_words, chip0_word, pol_bytes, taps=TAPS
                     "phi": phi,
                     "lock": lock_count >= LOCK_COUNT,
                     "lock_lost": lost,
+                    "bad_unlocked": cfg["bad_unlocked"],
                 }
                 updates.append(update)
                 pending[update["cycle"]] = update
@@ -608,6 +652,7 @@ def run_sts_cycles(registers, i_words, q_words, chip0_word, pol_bytes, taps=TAPS
         theta = theta_next(theta, d_step, update["dtheta"] if update else None)
 
     assert len(snapshots) == count
+    underrun = any(byte is None for byte in pol_bytes[:polarity_bytes(cfg)])
     return {
         "config": cfg,
         "snapshots": snapshots,
@@ -615,6 +660,7 @@ def run_sts_cycles(registers, i_words, q_words, chip0_word, pol_bytes, taps=TAPS
         "updates": updates,
         "lock": updates[-1]["lock"],
         "lock_lost": any(u["lock_lost"] for u in updates),
+        "cir_bad": sts_cir_bad(underrun, updates, cfg["bad_unlocked"]),
         "cir": combine(snapshots, phases),
         "cycles": cycles,
     }

@@ -43,6 +43,7 @@ module regs_tb;
   logic [4:0]  cfg_prompt;
   logic [1:0]  cfg_q_offset;
   logic [15:0] cfg_lock_min;
+  logic        cfg_bad_unlocked;
   logic        arm_req;
   logic        disarm_req;
   logic        capture_req;
@@ -189,7 +190,7 @@ module regs_tb;
     32'h0, 32'd256, 32'h0, 32'hC0DE, 32'h123456, 32'hABCDEF, 32'hFEDCBA, 32'h0706
   };
   logic [31:0] write_masks [16] = '{
-    32'h0, 32'h0, 32'h0, 32'h7FFF, 32'h1F, 32'hFFF, 32'hFF_FFFF, 32'h1F,
+    32'h0, 32'h0, 32'h0, 32'hFFFF, 32'h1F, 32'hFFF, 32'hFF_FFFF, 32'h1F,
     32'h3, 32'hFFFF, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0
   };
 
@@ -217,7 +218,29 @@ module regs_tb;
     if (cfg_prompt !== values[7][4:0]) fail("cfg_prompt");
     if (cfg_q_offset !== values[8][1:0]) fail("cfg_q_offset");
     if (cfg_lock_min !== values[9][15:0]) fail("cfg_lock_min");
+    if (cfg_bad_unlocked !== values[3][15]) fail("cfg_bad_unlocked");
   endtask
+
+  // BAD_UNLOCKED EDGES
+  // STS_CFG bit 15 drives the sequencer's set terms directly, so it must
+  // change at the edge at which the other STS_CFG fields take the write and
+  // not in the write's own cycle. Every write of the bit here also changes
+  // a lower field.
+  int bad_changes = 0;
+
+  always @(posedge clk_core) begin
+    logic [14:0] sts_before;
+    logic        bad_before;
+    sts_before = cfg_sts;
+    bad_before = cfg_bad_unlocked;
+    #1;
+    if (rst_core_n && cfg_bad_unlocked !== bad_before) begin
+      bad_changes++;
+      if (cfg_sts === sts_before) begin
+        fail($sformatf("BAD_UNLOCKED went to %b at an edge that took no STS_CFG write", cfg_bad_unlocked));
+      end
+    end
+  end
 
   // SEQUENCE
   logic [31:0] shadow [16];
@@ -270,6 +293,32 @@ module regs_tb;
       end
     end
 
+    // BAD_UNLOCKED (from release 1.4): set and cleared with other fields,
+    // kept over CLEAR, CTRL actions and writes elsewhere
+    data = bad_changes + int'(!shadow[3][15]) + 2;
+    write_reg(ADDR_STS_CFG, 32'hA5A5_9234);
+    expect_reg(ADDR_STS_CFG, 32'h9234);
+    if (cfg_bad_unlocked !== 1'b1 || cfg_sts !== 15'h1234) fail("STS_CFG write with BAD_UNLOCKED");
+    write_reg(ADDR_CTRL, 32'h4);
+    write_reg(ADDR_LOCK_MIN, 32'hFFFF_FFFF);
+    write_reg(ADDR_CHANNEL, 32'hFFFF_FFFF);
+    write_reg(8'h13, 32'h0);
+    write_reg(8'h43, 32'h0);
+    write_reg(8'h83, 32'h0);
+    expect_reg(ADDR_STS_CFG, 32'h9234);
+    if (cfg_bad_unlocked !== 1'b1) fail("BAD_UNLOCKED changed by a write elsewhere");
+    write_reg(ADDR_STS_CFG, 32'hFFFF_7235);
+    expect_reg(ADDR_STS_CFG, 32'h7235);
+    if (cfg_bad_unlocked !== 1'b0) fail("STS_CFG write clearing BAD_UNLOCKED");
+    write_reg(ADDR_STS_CFG, 32'h0000_8001);
+    expect_reg(ADDR_STS_CFG, 32'h8001);
+    if (bad_changes != int'(data)) fail($sformatf("BAD_UNLOCKED changed %0d times, expected %0d", bad_changes, data));
+    write_reg(ADDR_STS_CFG, shadow[3]);
+    write_reg(ADDR_LOCK_MIN, shadow[9]);
+    write_reg(ADDR_CHANNEL, shadow[4]);
+    expect_map(shadow);
+    check_config_outputs(shadow);
+
     // CTRL: each action is one pulse of one cycle, and CTRL reads 0
     write_reg(ADDR_CTRL, 32'h1);
     write_reg(ADDR_CTRL, 32'h2);
@@ -293,6 +342,8 @@ module regs_tb;
     st_cir_bad = 1'b1;
     st_lane_i_reset = 1'b1;
     expect_reg(ADDR_STATUS, 32'h486);
+    write_reg(ADDR_CTRL, 32'h4);
+    expect_status(32'h486, "CLEAR leaves CIR_BAD and the other levels");
     st_sts_busy = 1'b0;
     st_cir_busy = 1'b0;
     st_cir_bad = 1'b0;
@@ -383,7 +434,12 @@ module regs_tb;
     write_reg(ADDR_CTRL, 32'h4);
     expect_reg(ADDR_IGNORED, 32'd0);
 
-    // Host reset alone during writes, at many phases: the write is whole or absent
+    // Host reset alone during writes, at many phases: the write is whole or
+    // absent. BAD_UNLOCKED is set first, so that the core resets below are
+    // seen to clear it.
+    shadow[3] = (shadow[3] ^ 32'h1) | 32'h8000;
+    write_reg(ADDR_STS_CFG, shadow[3]);
+    if (cfg_bad_unlocked !== 1'b1) fail("BAD_UNLOCKED before the resets");
     for (int phase_step = 0; phase_step < 40; phase_step++) begin
       old_value = 32'(24'h111111 * (phase_step % 15 + 1));
       new_value = ~old_value & 32'hFF_FFFF;
@@ -414,7 +470,7 @@ module regs_tb;
       end else begin
         fail($sformatf("host reset at step %0d left PPM_INIT %h", phase_step, data));
       end
-      if (cfg_lock_min !== shadow[9][15:0] || cfg_sts !== shadow[3][14:0]) begin
+      if (cfg_lock_min !== shadow[9][15:0] || cfg_sts !== shadow[3][14:0] || cfg_bad_unlocked !== shadow[3][15]) begin
         fail("host reset changed another register");
       end
     end

@@ -19,6 +19,9 @@ module sequencer_tb;
   logic        fifo_err_set = 1'b0;
   logic        underrun_set = 1'b0;
   logic        cir_done = 1'b0;
+  logic        bad_unlocked = 1'b0;
+  logic        lock_lost_set = 1'b0;
+  logic        trk_lock = 1'b0;
   logic        armed;
   logic        sts_busy;
   logic        cir_busy;
@@ -317,6 +320,22 @@ module sequencer_tb;
     step();
     if (!armed) fail("ARM after a core reset");
 
+    // BAD_UNLOCKED: each set term in one cycle of each phase, with the bit
+    // at the tested value in that cycle only and the other value elsewhere
+    cfg_sts = 15'h2000;
+    decode(cfg_sts);
+    foreach (phase_names[index]) begin
+      for (int value = 0; value < 2; value++) begin
+        unlocked_case(phase_names[index], 1'b0, value[0], index == 4 ? 0 : 3);
+        unlocked_case(phase_names[index], 1'b1, value[0], index == 4 ? 0 : 3);
+      end
+    end
+    // trk_lock low after the first combining cycle marks nothing
+    unlocked_case("COMBINE", 1'b1, 1'b1, 1);
+    unlocked_case("COMBINE", 1'b1, 1'b1, 2);
+    unlocked_held();
+    unlocked_at_accept();
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -334,6 +353,137 @@ module sequencer_tb;
     {3'd0, 4'd1, 6'd63, 2'd0},                     // 64 sub-blocks, spacing 0 acts as 3
     STS_CFG_RESET                                  // 4 x 64, gap one
   };
+
+  // BAD_UNLOCKED CASES
+  string phase_names [5] = '{"IDLE", "LEAD", "RUN", "TAIL", "COMBINE"};
+
+  // Steps to the cycle 'offset' cycles after the first of the named phase
+  task automatic step_into(input string name, input int offset);
+    int waited;
+    waited = 0;
+    while (dut.phase.name() != name && waited < 2000) begin
+      step();
+      waited++;
+    end
+    if (name == "COMBINE" && comb_start !== 1'b1) fail("first COMBINE cycle without comb_start");
+    step(offset);
+    if (dut.phase.name() != name) fail($sformatf("not in %s after %0d cycles", name, offset));
+  endtask
+
+  // A one-sub-block STS with one event. loss_term clear raises lock_lost_set
+  // for one cycle; set, trk_lock is low for one cycle and high elsewhere.
+  // The cycle is in the named phase, and IDLE means after cir_done.
+  task automatic unlocked_case(input string name, input bit comb_term, input bit value, input int offset);
+    bit busy;
+    bit expected;
+    string what;
+    what = $sformatf("%s term in %s (+%0d) at BAD_UNLOCKED %0d", comb_term ? "out-of-lock" : "loss", name, offset, value);
+    busy = name != "IDLE";
+    expected = value && busy && (!comb_term || (name == "COMBINE" && offset == 0));
+    trk_lock = 1'b1;
+    bad_unlocked = !value;
+    start_sts(t0);
+    step();
+    if (cir_bad !== 1'b0) fail({what, ": cir_bad not cleared by the accepted start"});
+    if (!busy) begin
+      while (!cir_busy) step();
+      step(2);
+      cir_done = 1'b1;
+      step();
+      cir_done = 1'b0;
+      step(offset);
+    end else begin
+      step_into(name, offset);
+    end
+    if (comb_term) trk_lock = 1'b0;
+    else lock_lost_set = 1'b1;
+    bad_unlocked = value;
+    step();
+    trk_lock = 1'b1;
+    lock_lost_set = 1'b0;
+    bad_unlocked = !value;
+    if (cir_bad !== expected) fail($sformatf("%s: cir_bad %0d after the event's edge, expected %0d", what, cir_bad, expected));
+    if (busy) begin
+      while (!cir_busy) step();
+      step(6);
+      cir_done = 1'b1;
+      step();
+      cir_done = 1'b0;
+    end
+    step(3);
+    if (cir_bad !== expected) fail($sformatf("%s: cir_bad %0d when idle, expected %0d", what, cir_bad, expected));
+    bad_unlocked = 1'b0;
+  endtask
+
+  // The accepted start's cycle takes the stream error alone, so both terms
+  // high in that cycle neither keep the mark of the STS before nor set one
+  task automatic unlocked_at_accept();
+    trk_lock = 1'b1;
+    bad_unlocked = 1'b1;
+    start_sts(t0);
+    step_into("TAIL", 2);
+    lock_lost_set = 1'b1;
+    step();
+    lock_lost_set = 1'b0;
+    if (cir_bad !== 1'b1) fail("loss in TAIL at BAD_UNLOCKED 1 did not mark the CIR");
+    while (!cir_busy) step();
+    step(4);
+    cir_done = 1'b1;
+    step();
+    cir_done = 1'b0;
+    step(2);
+    start_sts(t0);
+    if (dut.accept !== 1'b1) fail("not in the cycle of an accepted start");
+    lock_lost_set = 1'b1;
+    trk_lock = 1'b0;
+    step();
+    lock_lost_set = 1'b0;
+    trk_lock = 1'b1;
+    if (cir_bad !== 1'b0) fail("a set term in the accepted start's cycle marked the CIR");
+    bad_unlocked = 1'b0;
+    check_sts(t0, 2, 1'b0);
+  endtask
+
+  // A mark holds while idle, over starts that are ignored while busy or
+  // disarmed and over both terms while idle, until the next accepted start
+  task automatic unlocked_held();
+    trk_lock = 1'b1;
+    bad_unlocked = 1'b1;
+    start_sts(t0);
+    step_into("RUN", 20);
+    lock_lost_set = 1'b1;
+    step();
+    lock_lost_set = 1'b0;
+    if (cir_bad !== 1'b1) fail("loss in RUN at BAD_UNLOCKED 1 did not mark the CIR");
+    bad_unlocked = 1'b0;
+    step_into("TAIL", 4);
+    start_sts(t0_ignored);
+    step_into("COMBINE", 2);
+    start_sts(t0_ignored);
+    cir_done = 1'b1;
+    step();
+    cir_done = 1'b0;
+    if (cir_bad !== 1'b1) fail("mark lost in the STS");
+    step(100);
+    trk_lock = 1'b0;
+    lock_lost_set = 1'b1;
+    step(4);
+    trk_lock = 1'b1;
+    lock_lost_set = 1'b0;
+    disarm_req = 1'b1;
+    step();
+    disarm_req = 1'b0;
+    start_sts(t0_ignored);
+    step(3);
+    if (armed || sts_busy || cir_bad !== 1'b1) fail("mark lost while idle or at an ignored start");
+    pulse_arm();
+    step();
+    start_sts(t0);
+    if (cir_bad !== 1'b1) fail("mark cleared before the accept edge");
+    step();
+    if (cir_bad !== 1'b0) fail("mark not cleared by the accepted start");
+    check_sts(t0, 2, 1'b0);
+  endtask
 
   // After a DISARM the STS still runs to the end and the combiner
   task automatic check_sts_from_disarm();
