@@ -1,6 +1,14 @@
-# Arguments: result folder, SDC, top, then the RTL in compile order
+# Arguments: result folder, SDC, top, then +define+NAME=VALUE words and the RTL in compile order
 lassign $argv out_dir sdc_file top
-set rtl_files [lrange $argv 3 end]
+set rtl_files {}
+set defines {}
+foreach word [lrange $argv 3 end] {
+  if {[regexp {^\+define\+([A-Za-z_]\w*)=(.*)$} $word -> name value]} {
+    dict set defines $name $value
+  } else {
+    lappend rtl_files $word
+  }
+}
 file mkdir $out_dir
 
 set kit [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/ihp-sg13g2/libs.ref
@@ -36,6 +44,9 @@ foreach file $rtl_files {
   set channel [open $file]
   set text [read $channel]
   close $channel
+  dict for {name value} $defines {
+    set text [string map [list "`$name" $value] $text]
+  }
   foreach {match name} [regexp -all -inline -line {^\s*module\s+(\w+)} $text] {
     lappend modules $name
   }
@@ -55,7 +66,11 @@ if {$units ne {}} {
   set_keep_hierarchy {*}$units
 }
 
-read_rtl -top $top {*}$rtl_files
+set define_options {}
+dict for {name value} $defines {
+  lappend define_options -define $name=$value
+}
+read_rtl -top $top {*}$define_options {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Instantiated clock gates stay even where their enable is constant
