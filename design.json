@@ -23,6 +23,10 @@
     "rtl/havel_trk.sv"
   ],
   "inc": [],
+  "defines": {
+    "HAVEL_TRK_TOP": "havel_trk",
+    "HAVEL_TRK_TAPS": "24"
+  },
   "clocks": [
     {
       "port": "clk_core",
