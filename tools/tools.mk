@@ -12,7 +12,7 @@ SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr -version; poppy --version; eqcheck --version)
 
 # SYNTHESIS
-SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(TOP) $(RTL_FILES)
+SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(TOP) $(addprefix +define+,$(DEFINES)) $(RTL_FILES)
 SYNTH_TOOL_FILES = tools/synth.tcl tools/tools.mk
 
 # PLACE AND ROUTE
@@ -28,7 +28,8 @@ SIMULATE_TWO_STATE = poppy verilate
 # EQUIVALENCE
 EQ_LIBS = $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
 EQ_REFERENCE = gatesyn --run-record $(EQ_DIR)/ref/run.json ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) \
-               --remove-port scan_out --threads 4 --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/ref.v $(RTL_FILES)
+               --remove-port scan_out --threads 4 --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/ref.v \
+               $(addprefix -D ,$(DEFINES)) $(RTL_FILES)
 EQ_JOB = python3 tools/eq_job.py --run $(EQ_DIR)/run --top $(TOP) --reference $(EQ_DIR)/ref/ref.v \
          --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages $(addprefix --lib ,$(EQ_LIBS)) \
          $(addprefix --clock ,$(CLOCKS)) --constant scan_en=0 --remove-port scan_out --wall 1800
