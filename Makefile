@@ -1,4 +1,6 @@
 TOP = havel_trk
+DESIGN_JSON = design.json
+DEFINES := $(shell python3 scripts/design_defines.py $(DESIGN_JSON))
 CLOCKS = clk_core clk_lane_i clk_lane_q clk_host
 BUILD = build
 
@@ -36,7 +38,7 @@ lint:
 	@mkdir -p $(LINT_DIR)
 	python3 scripts/check_design.py
 	for model in $(SRAM_MODELS); do (cat $$model; echo) > $(LINT_DIR)/$$(basename $$model); done
-	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module $(TOP) scripts/lint.vlt $(RTL_FILES) \
+	verilator --lint-only -Wall -Wno-SPECIFYIGN $(addprefix -D,$(DEFINES)) --top-module $(TOP) scripts/lint.vlt $(RTL_FILES) \
 	  tb/cells/sg13g2_slgcp_1.v $(addprefix $(LINT_DIR)/,$(notdir $(SRAM_MODELS)))
 
 # UNIT BENCHES AND MODEL
@@ -52,7 +54,7 @@ bench:
 synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES) scripts/synth_report.py -- $(SYNTHESIZE) $(TOOL_VERSIONS)
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES) scripts/synth_report.py $(DESIGN_JSON) -- $(SYNTHESIZE) $(TOOL_VERSIONS)
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 	rm -f $@ $(SYNTH_DIR)/run.json

@@ -6,7 +6,7 @@ work=${WORK_DIR:-$root/build/mutants}
 here=$root/tests/mutants
 rtl=$root/rtl
 cell=$root/tb/cells/sg13g2_slgcp_1.v
-taps=$(sed -n 's/^ *parameter int TAPS *= *\([0-9]*\).*/\1/p' "$rtl/havel_trk.sv")
+taps=$(python3 "$root/scripts/design_defines.py" "${DESIGN_JSON:-$root/design.json}" | sed -n 's/^HAVEL_TRK_TAPS=//p')
 
 rm -rf "$work"
 mkdir -p "$work"

@@ -37,7 +37,12 @@ for chain in 0 1 2 3 4 5 6 7; do
   fi
   lengths+=("+length$chain=$flops")
 done
-cat > "$work/files.f" <<LIST
+design=${DESIGN_JSON:-$root/design.json}
+if ! python3 "$root/scripts/design_defines.py" "$design" | sed -e 's/^/+define+/' > "$work/files.f"; then
+  echo "no defines in $design"
+  exit 1
+fi
+cat >> "$work/files.f" <<LIST
 $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
 $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v

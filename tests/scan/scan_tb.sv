@@ -42,7 +42,7 @@ module scan_tb;
   logic [7:0]  scan_in      = '0;
   logic [7:0]  scan_out;
 
-  havel_trk dut (.*);
+  `HAVEL_TRK_TOP dut (.*);
 
   // CHAIN LENGTHS
   // Each chain's flop count, as the stitching reported it

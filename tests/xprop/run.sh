@@ -11,6 +11,11 @@ mkdir -p "$work"
 work=$(realpath "$work")
 list=$work/files.f
 echo "+define+FUNCTIONAL" > "$list"
+design=${DESIGN_JSON:-$root/design.json}
+if ! python3 "$root/scripts/design_defines.py" "$design" | sed -e 's/^/+define+/' >> "$list"; then
+  echo "no defines in $design"
+  exit 1
+fi
 
 case $kind in
   rtl)

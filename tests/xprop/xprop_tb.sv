@@ -50,7 +50,7 @@ module xprop_tb;
   logic [7:0]  scan_in      = '0;
   logic [7:0]  scan_out;
 
-  havel_trk dut (.*);
+  `HAVEL_TRK_TOP dut (.*);
 
   // CLOCKS
   initial forever #(CORE_HALF) clk_core = !clk_core;

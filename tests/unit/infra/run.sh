@@ -52,7 +52,12 @@ while read -r file; do
   top_files+=("$root/$file")
 done < "$root/rtl/files.f"
 
-run_bench smoke smoke_tb -DFUNCTIONAL \
+defines=()
+while read -r define; do
+  defines+=("-D$define")
+done < <(python3 "$root/scripts/design_defines.py" "${DESIGN_JSON:-$root/design.json}")
+
+run_bench smoke smoke_tb -DFUNCTIONAL "${defines[@]}" \
   "${top_files[@]}" "$cells/sg13g2_slgcp_1.v" \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$here/smoke_tb.sv"

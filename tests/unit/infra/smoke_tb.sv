@@ -49,7 +49,7 @@ module smoke_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
-  havel_trk dut (.*);
+  `HAVEL_TRK_TOP dut (.*);
 
   // ADC RAMPS
   // Each lane counts words, so the captured words show the pairing
