@@ -1,5 +1,4 @@
 # DESIGN AND RUN
-set design havel_trk
 set flow_dir [file dirname [file normalize [info script]]]
 set repo_dir [file dirname $flow_dir]
 
@@ -10,7 +9,8 @@ proc flow_setting {name default} {
   return $default
 }
 
-set netlist      [flow_setting FLOW_NETLIST $repo_dir/build/synth/havel_trk.v]
+set design       [flow_setting FLOW_DESIGN havel_trk]
+set netlist      [flow_setting FLOW_NETLIST $repo_dir/build/synth/$design.v]
 set area_file    [flow_setting FLOW_AREA $repo_dir/build/synth/area.txt]
 set sdc_file     [flow_setting FLOW_SDC $repo_dir/constraints/havel_trk_func.sdc]
 set outline_file [flow_setting FLOW_OUTLINE $flow_dir/outline.tcl]
