@@ -1110,12 +1110,13 @@ islands with every island on or near its grid point. The spare stage placed
 258 (run r18), because macros, halos and the pin-edge rows push islands off
 their points and its later rounds cover what that leaves.
 
-The count comes out at about three times the 2% that the statement of work
-gives as its order. Two percent would allow a grid of 145 um, whose farthest
+The count comes out at three to four times the plan's own first estimate
+of about 2% of the logic cells (6.2% for the derivation's 212 islands, 7.6%
+as placed). Two percent would allow a grid of 145 um, whose farthest
 spare at 190 um adds 1.03 ns, and release 1.2 has 591 setup and recovery
 checks with less slack than that (``func``, slow corner), 505 of them in the
 snapshot wrappers. The plan keeps the distance derived from the tightest paths, as
-the re-spin requires, and pay in cells: 258 islands of 11 spares and 4 ties
+the re-spin requires, and pays in cells: 258 islands of 11 spares and 4 ties
 (run r18), 2,838 spares and 1,032 ties, 7.6% of the logic cells and about
 2% of the core area. Each spare flop is another sink of the core tree and
 another link of a core chain.
