@@ -1,8 +1,26 @@
-TOP = havel_trk
-DESIGN_JSON = design.json
+# DESIGN
+# make DESIGN=havel_trk32 builds the derivative from the same RTL. Each
+# product has its own description, sign-off configuration, outline, spare
+# plan and build folder, all named after it. The main product's description
+# and documents keep their plain names, and the derivative's add its name.
+DESIGN = havel_trk
+TOP = $(DESIGN)
+DESIGN_SUFFIX = $(if $(filter havel_trk,$(DESIGN)),,_$(DESIGN))
+DESIGN_JSON = design$(DESIGN_SUFFIX).json
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+OUTLINE = flow/outline_$(DESIGN).tcl
+SPARES = flow/spares_$(DESIGN).tcl
+BUILD = build/$(DESIGN)
+ifneq ($(words $(wildcard $(DESIGN_JSON) $(SIGNOFF_CONFIG))),2)
+$(error DESIGN=$(DESIGN) has no $(DESIGN_JSON) or no $(SIGNOFF_CONFIG))
+endif
+
+# Every layout session takes the design's name and spare plan from here.
+export FLOW_DESIGN = $(DESIGN)
+export FLOW_SPARES = $(abspath $(SPARES))
+
 DEFINES := $(shell python3 scripts/design_defines.py $(DESIGN_JSON))
 CLOCKS = clk_core clk_lane_i clk_lane_q clk_host
-BUILD = build
 
 # RTL in compile order, from the integration list once it exists
 RTL_FILES = $(if $(wildcard rtl/files.f),$(shell sed -e 's/#.*//' rtl/files.f),\
@@ -10,8 +28,7 @@ RTL_FILES = $(if $(wildcard rtl/files.f),$(shell sed -e 's/#.*//' rtl/files.f),\
 
 FUNC_SDC = constraints/havel_trk_func.sdc
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
-SIGNOFF_CONFIG = signoff/havel_trk.toml
-SIGNOFF_FILES = $(SIGNOFF_CONFIG) signoff/havel_trk.limits.toml design.json $(SDC_FILES)
+SIGNOFF_FILES = $(SIGNOFF_CONFIG) signoff/$(DESIGN).limits.toml $(DESIGN_JSON) $(SDC_FILES)
 SIGNOFF_WORK = $(BUILD)/signoff-work
 
 SYNTH_DIR = $(BUILD)/synth
@@ -36,7 +53,7 @@ ci: lint units bench synth xprop place scan equivalence early check spare-check 
 # scripts/lint.vlt do not reach their last lines.
 lint:
 	@mkdir -p $(LINT_DIR)
-	python3 scripts/check_design.py
+	python3 scripts/check_design.py $(DESIGN_JSON)
 	for model in $(SRAM_MODELS); do (cat $$model; echo) > $(LINT_DIR)/$$(basename $$model); done
 	verilator --lint-only -Wall -Wno-SPECIFYIGN $(addprefix -D,$(DEFINES)) --top-module $(TOP) scripts/lint.vlt $(RTL_FILES) \
 	  tb/cells/sg13g2_slgcp_1.v $(addprefix $(LINT_DIR)/,$(notdir $(SRAM_MODELS)))
@@ -44,7 +61,7 @@ lint:
 # UNIT BENCHES AND MODEL
 units:
 	python3 model/test_model.py
-	for script in tests/unit/*/run.sh; do bash $$script || exit 1; done
+	for script in tests/unit/*/run.sh; do DESIGN_JSON=$(abspath $(DESIGN_JSON)) bash $$script || exit 1; done
 
 # BENCH
 bench:
@@ -63,8 +80,12 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 	python3 scripts/synth_report.py $@ $(CELL_LIB_SLOW) $(SYNTH_DIR)
 
 # PLACEMENT
+PNR_MAKE = $(MAKE) -f flow/stages.mk PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)' TOOL_VERSIONS='$(TOOL_VERSIONS)' \
+  DESIGN=$(DESIGN) PNR_RESULTS=$(PNR_DIR) PNR_NETLIST=$(SYNTH_DIR)/$(TOP).v PNR_AREA=$(SYNTH_DIR)/area.txt \
+  PNR_OUTLINE=$(OUTLINE) PNR_SPARES=$(SPARES)
+
 place: synth
-	$(MAKE) -f flow/stages.mk pnr-place PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)' TOOL_VERSIONS='$(TOOL_VERSIONS)' PNR_RESULTS=$(PNR_DIR)
+	$(PNR_MAKE) pnr-place
 
 # EQUIVALENCE
 # The placed netlist against the RTL, with shift off and the scan outputs
@@ -95,7 +116,7 @@ $(SIGNOFF_WORK)/early/pass: $(SIGNOFF_WORK)/early.sha
 
 # FLOORPLAN AND SCAN TARGETS
 check: place
-	$(MAKE) -f flow/stages.mk pnr-check PLACE_AND_ROUTE='$(PLACE_AND_ROUTE)' TOOL_VERSIONS='$(TOOL_VERSIONS)' PNR_RESULTS=$(PNR_DIR)
+	$(PNR_MAKE) pnr-check
 
 # SIGN-OFF
 # Everything from the placed design to the GDS and hand-off views, the own

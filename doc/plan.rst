@@ -747,7 +747,7 @@ With a die height ``H`` the free core area is
 outline takes the ``H`` at which this equals the cell and macro area over
 0.53, then rounds the core to whole rows and sites. It was computed from the
 synthesis at 24 taps (run r03) and is frozen with the RTL
-(``flow/outline.tcl``, written by ``flow/make_outline.tcl``).
+(``flow/outline_havel_trk.tcl``, written by ``flow/make_outline.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -1025,7 +1025,7 @@ cells. ``scripts/spare_plan.py`` derives the drive of each kind, the largest
 distance from any register or gate to a spare of each kind and the island
 spacing from the placed design and the slow Liberty. ``make spare-plan``
 writes the tables at the end of this section (``doc/spare_tables.rst``) and
-the spare settings of the flow (``flow/spares.tcl``).
+the spare settings of the flow (``flow/spares_havel_trk.tcl``).
 
 Cell profile
 ~~~~~~~~~~~~

@@ -41,9 +41,10 @@ metal-trial-layout: $(TRIAL_DIR)/final.odb
 
 # The configuration is the block's own with the copy's files and a frozen start.
 metal-trial: metal-trial-layout
-	sed -e 's|"build/route/final\.|"$(TRIAL_DIR)/final.|' $(SIGNOFF_CONFIG) > $(TRIAL_DIR)/havel_trk.toml
+	sed -e 's,^\(def\|gds\) = "[^"]*/final\.,\1 = "$(TRIAL_DIR)/final.,' $(SIGNOFF_CONFIG) > $(TRIAL_DIR)/$(DESIGN).toml
+	test "$$(grep -c '^[a-z]* = "$(TRIAL_DIR)/final\.' $(TRIAL_DIR)/$(DESIGN).toml)" = 2
 	printf '%s\n' '' '[frozen]' 'start = "$(ROUTE_DIR)/final.def"' \
 	  'keep = ["base_layers", "ports", "pins", "pin_order", "outline"]' \
-	  'reason = "a metal-only change keeps every cell, fill included, where it is"' >> $(TRIAL_DIR)/havel_trk.toml
-	signoff run $(TRIAL_DIR)/havel_trk.toml --only $(TRIAL_CHECKS) -j 8 --out $(SIGNOFF_WORK)/trial
+	  'reason = "a metal-only change keeps every cell, fill included, where it is"' >> $(TRIAL_DIR)/$(DESIGN).toml
+	signoff run $(TRIAL_DIR)/$(DESIGN).toml --only $(TRIAL_CHECKS) -j 8 --out $(SIGNOFF_WORK)/trial
 endif

@@ -54,7 +54,7 @@ if {$view_kind eq "abstract"} {
   # The tool's obstruction covers the whole die on each layer in use. It is
   # replaced by the die less the keep-out, so the chip can place and route its
   # loop filter there, and the same outline goes on the OVERLAP layer.
-  set raw_lef $view_dir/havel_trk_whole_die.lef
+  set raw_lef $view_dir/${design}_whole_die.lef
   write_abstract_lef -bloat_occupied_layers $raw_lef
   set stream [open $raw_lef]
   set text [read $stream]
@@ -77,7 +77,7 @@ if {$view_kind eq "abstract"} {
     }
   }
   append obs "  END\n"
-  set stream [open $view_dir/havel_trk.lef w]
+  set stream [open $view_dir/$design.lef w]
   puts -nonewline $stream [string replace $text {*}$obs_range $obs]
   close $stream
   file delete $raw_lef
@@ -119,11 +119,11 @@ if {$view_kind eq "abstract"} {
   # TIMING MODEL
   # The parasitics are read again after the constraints, since a load set
   # after them is timed wrongly until they are.
-  set spef $view_dir/havel_trk_$corner_name.spef
+  set spef $view_dir/${design}_$corner_name.spef
   read_spef $spef
   load_tree_timing
   read_spef $spef
-  write_timing_model -library_name havel_trk_$corner_name -cell_name havel_trk $view_dir/havel_trk_$corner_name.lib
+  write_timing_model -library_name ${design}_$corner_name -cell_name $design $view_dir/${design}_$corner_name.lib
   file delete -force $sdc_copy_dir
 
 } elseif {$view_kind eq "constraints"} {
@@ -132,13 +132,13 @@ if {$view_kind eq "abstract"} {
   # Written after the tree, so clocks are propagated and port delays carry
   # the register that stands for the mean clock arrival.
   foreach corner $loaded_corners {
-    read_spef -corner $corner $view_dir/havel_trk_[dict get $corner_names $corner].spef
+    read_spef -corner $corner $view_dir/${design}_[dict get $corner_names $corner].spef
   }
   load_tree_timing
   foreach corner $loaded_corners {
-    read_spef -corner $corner $view_dir/havel_trk_[dict get $corner_names $corner].spef
+    read_spef -corner $corner $view_dir/${design}_[dict get $corner_names $corner].spef
   }
-  set sdc_view $view_dir/havel_trk_$view_mode.sdc
+  set sdc_view $view_dir/${design}_$view_mode.sdc
   write_sdc -map_hpins $sdc_view
 
   # With two corners loaded the writer names the slow library in each

@@ -8,6 +8,9 @@ read_stage final
 set chip_strap_pitch 200.0
 set strap_layer TopMetal1
 set block [ord::get_db_block]
+if {[$block getName] ne $design} {
+  error "the final layout is [$block getName], not $design, whose configuration this stage writes"
+}
 set die [$block getDieArea]
 set die_bottom [ord::dbu_to_microns [$die yMin]]
 set die_top [ord::dbu_to_microns [$die yMax]]
@@ -39,8 +42,8 @@ dict for {net_name offset} $rail_offsets {
 }
 
 # SIGN-OFF CONFIGURATION
-# The [power] table is written anew, everything else is kept as it stands.
-set config_file $repo_dir/signoff/havel_trk.toml
+# The design's own [power] table is written anew, everything else is kept as it stands.
+set config_file $repo_dir/signoff/$design.toml
 set stream [open $config_file]
 set lines [split [string trimright [read $stream] \n] \n]
 close $stream

@@ -10,11 +10,12 @@ proc flow_setting {name default} {
 }
 
 set design       [flow_setting FLOW_DESIGN havel_trk]
-set netlist      [flow_setting FLOW_NETLIST $repo_dir/build/synth/$design.v]
-set area_file    [flow_setting FLOW_AREA $repo_dir/build/synth/area.txt]
+set netlist      [flow_setting FLOW_NETLIST $repo_dir/build/$design/synth/$design.v]
+set area_file    [flow_setting FLOW_AREA $repo_dir/build/$design/synth/area.txt]
 set sdc_file     [flow_setting FLOW_SDC $repo_dir/constraints/havel_trk_func.sdc]
-set outline_file [flow_setting FLOW_OUTLINE $flow_dir/outline.tcl]
-set results      [flow_setting FLOW_RESULTS $repo_dir/build/pnr]
+set outline_file [flow_setting FLOW_OUTLINE $flow_dir/outline_$design.tcl]
+set spares_file  [flow_setting FLOW_SPARES $flow_dir/spares_$design.tcl]
+set results      [flow_setting FLOW_RESULTS $repo_dir/build/$design/pnr]
 set threads      [flow_setting FLOW_THREADS 4]
 file mkdir $results/reports
 
@@ -92,7 +93,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # SPARES
 # Mix, spacing and largest distances come from the plan's derivation.
-source [file join [file dirname [info script]] spares.tcl]
+source $spares_file
 set spare_tie_fanout 8                ;# inputs on one tie cell, Liberty's fanout limit
 set spare_row_width 24.0              ;# island width before it wraps to the next row, um
 set spare_pin_edge_clear 30.0         ;# rows in front of a spine macro's pin edge, from the edge, um

@@ -69,12 +69,12 @@ $(ROUTE_DIR)/layout.png: $(ROUTE_DIR)/picture.sha
 	  --width $(PICTURE_WIDTH) --out $@
 
 route-picture: $(ROUTE_DIR)/layout.png
-	cp $< doc/layout.png
+	cp $< doc/layout$(DESIGN_SUFFIX).png
 
 # POWER BREAKDOWN
 # Sign-off's instance power by unit and class, with the workload's register and
 # clock-gate activity, read from the last sign-off or power run in SIGNOFF_RUN.
-SIGNOFF_RUN ?= $(BUILD)/signoff/havel_trk
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)
 POWER_RUN ?= local
 
 power-breakdown:

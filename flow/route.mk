@@ -2,7 +2,7 @@
 # The placed database is copied in, so these stages never write into the placement results.
 ROUTE_DIR = $(BUILD)/route
 ROUTE_ENV = FLOW_RESULTS=$(abspath $(ROUTE_DIR)) FLOW_THREADS=4 FLOW_SDC=$(abspath $(FUNC_SDC))
-ROUTE_COMMON = flow/config.tcl flow/spares.tcl flow/common.tcl flow/3_0_settings.tcl scripts/scale_spef.py $(SDC_FILES)
+ROUTE_COMMON = flow/config.tcl $(SPARES) flow/common.tcl flow/3_0_settings.tcl scripts/scale_spef.py $(SDC_FILES)
 
 define route_stage
 	@mkdir -p $(ROUTE_DIR)/logs
@@ -94,7 +94,7 @@ route-final: $(ROUTE_DIR)/final.gds
 	@cat $(ROUTE_DIR)/reports/final_slack.rpt $(ROUTE_DIR)/reports/final_clocks.rpt
 
 # SUPPLY FEED POINTS
-# Written into the sign-off configuration from the final grid.
+# Written into the design's sign-off configuration from the final grid.
 route-power: $(ROUTE_DIR)/final.odb
 	$(call route_stage,flow/6_3_power_sources.tcl,6_3_power_sources)
 	@grep -c TopMetal1 $(SIGNOFF_CONFIG)

@@ -7,7 +7,7 @@ ROUTE_DIR ?= $(BUILD)/route
 SPARE_USAGE = $(ROUTE_DIR)/reports/4_1_groute_spare_usage.rpt
 SPARE_REPORT = $(ROUTE_DIR)/reports/spares.rpt
 SPARE_CHECK = $(PNR_DIR)/reports/2_place_spares.rpt
-SPARE_SCRIPTS = scripts/spare_report.tcl flow/config.tcl flow/spares.tcl flow/common.tcl $(SPARE_REPORT_SETTINGS)
+SPARE_SCRIPTS = scripts/spare_report.tcl flow/config.tcl $(SPARES) flow/common.tcl $(SPARE_REPORT_SETTINGS)
 SPARE_WORDS = $(PLACE_AND_ROUTE) $(TOOL_VERSIONS)
 
 # On an ECO folder SPARE_REPORT_USED names the metal-only stage's report, and
@@ -79,7 +79,12 @@ spare-used-probe: $(ROUTE_DIR)/final.odb
 
 # PLAN
 # The mix, the reach of each kind and the island spacing, derived from the
-# placed design and the slow Liberty. Both outputs are committed.
+# placed design and the slow Liberty. Both outputs are committed. A design
+# without a plan of its own is first placed with another design's, for
+# example make DESIGN=havel_trk32 SPARES=flow/spares_havel_trk.tcl spare-plan.
+SPARE_PLAN = flow/spares_$(DESIGN).tcl
+SPARE_TABLES = doc/spare_tables$(DESIGN_SUFFIX).rst
+
 spare-plan: place
-	python3 scripts/spare_plan.py $(PNR_DIR)/2_place.v $(PNR_DIR)/2_place.def --tcl > flow/spares.tcl
-	python3 scripts/spare_plan.py $(PNR_DIR)/2_place.v $(PNR_DIR)/2_place.def > doc/spare_tables.rst
+	python3 scripts/spare_plan.py $(PNR_DIR)/2_place.v $(PNR_DIR)/2_place.def --tcl > $(SPARE_PLAN)
+	python3 scripts/spare_plan.py $(PNR_DIR)/2_place.v $(PNR_DIR)/2_place.def > $(SPARE_TABLES)

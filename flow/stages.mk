@@ -2,17 +2,22 @@
 PLACE_AND_ROUTE ?= openroad -exit -no_init
 OPENROAD ?= openroad -exit -no_init
 
-PNR_RESULTS ?= build/pnr
-PNR_NETLIST ?= build/synth/havel_trk.v
-PNR_AREA ?= build/synth/area.txt
+# The Makefile names the design.
+ifndef DESIGN
+$(error DESIGN is not set)
+endif
+PNR_RESULTS ?= build/$(DESIGN)/pnr
+PNR_NETLIST ?= build/$(DESIGN)/synth/$(DESIGN).v
+PNR_AREA ?= build/$(DESIGN)/synth/area.txt
 PNR_SDC ?= constraints/havel_trk_func.sdc
-PNR_OUTLINE ?= flow/outline.tcl
+PNR_OUTLINE ?= flow/outline_$(DESIGN).tcl
+PNR_SPARES ?= flow/spares_$(DESIGN).tcl
 PNR_THREADS ?= 4
 
-PNR_ENV = FLOW_NETLIST=$(abspath $(PNR_NETLIST)) FLOW_AREA=$(abspath $(PNR_AREA)) \
-  FLOW_SDC=$(abspath $(PNR_SDC)) FLOW_OUTLINE=$(abspath $(PNR_OUTLINE)) \
+PNR_ENV = FLOW_DESIGN=$(DESIGN) FLOW_NETLIST=$(abspath $(PNR_NETLIST)) FLOW_AREA=$(abspath $(PNR_AREA)) \
+  FLOW_SDC=$(abspath $(PNR_SDC)) FLOW_OUTLINE=$(abspath $(PNR_OUTLINE)) FLOW_SPARES=$(abspath $(PNR_SPARES)) \
   FLOW_RESULTS=$(abspath $(PNR_RESULTS)) FLOW_THREADS=$(PNR_THREADS)
-PNR_COMMON = flow/config.tcl flow/spares.tcl flow/common.tcl
+PNR_COMMON = flow/config.tcl $(PNR_SPARES) flow/common.tcl
 PNR_WORDS = $(PLACE_AND_ROUTE) FLOW_THREADS=$(PNR_THREADS) $(TOOL_VERSIONS)
 STAMP ?= python3 scripts/stamp.py
 

@@ -9,10 +9,10 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
 VIEW_SCRIPTS = flow/6_2_views.tcl flow/config.tcl flow/common.tcl flow/3_0_settings.tcl
 
-VIEW_LEF = $(VIEW_DIR)/havel_trk.lef
-VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/havel_trk_$(corner).lib)
-VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/havel_trk_$(corner).spef)
-VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/havel_trk_$(mode).sdc)
+VIEW_LEF = $(VIEW_DIR)/$(DESIGN).lef
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef)
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
 VIEW_FILES = $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 
 # PARASITICS
@@ -25,10 +25,10 @@ spef_scale_slow_1p08V_125C = 1.11
 spef_scale_typ_1p20V_25C = 1
 spef_scale_fast_1p32V_m40C = 0.89
 
-$(VIEW_SPEFS:=.sha): $(VIEW_DIR)/havel_trk_%.spef.sha: $(ROUTE_DIR)/final.odb FORCE
+$(VIEW_SPEFS:=.sha): $(VIEW_DIR)/$(DESIGN)_%.spef.sha: $(ROUTE_DIR)/final.odb FORCE
 	@$(STAMP) $@ $(ROUTE_DIR)/final.spef scripts/scale_spef.py -- $(spef_scale_$*)
 
-$(VIEW_SPEFS): $(VIEW_DIR)/havel_trk_%.spef: $(VIEW_DIR)/havel_trk_%.spef.sha
+$(VIEW_SPEFS): $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_DIR)/$(DESIGN)_%.spef.sha
 	python3 scripts/scale_spef.py $(ROUTE_DIR)/final.spef $@ --factor $(spef_scale_$*) --note "$* corner"
 
 # ABSTRACT
@@ -40,40 +40,42 @@ $(VIEW_LEF): $(VIEW_LEF).sha
 
 # TIMING MODELS
 # A session a corner, from the functional constraints and that corner's parasitics
-$(VIEW_LIBS:=.sha): $(VIEW_DIR)/havel_trk_%.lib.sha: $(VIEW_DIR)/havel_trk_%.spef $(ROUTE_DIR)/final.odb FORCE
-	@$(STAMP) $@ $(ROUTE_DIR)/final.odb $(VIEW_DIR)/havel_trk_$*.spef $(VIEW_SCRIPTS) $(SDC_FILES) -- $(ROUTE_WORDS)
+$(VIEW_LIBS:=.sha): $(VIEW_DIR)/$(DESIGN)_%.lib.sha: $(VIEW_DIR)/$(DESIGN)_%.spef $(ROUTE_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(ROUTE_DIR)/final.odb $(VIEW_DIR)/$(DESIGN)_$*.spef $(VIEW_SCRIPTS) $(SDC_FILES) -- $(ROUTE_WORDS)
 
-$(VIEW_LIBS): $(VIEW_DIR)/havel_trk_%.lib: $(VIEW_DIR)/havel_trk_%.lib.sha
+$(VIEW_LIBS): $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/$(DESIGN)_%.lib.sha
 	$(call route_stage,flow/6_2_views.tcl,6_2_timing_$*,VIEW_KIND=timing VIEW_CORNER=$(firstword $(subst _, ,$*)))
 
 # CONSTRAINTS
 # Each mode as timed at the slow corner after the tree
-$(VIEW_SDCS:=.sha): $(VIEW_DIR)/havel_trk_%.sdc.sha: $(VIEW_DIR)/havel_trk_slow_1p08V_125C.spef $(VIEW_DIR)/havel_trk_fast_1p32V_m40C.spef \
+$(VIEW_SDCS:=.sha): $(VIEW_DIR)/$(DESIGN)_%.sdc.sha: $(VIEW_DIR)/$(DESIGN)_slow_1p08V_125C.spef $(VIEW_DIR)/$(DESIGN)_fast_1p32V_m40C.spef \
   $(ROUTE_DIR)/final.odb FORCE
-	@$(STAMP) $@ $(ROUTE_DIR)/final.odb $(VIEW_DIR)/havel_trk_slow_1p08V_125C.spef $(VIEW_DIR)/havel_trk_fast_1p32V_m40C.spef \
+	@$(STAMP) $@ $(ROUTE_DIR)/final.odb $(VIEW_DIR)/$(DESIGN)_slow_1p08V_125C.spef $(VIEW_DIR)/$(DESIGN)_fast_1p32V_m40C.spef \
 	  $(VIEW_SCRIPTS) $(SDC_FILES) -- $(ROUTE_WORDS)
 
-$(VIEW_SDCS): $(VIEW_DIR)/havel_trk_%.sdc: $(VIEW_DIR)/havel_trk_%.sdc.sha
+$(VIEW_SDCS): $(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_DIR)/$(DESIGN)_%.sdc.sha
 	$(call route_stage,flow/6_2_views.tcl,6_2_sdc_$*,VIEW_KIND=constraints VIEW_MODE=$* FLOW_SDC=$(abspath constraints/havel_trk_$*.sdc))
 
 # CHECKS AND MANIFEST
 # The abstract and the timing models are held to the final DEF, and the
 # committed pin table to the pins of the final layout.
 VIEW_MANIFEST = GDS:6_2_gds:$(ROUTE_DIR)/final.gds LEF:6_2_abstract:$(VIEW_LEF) \
-  $(foreach corner,$(VIEW_CORNERS),Liberty:6_2_timing_$(corner):$(VIEW_DIR)/havel_trk_$(corner).lib) \
+  $(foreach corner,$(VIEW_CORNERS),Liberty:6_2_timing_$(corner):$(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
   netlist:6_1_final:$(ROUTE_DIR)/final.v netlist_pg:6_1_final:$(ROUTE_DIR)/final_pg.v \
-  $(foreach corner,$(VIEW_CORNERS),SPEF:6_2_spef_$(corner):$(VIEW_DIR)/havel_trk_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),SDC:6_2_sdc_$(mode):$(VIEW_DIR)/havel_trk_$(mode).sdc)
+  $(foreach corner,$(VIEW_CORNERS),SPEF:6_2_spef_$(corner):$(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),SDC:6_2_sdc_$(mode):$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
 
 route-views: $(ROUTE_DIR)/final.gds $(VIEW_FILES)
-	python3 -B scripts/check_views.py --def $(ROUTE_DIR)/final.def --lef $(VIEW_LEF) $(addprefix --lib ,$(VIEW_LIBS))
+	python3 -B scripts/check_views.py --design $(DESIGN) --def $(ROUTE_DIR)/final.def --lef $(VIEW_LEF) $(addprefix --lib ,$(VIEW_LIBS))
 	python3 scripts/pin_table.py $(ROUTE_DIR)/final.def $(VIEW_DIR)/pins.rst
-	@cmp -s $(VIEW_DIR)/pins.rst doc/pins.rst || (echo "doc/pins.rst differs from the final layout's pins, see make pin-table"; false)
-	python3 scripts/view_manifest.py $(VIEW_DIR)/MANIFEST.txt $(VIEW_MANIFEST)
+	@cmp -s $(VIEW_DIR)/pins.rst $(PIN_TABLE) || (echo "$(PIN_TABLE) differs from the final layout's pins, see make pin-table"; false)
+	python3 scripts/view_manifest.py --design $(DESIGN) $(VIEW_DIR)/MANIFEST.txt $(VIEW_MANIFEST)
 
 # PIN TABLE
+PIN_TABLE = doc/pins$(DESIGN_SUFFIX).rst
+
 pin-table: $(ROUTE_DIR)/final.odb
-	python3 scripts/pin_table.py $(ROUTE_DIR)/final.def doc/pins.rst
+	python3 scripts/pin_table.py $(ROUTE_DIR)/final.def $(PIN_TABLE)
 
 # CONSTRAINTS READ BACK
 # Each mode's constraints are timed again from the views alone, in a session
@@ -102,8 +104,8 @@ READBACK_TOLERANCE = 0.004 fast=0.008
 
 readback_mode = $(word 1,$(subst _, ,$(1)))
 readback_corner = $(word 2,$(subst _, ,$(1)))
-readback_views = $(VIEW_DIR)/havel_trk_$(call readback_mode,$(1)).sdc \
-  $(VIEW_DIR)/havel_trk_$(filter $(call readback_corner,$(1))_%,$(VIEW_CORNERS)).spef
+readback_views = $(VIEW_DIR)/$(DESIGN)_$(call readback_mode,$(1)).sdc \
+  $(VIEW_DIR)/$(DESIGN)_$(filter $(call readback_corner,$(1))_%,$(VIEW_CORNERS)).spef
 readback_env = READBACK_MODE=$(call readback_mode,$(1)) READBACK_CORNER=$(call readback_corner,$(1)) \
   READBACK_CHECKS="$(readback_checks_$(1))"
 

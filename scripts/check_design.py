@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the RTL list of design.json to the compile order in rtl/files.f."""
+"""Holds the RTL list of a design description (design.json by default) to the compile order in rtl/files.f."""
 
 import glob
 import json
@@ -7,19 +7,22 @@ import sys
 from pathlib import Path
 
 
-def expanded(patterns):
+def expanded(patterns, source):
     files = []
     for pattern in patterns:
         found = [pattern] if Path(pattern).is_file() else sorted(glob.glob(pattern))
         if not found:
-            sys.exit(f"design.json names {pattern}, which matches no file")
+            sys.exit(f"{source} names {pattern}, which matches no file")
         files += [name for name in found if name not in files]
     return files
 
 
 def main():
-    design = json.loads(Path("design.json").read_text())
-    listed = expanded(design["files"])
+    if len(sys.argv) > 2:
+        sys.exit("usage: check_design.py [DESIGN_JSON]")
+    source = sys.argv[1] if len(sys.argv) == 2 else "design.json"
+    design = json.loads(Path(source).read_text())
+    listed = expanded(design["files"], source)
 
     # COMPILE ORDER
     order = Path("rtl/files.f")
@@ -27,19 +30,19 @@ def main():
         wanted = [line.split("#")[0].strip() for line in order.read_text().splitlines()]
         wanted = [name for name in wanted if name]
         if listed != wanted:
-            sys.exit(f"design.json lists {listed}, and rtl/files.f {wanted}")
+            sys.exit(f"{source} lists {listed}, and rtl/files.f {wanted}")
     else:
         missing = sorted(set(glob.glob("rtl/*.sv")) - set(listed))
         if missing:
-            sys.exit(f"design.json leaves out {missing}")
+            sys.exit(f"{source} leaves out {missing}")
         if listed[0] != "rtl/havel_trk_pkg.sv":
-            sys.exit("design.json must list the package first")
+            sys.exit(f"{source} must list the package first")
 
     # MACROS
     for macro in design["macros"]:
         if not any(macro in Path(name).read_text() for name in listed):
-            sys.exit(f"design.json names the macro {macro}, which no RTL file instantiates")
-    print(f"design.json: {len(listed)} RTL files, {len(design['macros'])} macros")
+            sys.exit(f"{source} names the macro {macro}, which no RTL file instantiates")
+    print(f"{source}: {len(listed)} RTL files, {len(design['macros'])} macros")
 
 
 if __name__ == "__main__":

@@ -123,11 +123,11 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_abstract(lef_path, die, units, pins, keepout):
+def check_abstract(lef_path, design, die, units, pins, keepout):
     macro = read_lef(lef_path, units)
     problems = []
-    if macro["name"] != "havel_trk":
-        problems.append(f"macro is {macro['name']}")
+    if macro["name"] != design:
+        problems.append(f"macro is {macro['name']}, not {design}")
     if macro["size"] != (die[2] - die[0], die[3] - die[1]):
         problems.append(f"SIZE {macro['size']} against the die {die}")
 
@@ -175,6 +175,9 @@ def read_liberty(path):
             match = re.match(r'library \((\S+)\)', text)
             if match:
                 library["name"] = match.group(1)
+            match = re.match(r'cell \("?([^")]+)"?\)', text)
+            if match:
+                library.setdefault("cells", []).append(match.group(1))
             for key in ("nom_voltage", "nom_temperature"):
                 if text.startswith(key + " :"):
                     library[key] = float(text.split(":")[1].strip(" ;"))
@@ -211,11 +214,13 @@ def read_liberty(path):
     return library
 
 
-def check_library(library, corner, pins):
+def check_library(library, design, corner, pins):
     problems = []
     voltage, temperature = CORNERS[corner]
-    if library["name"] != f"havel_trk_{corner}":
-        problems.append(f"library is named {library['name']}")
+    if library["name"] != f"{design}_{corner}":
+        problems.append(f"library is named {library['name']}, not {design}_{corner}")
+    if library.get("cells") != [design]:
+        problems.append(f"cells {library.get('cells', [])}, not {design} alone")
     if library.get("nom_voltage") != voltage or library.get("nom_temperature") != temperature:
         problems.append(f"nominal {library.get('nom_voltage')} V {library.get('nom_temperature')} C")
 
@@ -270,6 +275,7 @@ def check_corner_order(libraries):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", required=True, help="cell name of every view")
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
     parser.add_argument("--lef", type=Path, required=True)
     parser.add_argument("--lib", type=Path, action="append", required=True, help="one per corner, named by it")
@@ -279,15 +285,15 @@ def main():
     try:
         units, die, pins = read_def(args.def_file)
         keepout = keepout_of(die, read_blockages(args.def_file))
-        problems += [f"abstract: {problem}" for problem in check_abstract(args.lef, die, units, pins, keepout)]
+        problems += [f"abstract: {problem}" for problem in check_abstract(args.lef, args.design, die, units, pins, keepout)]
 
         libraries = {}
         for path in args.lib:
-            corner = next((corner for corner in CORNERS if path.name == f"havel_trk_{corner}.lib"), None)
+            corner = next((corner for corner in CORNERS if path.name == f"{args.design}_{corner}.lib"), None)
             if corner is None:
-                raise ViewError(f"{path} is named for no corner")
+                raise ViewError(f"{path} is named for no corner of {args.design}")
             libraries[corner] = read_liberty(path)
-            problems += [f"{path.name}: {problem}" for problem in check_library(libraries[corner], corner, pins)]
+            problems += [f"{path.name}: {problem}" for problem in check_library(libraries[corner], args.design, corner, pins)]
         if sorted(libraries) != sorted(CORNERS):
             raise ViewError(f"Liberty for {sorted(libraries)}, not for every corner")
         problems += [f"corners: {problem}" for problem in check_corner_order(libraries)]

@@ -18,8 +18,8 @@ foreach check $checks {
 set corner_name [dict get $corner_names $corner]
 set view_dir $results/views
 set netlist_file $results/final.v
-set sdc_view $view_dir/havel_trk_$mode.sdc
-set spef_view $view_dir/havel_trk_$corner_name.spef
+set sdc_view $view_dir/${design}_$mode.sdc
+set spef_view $view_dir/${design}_$corner_name.spef
 set output $results/reports/views_readback_${mode}_$corner.rpt
 file delete $output
 foreach file [list $netlist_file $sdc_view $spef_view] {

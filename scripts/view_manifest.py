@@ -17,6 +17,7 @@ def sha256(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", required=True, help="cell name of the views")
     parser.add_argument("manifest", type=Path)
     parser.add_argument("views", nargs="+", metavar="VIEW:STAGE:FILE")
     args = parser.parse_args()
@@ -38,7 +39,7 @@ def main():
 
     width_view = max(len(row[0]) for row in rows)
     width_stage = max(len(row[1]) for row in rows)
-    lines = ["# Hand-off views of havel_trk, written by scripts/view_manifest.py",
+    lines = [f"# Hand-off views of {args.design}, written by scripts/view_manifest.py",
              f"# {'view':<{width_view}}  {'stage':<{width_stage}}  {'bytes':>10}  {'sha256':<64}  file"]
     for view, stage, size, digest, name in rows:
         lines.append(f"  {view:<{width_view}}  {stage:<{width_stage}}  {size:>10}  {digest}  {name}")

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/havel_trk.v"
-def = "build/route/final.def"
-gds = "build/route/final.gds"
+synth = "build/havel_trk/synth/havel_trk.v"
+def = "build/havel_trk/route/final.def"
+gds = "build/havel_trk/route/final.gds"
 
 [power]
 # Feed points where the chip's TopMetal2 straps, 200 um apart on each rail,

@@ -8,24 +8,24 @@ STITCH_REPORT = $(PNR_DIR)/reports/2_3_stitch.rpt
 # traced in the netlist and held to the stitching report. The routed netlist
 # is run too, since hold and ECO buffers sit on the links.
 scan: $(PLACED_NETLIST) $(STITCH_REPORT)
-	WORK_DIR=$(VERIF_DIR)/scan SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
+	WORK_DIR=$(VERIF_DIR)/scan DESIGN_JSON=$(abspath $(DESIGN_JSON)) SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
 	  bash tests/scan/run.sh $(PLACED_NETLIST) $(STITCH_REPORT)
 
 scan-final: $(ROUTE_DIR)/final.odb $(STITCH_REPORT)
-	WORK_DIR=$(VERIF_DIR)/scan_final SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
+	WORK_DIR=$(VERIF_DIR)/scan_final DESIGN_JSON=$(abspath $(DESIGN_JSON)) SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
 	  bash tests/scan/run.sh $(ROUTE_DIR)/final.v $(STITCH_REPORT)
 
 # FOUR-STATE RESET
 # The RTL, the synthesized netlist, then the placed one with scan and spares
 xprop: $(SYNTH_DIR)/$(TOP).v place
-	WORK_DIR=$(VERIF_DIR)/xprop/rtl SIMULATE='$(SIMULATE)' bash tests/xprop/run.sh rtl
-	WORK_DIR=$(VERIF_DIR)/xprop/netlist SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
+	WORK_DIR=$(VERIF_DIR)/xprop/rtl DESIGN_JSON=$(abspath $(DESIGN_JSON)) SIMULATE='$(SIMULATE)' bash tests/xprop/run.sh rtl
+	WORK_DIR=$(VERIF_DIR)/xprop/netlist DESIGN_JSON=$(abspath $(DESIGN_JSON)) SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
 	  bash tests/xprop/run.sh netlist $(SYNTH_DIR)/$(TOP).v
-	WORK_DIR=$(VERIF_DIR)/xprop/placed SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
+	WORK_DIR=$(VERIF_DIR)/xprop/placed DESIGN_JSON=$(abspath $(DESIGN_JSON)) SIMULATE_NETLIST='$(SIMULATE_NETLIST)' \
 	  bash tests/xprop/run.sh netlist $(PLACED_NETLIST)
 
 # EQUIVALENT MUTANTS
 # Proofs that mutants 5, 105 and 107 cannot change the block, each also run on a
 # change that is not equivalent, where it must fail
 mutant-proofs:
-	WORK_DIR=$(abspath $(BUILD))/mutants bash tests/mutants/run.sh
+	WORK_DIR=$(abspath $(BUILD))/mutants DESIGN_JSON=$(abspath $(DESIGN_JSON)) bash tests/mutants/run.sh

@@ -2,8 +2,10 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-netlist=${1:-$root/build/pnr/2_place.v}
-report=${2:-$root/build/pnr/reports/2_3_stitch.rpt}
+design=${DESIGN_JSON:-$root/design.json}
+top=$(python3 "$root/scripts/design_defines.py" "$design" | sed -n 's/^HAVEL_TRK_TOP=//p')
+netlist=${1:-$root/build/$top/pnr/2_place.v}
+report=${2:-$root/build/$top/pnr/reports/2_3_stitch.rpt}
 work=${WORK_DIR:-$root/build/verif/scan}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
@@ -37,7 +39,6 @@ for chain in 0 1 2 3 4 5 6 7; do
   fi
   lengths+=("+length$chain=$flops")
 done
-design=${DESIGN_JSON:-$root/design.json}
 if ! python3 "$root/scripts/design_defines.py" "$design" | sed -e 's/^/+define+/' > "$work/files.f"; then
   echo "no defines in $design"
   exit 1

@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-database=${1:-$root/build/pnr/2_place.odb}
+database=${1:?usage: run.sh DATABASE [TREE_BUILT]}
 tree_built=${2:-0}
 work=${WORK_DIR:-$root/build/verif/spare_probe}
 

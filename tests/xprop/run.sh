@@ -31,7 +31,8 @@ case $kind in
     echo "$root/tb/cells/sg13g2_slgcp_1.v" >> "$list"
     ;;
   netlist)
-    netlist=${2:-$root/build/synth/havel_trk.v}
+    top=$(python3 "$root/scripts/design_defines.py" "$design" | sed -n 's/^HAVEL_TRK_TOP=//p')
+    netlist=${2:-$root/build/$top/synth/$top.v}
     simulate=${SIMULATE_NETLIST:-}
     if [ ! -s "$netlist" ]; then
       echo "missing $netlist"
