@@ -6,8 +6,9 @@ ranging receiver during the scrambled timestamp sequence (STS). It takes the I
 and Q lanes of the on-die ADC, resamples and derotates them, correlates them
 against the pulse polarities that the ranging MAC supplies, and returns one
 combined channel impulse response (CIR) to the MAC. It is one flat block in
-IHP SG13G2, top module ``havel_trk``, with a core clock of 124.8 MHz
-(8.0128 ns).
+IHP SG13G2 with a core clock of 124.8 MHz (8.0128 ns), built from one RTL as
+two products: ``havel_trk`` with 24 taps and the derivative ``havel_trk32``
+with 32 (see `Derivative with 32 taps`_).
 
 The ports and registers are in the interface description. This document
 gives the function in enough detail for a bit-exact model, then the timeline,
@@ -43,6 +44,12 @@ FIFO read ports were underestimated. The specification's ``cells`` setting
 of 64,000 is a ceiling, not a plan, and its size check allows 1.5 times that
 figure. With 24 taps there are six snapshot macros, and the CIR holds 24
 taps.
+
+The top module's name and the TAPS default come from the defines
+``HAVEL_TRK_TOP`` and ``HAVEL_TRK_TAPS``, which each product's design
+description sets: ``design.json`` gives ``havel_trk`` at 24 taps and
+``design_havel_trk32.json`` gives ``havel_trk32`` at 32 taps, with eight
+snapshot macros and a CIR of 32 taps.
 
 Number formats
 --------------
@@ -899,7 +906,8 @@ Release 1.2: LOCK_LOST as an ECO
 
 This section describes release 1.2 as built at its own commit. From release
 1.3 on, LOCK_LOST is part of the RTL, bench and model, and ``eco/patches`` is
-gone. The ECO stage scripts stay in ``eco/`` for the next functional change.
+gone. The ECO stage scripts left the head with release 1.5 and are found at
+``3ae75ca``.
 
 Release 1.1 is frozen. Its RTL, constraints and synthesis and layout scripts
 stay as released, so ``make`` rebuilds its database exactly, and the rebuilt
@@ -1152,3 +1160,265 @@ Spare tables
 ~~~~~~~~~~~~
 
 .. include:: spare_tables.rst
+
+Derivative with 32 taps
+-----------------------
+
+``havel_trk32`` is the same RTL at TAPS = 32, the statement's nominal tap
+window, for receivers that need the longer channel window. It keeps the
+function, ports, clocks, modes, constraints and targets of ``havel_trk`` and
+holds eight snapshot macros and the phase macro on an outline of its own,
+derived by the rules of `Floorplan`_. The cell is named ``havel_trk32`` in
+every view, while the instance names inside equal the 24-tap block's
+(``u_correlator``, ``u_snap_mem/u_snap[0..7]``), so one set of flow scripts,
+queries and constraints serves both products. The make variable ``DESIGN``
+chooses the product, and whatever a run writes per product (outline, spare
+plan, build folder, supply feed points, view and cell names) takes its name
+from it. The derivative's design description is ``design_havel_trk32.json``
+and its sign-off configuration ``signoff/havel_trk32.toml``.
+
+The 24-tap netlist stays that of release 1.5. A change that only the
+derivative needs, such as a pipeline stage or a split select, is selected by
+TAPS. The 24-tap synthesis is then proved equal to release 1.5's, and make
+holds the 24-tap final DEF to release 1.5's checksum (run r27). A change
+that both products need is made for both, and both are signed off again.
+
+Bench
+~~~~~
+
+Sign-off runs one bench, with the design standing once as ``dut``, on the
+RTL and on the synthesized and final netlists, and the bench may not
+override parameters. Each product therefore has its own design description,
+whose defines ``HAVEL_TRK_TOP`` and ``HAVEL_TRK_TAPS`` set the top's name
+and the TAPS default, and the bench instantiates the top through
+``HAVEL_TRK_TOP``. The twelve run names stay, so the power workload finds
+its run. The model writes the 32-tap cases into a folder of their own
+beside the 24-tap cases. At 24 taps the bench must give the verdicts and
+figures of release 1.4's bench, and it runs at both counts (run r29).
+
+Size
+~~~~
+
+The first synthesis at 32 taps (run r30) counts 42,630 cells, 6,686 of them
+registers. That count includes the 1,903 buffers and the nine macros, which
+the project's unit report leaves out, so the report gives 40,718 cells.
+Release 1.5's synthesis at 24 taps counts 39,791 cells, 5,886 of them
+registers (r27), so the eight more taps cost 2,839 cells and 800 registers.
+Both stay far below the ceiling of 64,000 cells.
+
+.. list-table:: Cells without buffers at 32 taps, by unit (run r30)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - ``u_correlator``
+     - 9,660
+   * - ``u_resampler``
+     - 7,473
+   * - ``u_rotator``
+     - 7,283
+   * - ``u_combiner``
+     - 6,508
+   * - ``u_tracker``
+     - 3,097
+   * - ``u_snap_mem``
+     - 1,530
+   * - ``u_lane_read``
+     - 1,352
+   * - ``u_lane_q``
+     - 1,304
+   * - ``u_lane_i``
+     - 1,271
+   * - ``u_regs``
+     - 695
+   * - ``u_sequencer``
+     - 431
+   * - ``u_phase_mem``
+     - 60
+   * - top level
+     - 48
+   * - ``u_rst_core``, ``u_rst_host``
+     - 3 each
+   * - total
+     - 40,718
+
+Outline
+~~~~~~~
+
+The outline follows the rule of `Floorplan`_: a 1.2 to 1 die, 53% starting
+utilization over the core less the keep-out, a square keep-out of a quarter
+of the die height in the north-east corner, and core margins of 20.16 um
+(42 sites) in x and 22.68 um (6 rows) in y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - standard cells at synthesis (r30)
+     - 674,632.4 um2
+   * - eight 512x64 (784.48 x 191.34 um) and one 256x16 (236.8 x 118.78 um)
+     - 1,200,819.2 + 28,127.1 = 1,228,946.3 um2
+   * - free core area needed, 1,903,578.7 um2 / 0.53
+     - 3,591,658 um2
+   * - die height that gives it
+     - 1813.92 um
+   * - core height, 467.87 rows rounded to 468 rows of 3.78 um
+     - 1769.04 um, die height 1814.40 um
+   * - core width, 1.2 x 1814.40 - 40.32, exactly 4452 sites of 0.48 um
+     - 2136.96 um, die width 2177.28 um
+   * - keep-out side, 1814.40 / 4
+     - 453.600 um
+   * - free core area, 2136.96 x 1769.04 - 433.44 x 430.92
+     - 3,593,590 um2
+   * - starting utilization
+     - 52.97%
+   * - die area
+     - 3,950,457 um2 (3.9505 mm2)
+
+The keep-out runs from (1723.68, 1360.80) um to the die corner. The first
+placement at 32 taps (run r02) had 2186.4 x 1822.0 um, from the larger
+standard-cell area of r01 (689,294 um2). The outline is frozen with the
+derivative's first full pass, once its first global route shows zero
+overflow, and its die area then becomes a goal in the derivative's limits.
+The 24-tap goal of 3,198,000 to 3,216,000 um2 does not apply to it.
+
+Floorplan at 32 taps
+~~~~~~~~~~~~~~~~~~~~
+
+The data flow sets the floorplan as at 24 taps:
+
+- The correlator writes all eight macros in the same two cycles, 512 bits in
+  all, tap group ``m`` to macro ``m``.
+- The tracker reads the prompt, early and late taps from the correlator's
+  hold register through one select over all taps (1,024 bits), not from the
+  macros.
+- The combiner reads one macro a cycle.
+
+The starting point is release 1.0's plan with the north row back: two
+macros flush west in the north row with pins south, the spine of four back
+to back with no centre gap (the upper pair MX with pins north, the lower
+pair R0 with pins south), and the south row of two macros and the phase
+macro, MX with pins north. The 24-tap work showed that narrow channels
+between macro groups overflow (r02: 2,962 tracks in the west corridor and
+2,705 in the centre gap), so no such channel is opened again. Each band then
+faces the pin edges of four snapshot macros.
+
+With the correlator in one band, 256 write bits would cross the spine, and
+with the read select in the other band 256 read bits more. That is twice
+the 24-tap block's crossing, whose zero overflow had a margin of 1 to 2
+tracks (r18). The tap groups are therefore placed by band, each beside its
+macro's wrapper, so that only the chip bus and the weights cross the spine
+for the writes. The tracker sits with the hold register, and the read and
+tap selects are split by band where the first placement shows the crossing
+as the cause. The east corridor carries the rest of the traffic between the
+bands beside the lanes, resampler and rotator.
+
+With a core 1769.04 um high, the north and south rows and a spine of two
+back-to-back macros leave each band about 500 um, against 410 um for the
+24-tap lower band. The spine starts 59 um from the core's west edge as at 24
+taps, which leaves an east corridor of about 507 um (294 um at 24 taps).
+The north row's two macros end about 132 um west of the keep-out, which
+leaves the slot for ``clk_core`` and ``rst_core_n``.
+
+.. list-table:: Regions at 32 taps (placed extents from run r31)
+   :header-rows: 1
+
+   * - Region (from north)
+     - Extent (y, um)
+     - Contents
+   * - north row
+     - (r31)
+     - two snapshot macros flush west, R0 with pins south; the clock slot
+       east of them
+   * - upper band
+     - (r31)
+     - wrappers and tap groups of the four macros that face it
+   * - spine
+     - (r31)
+     - four snapshot macros back to back, upper pair MX, lower pair R0
+   * - lower band
+     - (r31)
+     - wrappers and tap groups of the four macros that face it
+   * - south row
+     - (r31)
+     - two snapshot macros and the phase macro, MX with pins north; host and
+       test pins east of them
+
+Where the register block, sequencer, tracker and combiner stand is read
+from the first placement (r31).
+
+.. list-table:: First placement and global route at 32 taps
+   :header-rows: 1
+
+   * - Figure
+     - Aim
+     - Run r31
+   * - starting utilization at the floorplan
+     - about 53%
+     - (r31)
+   * - global route overflow, whole die
+     - 0 tracks
+     - (r31)
+   * - worst setup after placement, functional, slow
+     - above 0
+     - (r31)
+
+Clocking at 32 taps
+~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` enters in the north slot beside the keep-out, and the trunk
+runs down the east corridor with a tap for each band, as at 24 taps. The
+die is 178 um higher, so the farthest flops, at the west end of the lower
+band, are about 3.1 to 3.3 mm of wire from the root (1.35 to 1.6 mm down the
+east corridor and 1.65 mm west), against 3.0 mm at 24 taps. At 0.45 to
+0.6 ns a millimetre with the derate, that path takes about 1.5 to 2.1 ns,
+which leaves 0.6 to 1.2 ns of the 2.7 ns for the clock gates and the leaf
+levels. Insertion and skew are therefore checked at the first tree, before
+the outline is frozen. Each lane tree stays local to its capture flops at
+the east pins below the keep-out, with the budget of `Lane capture`_.
+
+.. list-table:: Core and lane trees
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 24 taps, release 1.3 layout (r19)
+     - 32 taps (r33)
+   * - core insertion, own report, slow and fast
+     - 2.7 ns
+     - 1.837 ns, 0.808 ns
+     - (r33)
+   * - core skew, own report, slow and fast
+     - 0.6 ns
+     - 0.208 ns, 0.087 ns
+     - (r33)
+   * - lane I insertion, spread, capture margin, slow
+     - 2.7 ns, 0.5 ns, above 0
+     - 1.197, 0.019, 0.780 ns
+     - (r33)
+   * - lane Q insertion, spread, capture margin, slow
+     - 2.7 ns, 0.5 ns, above 0
+     - 1.098, 0.007, 0.781 ns
+     - (r33)
+
+Timing risks
+~~~~~~~~~~~~
+
+- Each sample fans out to 32 tap accumulators, not 24.
+- The half-cycle paths into the SRAM wrappers, the 24-tap block's worst,
+  reach two more macros.
+- The CIR latency is about 4,143 of 4,200 cycles (16 tap pairs x 256
+  reads, `Latency budgets`_), which leaves about 57 cycles for any stage
+  added to the combiner's read path.
+
+Spares and power
+~~~~~~~~~~~~~~~~
+
+The spare islands follow the derivation of `Release 1.3: spare cells`_, run
+again on the derivative's placement by ``make DESIGN=havel_trk32
+spare-plan``, which writes the derivative's own spare settings and tables.
+Its islands, spares and reach come with the first full pass (r33). Power at
+the workload is measured and reported (r33). The 40.0 mW goal is the 24-tap
+product's and is not carried over, since the statement of work sets no
+power target.
