@@ -127,7 +127,10 @@ check: place
 SIGNOFF_FLAGS = --release
 SIGNOFF_CHECKS = place check route-views views-readback route-power route-reports spare-report xprop scan scan-final
 
-signoff: $(SIGNOFF_CHECKS)
+# The 24-tap final DEF stays release 1.5's (frozen-1-5 in flow/route.mk).
+SIGNOFF_FROZEN = $(if $(filter havel_trk,$(DESIGN)),frozen-1-5)
+
+signoff: $(SIGNOFF_CHECKS) $(SIGNOFF_FROZEN)
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS)
 
 signoff-record: $(SIGNOFF_CHECKS)
