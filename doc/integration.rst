@@ -1,12 +1,55 @@
 Integration notes
 =================
 
-Havel-TRK is one flat hard block of 1964.16 x 1636.74 um in IHP SG13G2. It
-routes on Metal1 to Metal5, carries its supply grid up to TopMetal1 and
-leaves TopMetal2 to the chip. A square keep-out in its north-east corner is
-left to the chip for the synthesizer's loop filter. These notes give what the
-chip must provide at the block's pins, how the host brings the block up, and
-how each hand-off view was made.
+Havel-TRK is a flat hard block in IHP SG13G2, built from one RTL as two
+cells: ``havel_trk`` with 24 taps and the derivative ``havel_trk32`` with
+32. Each routes on Metal1 to Metal5, carries its supply grid up to
+TopMetal1 and leaves TopMetal2 to the chip. A square keep-out in its
+north-east corner is left to the chip for the synthesizer's loop filter.
+These notes give what the chip must provide at the block's pins, how the
+host brings the block up, and how each hand-off view was made.
+
+Cells
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``havel_trk``
+     - ``havel_trk32``
+   * - taps, snapshot SRAMs (512x64)
+     - 24, six
+     - 32, eight
+   * - phase SRAM (256x16)
+     - one
+     - one
+   * - die (um)
+     - 1964.16 x 1636.74
+     - 2177.28 x 1814.40
+   * - keep-out side (um)
+     - 409.185
+     - 453.600
+   * - views, under ``build/havel_trk/route/views`` and
+       ``build/havel_trk32/route/views``
+     - ``final.gds``, ``havel_trk.lef``, ``havel_trk_<corner>.lib``,
+       ``havel_trk_<corner>.spef``, ``havel_trk_<mode>.sdc``, ``final.v``,
+       ``final_pg.v``
+     - the same files, named ``havel_trk32`` in place of ``havel_trk``
+   * - state
+     - release 1.5
+     - first full pass (r33)
+
+Every view names its cell, and the instance names inside are the same in
+both. The ports, pin sides and pin order, clocks, resets, modes, bring-up,
+MAC rules, port budgets, scan modes and the way each view is made are
+common to both cells. They differ in the die size and keep-out, in the
+macro count (the derivative adds a north row of two snapshot SRAMs west of
+the core clock pin), in the pin positions along each side, the supply feed
+points and the chain lengths, and in every figure measured on a layout.
+These notes give those for ``havel_trk``. The derivative's come from its
+first full pass (r33), and firmware tells the cells apart by ID ``[7:0]``
+(0x18 or 0x20, see the interface description).
 
 Pins
 ----
@@ -386,8 +429,10 @@ Keep-out
 --------
 
 The keep-out is a square of 409.185 um in the north-east corner of the block,
-from (1554.975, 1227.555) um to the die corner at (1964.16, 1636.74) um. It
-is a quarter of the die height on a side. The block puts no cells, no signal
+from (1554.975, 1227.555) um to the die corner at (1964.16, 1636.74) um. On
+``havel_trk32`` it is a square of 453.600 um from (1723.68, 1360.80) um to
+the die corner at (2177.28, 1814.40) um. It is a quarter of the die height
+on a side in both. The block puts no cells, no signal
 wires and no grid into it, and blocks Metal1 to TopMetal1 there in its own
 layout.
 
@@ -413,7 +458,8 @@ chip.
 The chip's TopMetal2 straps are expected to run horizontally at a pitch of
 200 um on each rail, VDD at y = 50 + 200k um and VSS at y = 150 + 200k um
 from the block's origin. They feed the block only where they land on its
-TopMetal1 straps of the same net, which gives 190 feed points a rail.
+TopMetal1 straps of the same net, which gives 190 feed points a rail on
+``havel_trk`` and (r33) on ``havel_trk32``.
 ``flow/6_3_power_sources.tcl`` writes those points into the sign-off
 configuration, and sign-off feeds the grid there and nowhere else. Straps at
 other offsets but the same pitch should give a similar drop. A wider pitch
@@ -546,8 +592,9 @@ and lead the core chains, as in release 1.0.
      - 0
      - ``scan_in[7]``, ``scan_out[7]``
 
-The lengths are those of the stitching report of the placed design
-(``2_2_stitch.rpt``). The longest chain needs 985 shift cycles, 39.4 us at
+The lengths are ``havel_trk``'s, from the stitching report of the placed
+design (``2_2_stitch.rpt``). The derivative's chains are longer and come
+with its first full pass (r33). The longest chain needs 985 shift cycles, 39.4 us at
 25 MHz.
 
 - In the functional mode ``test_mode`` and ``scan_en`` must both be held
@@ -563,14 +610,16 @@ Hand-off views
 --------------
 
 ``make route-views`` builds every view from the final database into
-``build/route/views``, checks them and writes ``MANIFEST.txt`` there, which
+``build/<cell>/route/views``, checks them and writes ``MANIFEST.txt`` there, which
 gives each file, the flow stage that made it, its size and its sha256. Views
 are built, not committed. Each rule depends on a stamp of its inputs'
 content, so a view is made again only when an input changes.
 
-Release 1.3 is a new layout with the pins, pin order and outline of
-releases 1.1 and 1.2, so a chip floorplan made for them takes it unchanged.
+Release 1.5 is a new layout with the pins, pin order and outline of
+releases 1.1 to 1.4, so a chip floorplan made for them takes it unchanged.
 Its timing models and SPEF are new, and the chip's timing must read them.
+The derivative's views are its own, with the cell name ``havel_trk32`` in
+every file.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +706,7 @@ It runs in ``make signoff``.
 Spare cells
 -----------
 
-The block holds 258 spare islands for metal-only changes, on a diamond grid
+``havel_trk`` holds 258 spare islands for metal-only changes, on a diamond grid
 of 70 um over every region with logic. Each island has one two-input NAND,
 NOR, AND and OR (drive 2), an ``a21oi_2``, an ``xor2_1``, a ``mux2_1``, an
 ``inv_4``, a ``buf_2``, a ``buf_8`` and a core scan flop
@@ -670,7 +719,7 @@ edge. Every register or logic gate has a spare of each kind within 86 um
   column and row (``spare_c13r20_nand0``) and the kinds ``nand``, ``nor``,
   ``and``, ``or``, ``aoi``, ``xor``, ``mux``, ``inv``, ``buf``, ``bufx``,
   ``flop``, ``tielo`` and ``tiehi``. The spare map is
-  ``build/route/reports/spares.rpt`` (``make spare-report``), which lists
+  ``build/havel_trk/route/reports/spares.rpt`` (``make spare-report``), which lists
   each island with its box, each spare flop with its clock leaf, chain and
   position, and the global route's usage round each island.
 - Gate inputs are tied low through the island's tie cells and gate outputs

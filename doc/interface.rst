@@ -3,7 +3,9 @@ Havel-TRK interface
 
 This is what the block's neighbours see: the ADC lanes, the ranging MAC, the
 host MCU and the tester. Function and number formats are in the
-specification.
+specification. Both products, ``havel_trk`` with 24 taps and ``havel_trk32``
+with 32, have these ports and registers. Where the tap count matters the
+text gives both, and `Tap count`_ lists every difference.
 
 Ports
 -----
@@ -71,7 +73,8 @@ Ports
      - out
      - 1
      - ``clk_core``
-     - high with the last tap; read only while ``cir_valid`` is high
+     - high with the last tap, ``TAPS - 1``; read only while ``cir_valid``
+       is high
    * - ``trk_valid``
      - out
      - 1
@@ -146,6 +149,9 @@ MAC timing
   on, and must send byte ``j`` before its first pulse is due. That pulse is
   ``8j``, in segment ``g = 8j div (512 NSB / L)``, and its STS cycle is
   ``128 g (NSB + GAP) + (8j - g 512 NSB / L) L / 4``.
+- The CIR is one word a tap, tap 0 first. With ``cir_ready`` high,
+  ``cir_last`` leaves within 4,200 core cycles of the FIFO read of the
+  STS's last chip, as the specification's latency budgets count them.
 - ``cir_valid`` holds with ``cir_data`` and ``cir_last`` until ``cir_ready``
   takes the word. ``cir_ready`` may stay low for any time; the combiner then
   stops.
@@ -184,7 +190,7 @@ read 0.
      - ID
      - RO
      - ``[31:8]`` 0x485452 ("HTR"), ``[7:0]`` TAPS
-     - 0x48545218 at 24 taps
+     - by product, see `Tap count`_
    * - 0x01
      - CTRL
      - WO
@@ -297,6 +303,39 @@ is seen in that same cycle. It is not sticky, so CLEAR leaves it. A core reset
 clears it. BAD_UNLOCKED is read in the cycle that uses it. With the bit at 0
 the block behaves as release 1.3, and LOCK_LOST does not depend on it. The
 exact cycles are in the specification's CIR quality section.
+
+Tap count
+---------
+
+The two products differ only where the tap count reaches the ports and
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``havel_trk``
+     - ``havel_trk32``
+   * - ID reset value (``[7:0]`` TAPS)
+     - 0x48545218
+     - 0x48545220
+   * - CIR words per STS, ``cir_last`` with
+     - 24, tap 23
+     - 32, tap 31
+   * - PROMPT values taken as written
+     - 1 to 22
+     - 1 to 30
+   * - snapshot macros behind the CIR
+     - six 512x64
+     - eight 512x64
+   * - CIR latency after the STS, bound 4,200 cycles
+     - 3,119 cycles, the bench's ``cir_latency_cycles`` (r24)
+     - about 4,143 cycles by the specification's budget, bench figure (r29)
+
+At 32 taps the combiner reads 16 tap pairs in place of 12, each with one
+read a snapshot, which adds up to 1,024 cycles to the CIR latency. Since an ``sts_start`` is
+accepted only after ``cir_last``, the block stays busy that much longer
+after each STS.
 
 Requests that meet
 ------------------
