@@ -568,3 +568,87 @@ spares. Its findings are M1 to M5.
        as 0; the bench change moves the ``regs`` run's read-back mask for
        STS_CFG to 0xFFFF
      - ECO bench ``regs`` (mask 0xFFFF, r24); integration notes, "Bring-up"
+
+Derivative review
+-----------------
+
+The plan for release 1.5 and the 32-tap derivative ``havel_trk32`` was read
+against the requirements, the whole plan, the released RTL, bench, design
+description, floorplan and view scripts, the early runs at 32 taps (r01,
+r02) and sign-off's rules on benches, the lock and the frozen table. Its
+findings are D1 to D5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Sign-off runs one bench with the design standing once as ``dut`` on
+       the RTL and on the synthesized and final netlists, and the bench may
+       not override parameters. With the bench's ``havel_trk dut`` at the
+       top's default, a 32-tap configuration simulates 24 taps (ID
+       0x48545218, every 32-tap case fails its check, and RTL equivalence
+       compares 24-tap RTL with a 32-tap netlist). A parameter passed down
+       fails the design check for both products, and a netlist whose top is
+       ``havel_trk32`` cannot elaborate ``havel_trk``.
+     - serious
+     - each product has its own design description, whose defines set the
+       top's name and the TAPS default; the bench instantiates the top
+       through a define; the twelve run names stay, so the power workload
+       finds its run
+     - run r29: the bench at both tap counts
+   * - D2
+     - With the correlator in one band writing the other band's four macros
+       (256 bits) and the read select in the other band reading the first
+       band's four (256 bits), 512 bits cross the spine, twice the 24-tap
+       block's, whose zero overflow had a margin of 1 to 2 tracks (r18).
+       The short way is the cell-free west corridor, which overflowed by
+       2,962 tracks with this placement in r02.
+     - serious
+     - tap groups placed by band beside their macros' wrappers, so that only
+       the chip bus and the weights cross for the writes; read and tap
+       selects split by band where the placement shows the crossing as the
+       cause; zero overflow at the first 32-tap global route before the
+       outline is frozen
+     - run r31: first placement and congestion at 32 taps
+   * - D3
+     - Making every RTL change for both products re-spins the released
+       24-tap block for a derivative-only change, such as a pipeline stage.
+       Its final DEF then leaves release 1.5's, and the derivative waits on
+       closing a 24-tap layout again, with 1 to 2 tracks of overflow margin
+       and 0.95 mW below its power goal, for a change it does not need.
+     - serious
+     - derivative-only changes selected by TAPS; the 24-tap synthesis
+       proved equal to release 1.5's; make holds the 24-tap final DEF to
+       release 1.5's checksum; a change that both need is made for both and
+       both are signed off again
+     - the make target that holds the DEF to its checksum; run r27
+   * - D4
+     - The power-source stage rewrites the feed points of
+       ``signoff/havel_trk.toml`` from whichever layout ran, so a 32-tap
+       build leaves feed points outside the 24-tap die. Liberty is written
+       with the cell name ``havel_trk``, and the views check rejects any
+       other name.
+     - minor
+     - every output written per design (feed points and sign-off
+       configuration, cell names of the views and their check, outline,
+       spare plan, build folder) keyed by the make variable that chooses
+       the design
+     - run r33: the derivative's views and sign-off
+   * - D5
+     - The plan had the tracker read the prompt, early and late taps from
+       the snapshot macros. It reads them from the correlator's hold
+       register through one select over all taps (1,024 bits at 32 taps),
+       so a floorplan after the plan would place the tracker away from the
+       hold register, and a specification after it would add macro reads to
+       the 48-cycle update budget, where they meet the snapshot writes on
+       the single port.
+     - minor
+     - plan corrected: the tracker reads the hold register and sits with
+       it, and its select is split by band with the others (D2)
+     - run r31: first placement at 32 taps
