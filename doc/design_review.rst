@@ -627,7 +627,8 @@ findings are D1 to D5.
        proved equal to release 1.5's; make holds the 24-tap final DEF to
        release 1.5's checksum; a change that both need is made for both and
        both are signed off again
-     - the make target that holds the DEF to its checksum; run r27
+     - ``make frozen-1-5``, which ``make signoff`` runs on the 24-tap
+       block; run r27
    * - D4
      - The power-source stage rewrites the feed points of
        ``signoff/havel_trk.toml`` from whichever layout ran, so a 32-tap
