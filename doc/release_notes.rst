@@ -4,8 +4,8 @@ Release notes
 Releases of Havel-TRK are listed newest first. A release run clones the
 release commit into an empty folder and runs ``make signoff`` there, and a
 release holds only when that run ends in SIGNOFF PASS for every name it
-signs off. Figures in parentheses are still to be filled in from the run
-named there.
+signs off. A cell or figure that gives only a run in parentheses, such as
+(r27), is still to be filled in from that run.
 
 .. list-table::
    :header-rows: 1
