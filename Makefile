@@ -42,11 +42,15 @@ STAMP = python3 scripts/stamp.py
 
 include tools/tools.mk
 
-.PHONY: all ci lint units bench synth place equivalence early check signoff signoff-record FORCE
+.PHONY: all ci ci-derivative lint units bench synth place equivalence early check signoff signoff-record FORCE
 
 all: ci
 
-ci: lint units bench synth xprop place scan equivalence early check spare-check spare-probe
+ci: lint units bench synth xprop place scan equivalence early check spare-check spare-probe ci-derivative
+
+# The 32-tap product's bench, synthesis and placement with their checks
+ci-derivative:
+	$(MAKE) --no-print-directory DESIGN=havel_trk32 bench synth place equivalence early check
 
 # LINT
 # Kit models are copied with a final newline, without which the waivers of
