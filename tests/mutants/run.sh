@@ -44,9 +44,9 @@ tracker_miter() {
     return 1
   fi
   cat > "$folder/miter.ys" <<EOF
-read_slang -G TAPS=$taps --top trk_tracker --top trk_tracker_mutant $rtl/havel_trk_pkg.sv $rtl/trk_clock_gate.sv $cell $rtl/trk_cordic.sv $rtl/trk_tracker.sv $folder/trk_tracker_mutant.sv
+read_slang -G TAPS=$taps -y $rtl --top trk_tracker --top trk_tracker_mutant $rtl/havel_trk_pkg.sv $rtl/trk_clock_gate.sv $cell $rtl/trk_cordic.sv $rtl/trk_tracker.sv $folder/trk_tracker_mutant.sv
 read_verilog -formal -sv $here/tracker_miter.sv
-hierarchy -top tracker_miter
+hierarchy -top tracker_miter -chparam TAPS $taps
 proc
 memory
 opt_clean
@@ -63,7 +63,11 @@ setundef -init -zero
 opt_clean
 write_aiger -zinit $folder/miter.aig
 EOF
-  yosys -q -l "$folder/miter.log" "$folder/miter.ys" > /dev/null 2>&1
+  if ! yosys -q -l "$folder/miter.log" "$folder/miter.ys" > /dev/null 2>&1; then
+    echo "$name: FAIL, the miter was not built, see $folder/miter.log"
+    failed=$((failed + 1))
+    return 1
+  fi
 }
 
 if tracker_miter mutant_107 "1'b1"; then
@@ -96,8 +100,8 @@ multiclock on
 abc pdr
 
 [script]
-mutant: read_slang -G TAPS=$taps --top trk_correlator trk_clock_gate.sv sg13g2_slgcp_1.v trk_correlator.sv owed_check.sv
-not_cleared: read_slang -DNOT_CLEARED -G TAPS=$taps --top trk_correlator trk_clock_gate.sv sg13g2_slgcp_1.v trk_correlator.sv owed_check.sv
+mutant: read_slang -G TAPS=$taps -y $rtl --top trk_correlator trk_clock_gate.sv sg13g2_slgcp_1.v trk_correlator.sv owed_check.sv
+not_cleared: read_slang -DNOT_CLEARED -G TAPS=$taps -y $rtl --top trk_correlator trk_clock_gate.sv sg13g2_slgcp_1.v trk_correlator.sv owed_check.sv
 chformal -remove trk_correlator/no_buffer_overflow
 prep -top trk_correlator
 
@@ -132,8 +136,8 @@ abc pdr
 
 [script]
 read_verilog -formal sram_512x64_free.v
-mutant: read_slang -G TAPS=$taps --top trk_snap_mem trk_clock_gate.sv sg13g2_slgcp_1.v trk_sram_512x64.sv trk_snap_mem.sv select_check.sv
-early: read_slang -DEARLY_SELECT -G TAPS=$taps --top trk_snap_mem trk_clock_gate.sv sg13g2_slgcp_1.v trk_sram_512x64.sv trk_snap_mem.sv select_check.sv
+mutant: read_slang -G TAPS=$taps -y $rtl --top trk_snap_mem trk_clock_gate.sv sg13g2_slgcp_1.v trk_sram_512x64.sv trk_snap_mem.sv select_check.sv
+early: read_slang -DEARLY_SELECT -G TAPS=$taps -y $rtl --top trk_snap_mem trk_clock_gate.sv sg13g2_slgcp_1.v trk_sram_512x64.sv trk_snap_mem.sv select_check.sv
 chformal -remove trk_snap_mem/no_read_during_write
 prep -top trk_snap_mem
 

@@ -1,19 +1,21 @@
 // The tracker as written against its mutant, with the same inputs and one clock.
-module tracker_miter (
-  input  logic         rst_n,
-  input  logic         snap_valid,
-  input  logic [767:0] snap_taps,
-  input  logic [7:0]   snap_index,
-  input  logic         snap_last,
-  input  logic [4:0]   prompt,
-  input  logic [3:0]   k_theta,
-  input  logic [3:0]   k_freq,
-  input  logic [3:0]   k_time,
-  input  logic [23:0]  ppm_init,
-  input  logic [15:0]  lock_min,
-  input  logic         sts_accept,
-  input  logic         lane_event,
-  output logic         differ
+module tracker_miter #(
+  parameter int TAPS = 24
+) (
+  input  logic               rst_n,
+  input  logic               snap_valid,
+  input  logic [TAPS*32-1:0] snap_taps,
+  input  logic [7:0]         snap_index,
+  input  logic               snap_last,
+  input  logic [4:0]         prompt,
+  input  logic [3:0]         k_theta,
+  input  logic [3:0]         k_freq,
+  input  logic [3:0]         k_time,
+  input  logic [23:0]        ppm_init,
+  input  logic [15:0]        lock_min,
+  input  logic               sts_accept,
+  input  logic               lane_event,
+  output logic               differ
 );
 
   // The clock toggles at every step of the proof, so a clock edge is never

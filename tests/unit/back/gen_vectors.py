@@ -8,8 +8,6 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 import havel_model as hm  # noqa: E402
 
-TAPS = 32
-
 
 def random_component(rng):
     kind = rng.random()
@@ -41,11 +39,11 @@ def write_cordic(path, count, rng):
 
 
 # TRACKER SEQUENCE
-def tracker_taps(rng, prompt):
-    taps = [random_tap(rng) for _ in range(TAPS)]
-    if rng.random() < 0.15 and 1 <= prompt <= TAPS - 2:
+def tracker_taps(rng, prompt, tap_count):
+    taps = [random_tap(rng) for _ in range(tap_count)]
+    if rng.random() < 0.15 and 1 <= prompt <= tap_count - 2:
         taps[prompt + 1] = taps[prompt - 1]
-    if rng.random() < 0.1 and 1 <= prompt <= TAPS - 2:
+    if rng.random() < 0.1 and 1 <= prompt <= tap_count - 2:
         i, q = taps[prompt - 1]
         taps[prompt + 1] = (-q, i)
     return taps
@@ -63,7 +61,7 @@ def snapshot_record(state, gap, index, prompt, gain, lock_min, taps, lane_at=-1,
     after the update cycle, and the next record is always an accept record.
     """
     ppm, count = state
-    cfg = hm.decode_config({"PROMPT": prompt, "LOOP_GAIN": gain, "LOCK_MIN": lock_min}, TAPS)
+    cfg = hm.decode_config({"PROMPT": prompt, "LOOP_GAIN": gain, "LOCK_MIN": lock_min}, len(taps))
     if 0 <= lane_at < UPDATE_STEP:
         count = 0
     ppm_next, dtheta, phi, count_next = hm.tracker_update(taps, ppm, count, cfg)
@@ -82,7 +80,7 @@ def snapshot_record(state, gap, index, prompt, gain, lock_min, taps, lane_at=-1,
     return record, (ppm_next, count_next), lost
 
 
-def write_tracker(path, sts_count, rng, lock_rng):
+def write_tracker(path, sts_count, rng, lock_rng, tap_count):
     records = []
     state = (0, 0)
     for _ in range(sts_count):
@@ -95,12 +93,12 @@ def write_tracker(path, sts_count, rng, lock_rng):
             lock_min = rng.choice([0, 256, rng.randint(0, 0xFFFF)])
             index = rng.randint(0, 255)
             lane_at = rng.choice([-1] * 12 + [rng.randint(1, 32), 27, 28])
-            cfg = hm.decode_config({"PROMPT": prompt, "LOOP_GAIN": gain, "LOCK_MIN": lock_min}, TAPS)
-            taps = tracker_taps(rng, cfg["prompt"])
+            cfg = hm.decode_config({"PROMPT": prompt, "LOOP_GAIN": gain, "LOCK_MIN": lock_min}, tap_count)
+            taps = tracker_taps(rng, cfg["prompt"], tap_count)
             gap = max(rng.randint(29, 60), lane_at + 1)
             record, state, _ = snapshot_record(state, gap, index, prompt, gain, lock_min, taps, lane_at)
             records.append(record)
-    records += lock_records(lock_rng)
+    records += lock_records(lock_rng, tap_count)
     with open(path, "w") as out:
         out.write(f"{len(records)}\n")
         out.write("\n".join(records) + "\n")
@@ -129,10 +127,10 @@ LOCK_SEQUENCES = [
 ]
 
 
-def lock_snapshot(rng, kind):
+def lock_snapshot(rng, kind, tap_count):
     """Prompt, LOCK_MIN and taps whose lock test gives the outcome of kind."""
     while True:
-        prompt = rng.randint(1, TAPS - 2)
+        prompt = rng.randint(1, tap_count - 2)
         if kind == "phase":
             angle = rng.choice([-1, 1]) * rng.uniform(30, 180)
         else:
@@ -145,12 +143,12 @@ def lock_snapshot(rng, kind):
         else:
             lock_min = rng.choice([0, rng.randint(0, magnitude)])
         if hm.lock_test(hm.cordic_phase(*tap), magnitude, lock_min) == (kind == "hit"):
-            taps = tracker_taps(rng, prompt)
+            taps = tracker_taps(rng, prompt, tap_count)
             taps[prompt] = tap
             return prompt, lock_min, taps
 
 
-def lock_records(rng):
+def lock_records(rng, tap_count):
     records = []
     losses = 0
     for sequence in LOCK_SEQUENCES:
@@ -164,7 +162,7 @@ def lock_records(rng):
             kind, lane_at, accept_at = (step, -1, -1) if isinstance(step, str) else step
             if accept_at >= 0 and n + 1 < len(steps) and steps[n + 1] != "A":
                 raise ValueError("an accept inside a record must be followed by an accept record")
-            prompt, lock_min, taps = lock_snapshot(rng, kind)
+            prompt, lock_min, taps = lock_snapshot(rng, kind, tap_count)
             gain = (rng.randint(0, 15) << 8) | (rng.randint(0, 15) << 4) | rng.randint(0, 15)
             gap = rng.randint(29, 40)
             record, state, lost = snapshot_record(state, gap, rng.randint(0, 255), prompt, gain, lock_min, taps,
@@ -177,18 +175,18 @@ def lock_records(rng):
 
 
 # COMBINER SETS
-def write_combiner(path, rng, sets):
+def write_combiner(path, rng, sets, tap_count):
     with open(path, "w") as out:
         out.write(f"{len(sets)}\n")
         for count, stall in sets:
-            snapshots = [[random_tap(rng) for _ in range(TAPS)] for _ in range(count)]
+            snapshots = [[random_tap(rng) for _ in range(tap_count)] for _ in range(count)]
             phases = [rng.randint(-32768, 32767) for _ in range(count)]
             words = hm.combine(snapshots, phases)
             out.write(f"{count} {stall}\n")
             for s in range(count):
                 memory = hm.snapshot_memory_words(snapshots[s])
                 out.write(f"{phases[s] & 0xFFFF:04x}")
-                for macro in range(TAPS // 4):
+                for macro in range(tap_count // 4):
                     low, high = memory[macro]
                     out.write(f" {low:016x} {high:016x}")
                 out.write("\n")
@@ -199,12 +197,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--taps", type=int, choices=[24, 28, 32], default=32)
     args = parser.parse_args()
     rng = random.Random(args.seed)
     write_cordic(os.path.join(args.folder, "cordic.txt"), 100000, rng)
-    write_tracker(os.path.join(args.folder, "tracker.txt"), 60, rng, random.Random(args.seed + 1000))
+    write_tracker(os.path.join(args.folder, "tracker.txt"), 60, rng, random.Random(args.seed + 1000), args.taps)
     write_combiner(os.path.join(args.folder, "combiner.txt"), rng,
-                   [(1, 0), (2, 1), (3, 2), (5, 0), (7, 0), (256, 0), (256, 2), (37, 1), (1, 2), (130, 0), (6, 1), (37, 3), (256, 3)])
+                   [(1, 0), (2, 1), (3, 2), (5, 0), (7, 0), (256, 0), (256, 2), (37, 1), (1, 2), (130, 0), (6, 1), (37, 3), (256, 3)],
+                   args.taps)
 
 
 if __name__ == "__main__":

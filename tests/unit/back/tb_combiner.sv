@@ -1,7 +1,8 @@
 // Unit bench of the combiner against the model's CIR, with behavioural memories.
-module tb_combiner;
+module tb_combiner #(
+  parameter int TAPS = 32
+);
 
-  localparam int TAPS   = 32;
   localparam int MACROS = TAPS / 4;
   localparam int PAIRS  = TAPS / 2;
   localparam int PIPELINE_ALLOWANCE = 8;  // last read to last word, with cir_ready high
@@ -221,7 +222,7 @@ module tb_combiner;
     end
     $fclose(file);
 
-    $display("combiner: %0d words checked, %0d mismatches", checked, errors);
+    $display("combiner at %0d taps: %0d words checked, %0d mismatches", TAPS, checked, errors);
     if (checked == 0)
       $fatal(1, "no word was checked");
     if (errors != 0)

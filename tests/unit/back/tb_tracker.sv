@@ -1,7 +1,8 @@
 // Unit bench of the tracker against the model's loop updates.
-module tb_tracker;
+module tb_tracker #(
+  parameter int TAPS = 32
+);
 
-  localparam int TAPS = 32;
   localparam int STEP_THETA  = 27;
   localparam int STEP_UPDATE = 28;
 
@@ -237,7 +238,8 @@ module tb_tracker;
     end
     $fclose(file);
 
-    $display("tracker: %0d updates checked, %0d lock losses, %0d mismatches", updates, losses, errors);
+    $display("tracker at %0d taps: %0d updates checked, %0d lock losses, %0d mismatches", TAPS, updates, losses,
+             errors);
     if (updates == 0)
       $fatal(1, "no update was checked");
     if (losses == 0)

@@ -1,3 +1,4 @@
+import argparse
 import random
 import sys
 from pathlib import Path
@@ -8,7 +9,6 @@ sys.path.insert(0, str(ROOT / "model"))
 import havel_model as hm  # noqa: E402
 
 
-TAPS = 32
 LAT_SNAP = 8
 
 # spacing code, NSEG, NSB, GAP, missing byte, cycles from its due cycle to its arrival, seed
@@ -20,20 +20,20 @@ CASES = {
 }
 
 
-def config(case):
+def config(case, taps):
     code, nseg, nsb, gap = CASES[case][:4]
     sts_cfg = (nseg - 1) | ((nsb - 1) << 2) | (gap << 8) | (code << 12)
-    return hm.decode_config({"STS_CFG": sts_cfg}, taps=TAPS)
+    return hm.decode_config({"STS_CFG": sts_cfg}, taps=taps)
 
 
 def last_correlated_cycle(cfg):
     return hm.snapshot_cycle(cfg, hm.snapshot_count(cfg) - 1)
 
 
-def stimulus(case):
+def stimulus(case, taps):
     """Chips of every STS cycle and the polarity bytes, as the testbench takes them."""
     missing, seed = CASES[case][4], CASES[case][6]
-    cfg = config(case)
+    cfg = config(case, taps)
     rng = random.Random(seed)
     cycles = last_correlated_cycle(cfg) + 1 + 8
     chips = [[(rng.randint(-256, 255), rng.randint(-256, 255)) for _ in range(4)] for _ in range(cycles)]
@@ -59,8 +59,8 @@ def pack(values):
     return word
 
 
-def write(case, path):
-    cfg, chips, pol, missing = stimulus(case)
+def write(case, path, taps):
+    cfg, chips, pol, missing = stimulus(case, taps)
     code = CASES[case][0]
     release = hm.byte_due_cycle(cfg, missing) + CASES[case][5]
     with open(path, "w") as out:
@@ -74,9 +74,9 @@ def write(case, path):
             out.write(f"{en} {first} {last} {s:02x} {snap_last} {word_i:09x} {word_q:09x}\n")
 
 
-def expected(case):
+def expected(case, taps):
     """Snapshots of the model, with the missing byte's pulses at 0."""
-    cfg, chips, pol, missing = stimulus(case)
+    cfg, chips, pol, missing = stimulus(case, taps)
     pol_bytes = list(pol)
     pol_bytes[missing] = None
     weights = hm.pulse_weights(cfg, pol_bytes)
@@ -87,7 +87,7 @@ def expected(case):
         chip_i = [chips[c][j][0] for c in span for j in range(4)]
         chip_q = [chips[c][j][1] for c in span for j in range(4)]
         for b in range(cfg["nsb"]):
-            snapshots.append(hm.correlate_subblock(chip_i, chip_q, weights[g], b, taps=TAPS))
+            snapshots.append(hm.correlate_subblock(chip_i, chip_q, weights[g], b, taps=taps))
     return cfg, snapshots, missing
 
 
@@ -95,8 +95,8 @@ def signed16(value):
     return hm.wrap(value, 16)
 
 
-def check(case, path):
-    cfg, snapshots, missing = expected(case)
+def check(case, path, taps):
+    cfg, snapshots, missing = expected(case, taps)
     count = len(snapshots)
     errors = []
     seen_snaps = []
@@ -161,17 +161,22 @@ def check(case, path):
         errors.append(f"sts_ready high after the last correlated cycle, in cycles {ready_late[:4]}")
 
     for error in errors[:20]:
-        print(f"FAIL {case}: {error}")
+        print(f"FAIL {case} at {taps} taps: {error}")
     if errors:
-        print(f"FAIL {case}: {len(errors)} mismatches")
+        print(f"FAIL {case} at {taps} taps: {len(errors)} mismatches")
         return 1
-    print(f"PASS {case}: {count} snapshots of {TAPS} taps, {2 * count} memory writes, one missing byte")
+    print(f"PASS {case}: {count} snapshots of {taps} taps, {2 * count} memory writes, one missing byte")
     return 0
 
 
 if __name__ == "__main__":
-    action, case, path = sys.argv[1:4]
-    if action == "write":
-        write(case, path)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=["write", "check"])
+    parser.add_argument("case", choices=list(CASES))
+    parser.add_argument("path")
+    parser.add_argument("--taps", type=int, choices=[24, 28, 32], default=32)
+    args = parser.parse_args()
+    if args.action == "write":
+        write(args.case, args.path, args.taps)
         sys.exit(0)
-    sys.exit(check(case, path))
+    sys.exit(check(args.case, args.path, args.taps))

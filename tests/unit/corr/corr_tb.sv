@@ -1,7 +1,8 @@
 // Testbench of the correlator against the model's sub-block sums.
-module corr_tb;
+module corr_tb #(
+  parameter int TAPS = 32
+);
 
-  localparam int TAPS   = 32;
   localparam int GROUPS = TAPS / 4;
   localparam int ACCEPT = 10;               // cycle of sts_accept
   localparam int STS0   = ACCEPT - 1 + 32;  // core cycle of STS cycle 0

@@ -1,7 +1,8 @@
 // Testbench of the snapshot and phase memories and the SRAM wrapper.
-module mem_tb;
+module mem_tb #(
+  parameter int TAPS = 32
+);
 
-  localparam int TAPS   = 32;
   localparam int MACROS = TAPS / 4;
 
   logic clk = 1'b0;
@@ -261,9 +262,9 @@ module mem_tb;
     end
 
     if (errors == 0) begin
-      $display("PASS memories");
+      $display("PASS memories at %0d taps", TAPS);
     end else begin
-      $display("FAIL memories: %0d errors", errors);
+      $display("FAIL memories at %0d taps: %0d errors", TAPS, errors);
     end
     $finish;
   end

@@ -1,5 +1,7 @@
 // Unit bench of the register block: register map, handshake and resets of each side.
-module regs_tb;
+module regs_tb #(
+  parameter int TAPS = 32
+);
   import havel_trk_pkg::*;
 
   // CLOCKS
@@ -68,7 +70,7 @@ module regs_tb;
   logic [4:0]  level_i = 5'd6;
   logic [4:0]  level_q = 5'd7;
 
-  trk_regs #(.TAPS(32)) dut (
+  trk_regs #(.TAPS(TAPS)) dut (
     .scan_en (1'b0),
     .*
   );
@@ -186,7 +188,7 @@ module regs_tb;
 
   // REGISTER MAP
   logic [31:0] reset_values [16] = '{
-    32'h4854_5220, 32'h0, 32'h0, 32'h31FF, 32'd13, 32'hF71, 32'h0, 32'd8,
+    {24'h48_5452, 8'(TAPS)}, 32'h0, 32'h0, 32'h31FF, 32'd13, 32'hF71, 32'h0, 32'd8,
     32'h0, 32'd256, 32'h0, 32'hC0DE, 32'h123456, 32'hABCDEF, 32'hFEDCBA, 32'h0706
   };
   logic [31:0] write_masks [16] = '{
@@ -530,7 +532,7 @@ module regs_tb;
     if (done) fail("acknowledge while the core is in reset");
     rst_core_pin_n = 1'b1;
     #500;
-    expect_reg(ADDR_ID, 32'h4854_5220);
+    expect_reg(ADDR_ID, {24'h48_5452, 8'(TAPS)});
     arms_before = arm_count;
     write_reg(ADDR_CTRL, 32'h1);
     if (arm_count != arms_before + 1) fail("ARM after both resets");

@@ -42,9 +42,11 @@ run_bench lane lane_tb \
 run_bench sequencer sequencer_tb \
   "$rtl/havel_trk_pkg.sv" "$rtl/trk_sequencer.sv" "$here/sequencer_tb.sv"
 
-run_bench regs regs_tb \
-  "$rtl/havel_trk_pkg.sv" "$rtl/trk_sync.sv" "$rtl/trk_reset_sync.sv" "$rtl/trk_clock_gate.sv" \
-  "$cells/sg13g2_slgcp_1.v" "$rtl/trk_regs.sv" "$here/regs_tb.sv"
+for taps in 24 32; do
+  run_bench "regs_$taps" regs_tb -GTAPS="$taps" \
+    "$rtl/havel_trk_pkg.sv" "$rtl/trk_sync.sv" "$rtl/trk_reset_sync.sv" "$rtl/trk_clock_gate.sv" \
+    "$cells/sg13g2_slgcp_1.v" "$rtl/trk_regs.sv" "$here/regs_tb.sv"
+done
 
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 top_files=()
@@ -52,15 +54,26 @@ while read -r file; do
   top_files+=("$root/$file")
 done < "$root/rtl/files.f"
 
-defines=()
-while read -r define; do
-  defines+=("-D$define")
-done < <(python3 "$root/scripts/design_defines.py" "${DESIGN_JSON:-$root/design.json}")
-
-run_bench smoke smoke_tb -DFUNCTIONAL "${defines[@]}" \
-  "${top_files[@]}" "$cells/sg13g2_slgcp_1.v" \
-  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$here/smoke_tb.sv"
+# The smoke bench runs on each product, or on DESIGN_JSON's alone
+if [ -n "${DESIGN_JSON:-}" ]; then
+  designs=("$DESIGN_JSON")
+else
+  designs=("$root/design.json" "$root/design_havel_trk32.json")
+fi
+for design in "${designs[@]}"; do
+  defines=()
+  top=unknown
+  while read -r define; do
+    defines+=("-D$define")
+    case $define in
+      HAVEL_TRK_TOP=*) top=${define#HAVEL_TRK_TOP=} ;;
+    esac
+  done < <(python3 "$root/scripts/design_defines.py" "$design")
+  run_bench "smoke_$top" smoke_tb -DFUNCTIONAL "${defines[@]}" \
+    "${top_files[@]}" "$cells/sg13g2_slgcp_1.v" \
+    "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$here/smoke_tb.sv"
+done
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

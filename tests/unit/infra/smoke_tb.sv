@@ -154,7 +154,7 @@ module smoke_tb;
     rst_host_n = 1'b1;
 
     // A first access right after the host reset ends
-    expect_reg(8'h00, 32'h4854_5218);
+    expect_reg(8'h00, {24'h48_5452, 8'(`HAVEL_TRK_TAPS)});
     expect_reg(8'h03, 32'h0000_31FF);
     expect_reg(8'h05, 32'h0000_0F71);
 
