@@ -15,3 +15,6 @@ lint_off -rule SYNCASYNCNET -file "*rtl/trk_lane.sv" -match "*rst_lane_sync_n*"
 
 // Assertions sample the core reset at the clock to stay quiet while it is low
 lint_off -rule SYNCASYNCNET -file "*rtl/havel_trk.sv" -match "*rst_core_sync_n*"
+
+// One top file serves both products, whose module names come from the design description
+lint_off -rule DECLFILENAME -file "*rtl/havel_trk.sv" -match "*'havel_trk32'*"
