@@ -11,7 +11,9 @@ foreach {layers adjustment} $route_adjustments {
 }
 
 # REGIONS OF THE FLOORPLAN
-# Read back from the placed snapshot macros, as the pin stage does.
+# Read back from the placed snapshot macros, as the pin stage does. A north
+# row's macros belong to no region of their own, and the band below them is
+# the upper band.
 set spine_bottom $die_height
 set spine_top 0.0
 set spine_west $die_width
@@ -23,6 +25,8 @@ foreach inst [macro_instances $snap_macro] {
     {ord::dbu_to_microns $value}] x0 y0 x1 y1
   if {$y0 <= $core_margin_y + 0.001} {
     set south_row_top [expr {max($south_row_top, $y1)}]
+  } elseif {$y1 >= $die_height - $core_margin_y - $row_height} {
+    continue
   } else {
     set spine_bottom [expr {min($spine_bottom, $y0)}]
     set spine_top [expr {max($spine_top, $y1)}]
@@ -91,9 +95,15 @@ if {[file exists $congestion_file]} {
 }
 set entries [regexp -all -inline {congestion:(\d+)\s+bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text]
 set listed [regexp -all {violation type:} $text]
-if {[llength $entries] / 6 != $listed || ($listed > 0) != ($overflow_tracks > 0)} {
+if {[llength $entries] / 6 != $listed || ($listed == 0 && $overflow_tracks > 0)} {
   error "read [expr {[llength $entries] / 6}] of $listed entries of $congestion_file for $overflow_tracks tracks over capacity"
 }
+
+# The report can list a gcell over capacity in the two-dimensional plan that
+# the layers then carry, with a summary of zero. Such entries are counted by
+# region like any other, and the summary's total is written beside them.
+set summary_line [format "router summary: %d tracks over capacity on the layers, %d gcells listed in the report" \
+  $overflow_tracks $listed]
 set regions {"west corridor" "spine and halos" "east corridor" "upper band" "lower band" "south row" keep-out}
 foreach region $regions {
   set overflow($region) 0
@@ -105,6 +115,7 @@ foreach {match tracks x0 y0 x1 y1} $entries {
   incr edges($region)
 }
 set report [open $results/reports/2_congestion_regions.rpt w]
+puts $report $summary_line
 foreach region $regions {
   puts $report [format "%-18s %7d tracks over %6d edges" $region $overflow($region) $edges($region)]
 }
