@@ -3,8 +3,8 @@ r30: first synthesis and outline of havel_trk32
 
 The derivative was synthesized from the folded RTL with the product's
 defines (top ``havel_trk32``, TAPS = 32) by the release's synthesis script,
-first on ``19cd03e`` and again on ``6c9790c``/``b632f53`` after the tap and
-read selects were split by band (r31). The count by unit comes from
+first on ``19cd03e`` and again on ``46708c3`` after the tap and read
+selects were split by group and band (r31). The count by unit comes from
 ``scripts/synth_report.py`` (cells without macros, buffers counted in their
 unit).
 
