@@ -48,9 +48,11 @@ all: ci
 
 ci: lint units bench synth xprop place scan equivalence early check spare-check spare-probe ci-derivative
 
-# The 32-tap product's bench, synthesis and placement with their checks
+# The 32-tap product's lint, bench, synthesis and placement with their checks.
+# Its mutants run with make DESIGN=havel_trk32 bench and in its sign-off, and
+# stay out of CI for time.
 ci-derivative:
-	$(MAKE) --no-print-directory DESIGN=havel_trk32 bench synth place equivalence early check
+	$(MAKE) --no-print-directory DESIGN=havel_trk32 BENCH_CHECKS=lock,design,bench lint bench synth place equivalence early check
 
 # LINT
 # Kit models are copied with a final newline, without which the waivers of
@@ -68,8 +70,10 @@ units:
 	for script in tests/unit/*/run.sh; do DESIGN_JSON=$(abspath $(DESIGN_JSON)) bash $$script || exit 1; done
 
 # BENCH
+BENCH_CHECKS = lock,design,bench,mutants
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_WORK)/bench
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j 4 --out $(SIGNOFF_WORK)/bench
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/$(TOP).v
