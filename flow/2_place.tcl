@@ -7,6 +7,19 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 # The repair also builds the buffer tree of the scan enable.
 estimate_parasitics -placement
 report_slack 2_place_slack.rpt "stitched" -new
+# With eight macros the scan links of some spare flops run long, and repair
+# sized three of them up in the derivative's first pass. Spares keep their
+# plan's cells, so there repair buffers such a net instead. Release 1.5's
+# six-macro layout was placed without this hold and keeps its placement.
+set spare_flops {}
+if {[llength [macro_instances $snap_macro]] == 8} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend spare_flops $inst
+    }
+  }
+}
 repair_design
 report_slack 2_place_slack.rpt "design repaired"
 
@@ -15,6 +28,9 @@ report_slack 2_place_slack.rpt "design repaired"
 # rebuilt cones took equivalence from one minute to nine.
 repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap
 detailed_placement
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
+}
 
 # Spare islands keep these places through the tree and every later stage.
 foreach inst [[ord::get_db_block] getInsts] {
