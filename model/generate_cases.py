@@ -122,9 +122,10 @@ Add an entry to CASES. A case gives its sample-clock offset in ppm, the
 signal and noise amplitudes in ADC LSB, the Q word shift, a seed, and its
 STSs. Each STS gives its register writes, optionally withheld bytes, writes
 during the STS by snapshot ("changes"), a limit of P that some update must
-reach ("limit", "max" or "min"), and whether its CIR must match the channel
-at W_NOM. The generator checks the channel and the limit at W_NOM before it
-writes anything.
+reach ("limit", "max" or "min"), the main path's tap against the prompt tap
+("channel_shift", 0 if not given), and whether its CIR must match the
+channel at W_NOM. A register value may be a function of the tap count. The generator
+checks the channel and the limit at W_NOM before it writes anything.
 """
 
 import argparse
@@ -169,6 +170,10 @@ def ppm_init(ppm):
 
 def sts_cfg(nseg, nsb, gap, spacing):
     return (spacing << 12) | (gap << 8) | ((nsb - 1) << 2) | (nseg - 1)
+
+
+def prompt_below_top(distance):
+    return lambda taps: taps - 1 - distance
 
 
 # CASES
@@ -271,6 +276,23 @@ CASES = {
              "check": True},
         ],
     },
+    # Every prompt over the upper 16 taps of the window, one STS each. The phase
+    # and frequency gains are at their least and P starts 40 ppm off, so the
+    # prompt tap turns through every quadrant in four updates, and the timing
+    # term shows the early and late taps in trk_ppm. The last tap is only ever
+    # a late tap, which the pulse's tail keeps above the early one, so a last
+    # STS puts the main path on the early tap. Paths beyond the window are
+    # left out, so the channel is not checked.
+    "upper_taps": {
+        "ppm": 30, "q_shift": 0, "seed": 112,
+        "sts": [
+            {"registers": {"STS_CFG": sts_cfg(1, 4, 0, 3), "LOOP_GAIN": 0x08FF, "PPM_INIT": ppm_init(-10),
+                           "PROMPT": prompt_below_top(distance)}, "check": False}
+            for distance in range(16, 0, -1)
+        ] + [
+            {"registers": {}, "channel_shift": -1, "check": False},
+        ],
+    },
 }
 
 
@@ -290,13 +312,15 @@ def plan_case(case, taps):
     pol_first = 0
     for entry in case["sts"]:
         registers = dict(registers)
-        registers.update(entry["registers"])
+        registers.update({name: value(taps) if callable(value) else value
+                          for name, value in entry["registers"].items()})
         cfg = hm.decode_config(registers, taps)
         count = hm.polarity_bytes(cfg)
         pol_bytes = [int(b) for b in generator.integers(0, 256, count)]
         prompt = cfg["prompt"]
         phases = generator.random(len(PATH_OFFSETS))
-        channel = stimulus.Channel([prompt + d for d in PATH_OFFSETS], PATH_AMPLITUDES, phases.tolist())
+        main = prompt + entry.get("channel_shift", 0)
+        channel = stimulus.Channel([main + d for d in PATH_OFFSETS], PATH_AMPLITUDES, phases.tolist())
         plans.append({
             "registers": registers,
             "cfg": cfg,
