@@ -1203,7 +1203,9 @@ The first synthesis at 32 taps (run r30) counts 42,630 cells, 6,686 of them
 registers. That count includes the 1,903 buffers and the nine macros, which
 the project's unit report leaves out, so the report gives 40,718 cells.
 Release 1.5's synthesis at 24 taps counts 39,791 cells, 5,886 of them
-registers (r27), so the eight more taps cost 2,839 cells and 800 registers.
+registers (r26), so the eight more taps cost 2,839 cells and 800 registers.
+The selects split by group and band (see `Floorplan at 32 taps`_) add 500
+cells, for 41,218 without buffers and 43,079 by synthesis's count (r30).
 Both stay far below the ceiling of 64,000 cells.
 
 .. list-table:: Cells without buffers at 32 taps, by unit (run r30)
@@ -1255,15 +1257,15 @@ of the die height in the north-east corner, and core margins of 20.16 um
 
    * - Step
      - Value
-   * - standard cells at synthesis (r30)
-     - 674,632.4 um2
+   * - standard cells at synthesis, with the split selects (r30)
+     - 677,004.9 um2
    * - eight 512x64 (784.48 x 191.34 um) and one 256x16 (236.8 x 118.78 um)
      - 1,200,819.2 + 28,127.1 = 1,228,946.3 um2
-   * - free core area needed, 1,903,578.7 um2 / 0.53
-     - 3,591,658 um2
+   * - free core area needed, 1,905,951.2 um2 / 0.53
+     - 3,596,134 um2
    * - die height that gives it
-     - 1813.92 um
-   * - core height, 467.87 rows rounded to 468 rows of 3.78 um
+     - 1815.03 um
+   * - core height, 468.17 rows rounded to 468 rows of 3.78 um
      - 1769.04 um, die height 1814.40 um
    * - core width, 1.2 x 1814.40 - 40.32, exactly 4452 sites of 0.48 um
      - 2136.96 um, die width 2177.28 um
@@ -1272,16 +1274,22 @@ of the die height in the north-east corner, and core margins of 20.16 um
    * - free core area, 2136.96 x 1769.04 - 433.44 x 430.92
      - 3,593,590 um2
    * - starting utilization
-     - 52.97%
+     - 53.04%
    * - die area
      - 3,950,457 um2 (3.9505 mm2)
 
 The keep-out runs from (1723.68, 1360.80) um to the die corner. The first
-placement at 32 taps (run r02) had 2186.4 x 1822.0 um, from the larger
-standard-cell area of r01 (689,294 um2). The outline is frozen with the
-derivative's first full pass, once its first global route shows zero
-overflow, and its die area then becomes a goal in the derivative's limits.
-The 24-tap goal of 3,198,000 to 3,216,000 um2 does not apply to it.
+synthesis without the split selects (674,632 um2) gives the same die on the
+row and site grid. The first placement at 32 taps (run r02) had 2186.4 x
+1822.0 um, from the larger standard-cell area of r01 (689,294 um2).
+
+The outline is frozen with the derivative's first full pass (r31 to r33):
+die 2177.280 x 1814.400 um (3,950,457 um2), keep-out 453.600 um square in
+the north-east corner, 53.04% starting utilization from 677,005 um2 of
+synthesized cells and 1,228,946 um2 of macros. Its first global route has
+zero tracks over capacity (r31) and its first trees meet their targets
+(r32), so this die area can become a goal in the derivative's limits. The
+24-tap goal of 3,198,000 to 3,216,000 um2 does not apply to it.
 
 Floorplan at 32 taps
 ~~~~~~~~~~~~~~~~~~~~
@@ -1328,25 +1336,34 @@ leaves the slot for ``clk_core`` and ``rst_core_n``.
      - Extent (y, um)
      - Contents
    * - north row
-     - (r31)
+     - 1598.94 to 1790.28
      - two snapshot macros flush west, R0 with pins south; the clock slot
        east of them
    * - upper band
-     - (r31)
+     - 1098.54 to 1598.94
      - wrappers and tap groups of the four macros that face it
    * - spine
-     - (r31)
+     - 710.64 to 1098.54
      - four snapshot macros back to back, upper pair MX, lower pair R0
    * - lower band
-     - (r31)
+     - 214.02 to 710.64
      - wrappers and tap groups of the four macros that face it
    * - south row
-     - (r31)
+     - 22.68 to 214.02
      - two snapshot macros and the phase macro, MX with pins north; host and
        test pins east of them
 
-Where the register block, sequencer, tracker and combiner stand is read
-from the first placement (r31).
+The first placement (r31) puts the register block, the sequencer and the
+tracker's loop in the lower band's east end beside the rotator, the combiner
+in the lower band's west half, and the resampler and lanes in the east
+corridor. Each band's tap groups, their wrappers and the tracker's select
+among each group's four taps stand in strips of 75.6 um in front of their
+macros' pin edges, fenced for global placement only. The tracker's tap
+select and the snapshot read select are written in parts (a group's four
+taps, a band's four groups or macros, then one word), so one 32-bit word of
+the tap select and one 64-bit word of the read select cross the spine. The
+spine is crossed by 379 nets, against 538 with single selects and no fences
+and 771 in the first run.
 
 .. list-table:: First placement and global route at 32 taps
    :header-rows: 1
@@ -1356,13 +1373,13 @@ from the first placement (r31).
      - Run r31
    * - starting utilization at the floorplan
      - about 53%
-     - (r31)
+     - 53.04%
    * - global route overflow, whole die
      - 0 tracks
-     - (r31)
+     - 0 tracks (1,937 with single selects and no fences)
    * - worst setup after placement, functional, slow
      - above 0
-     - (r31)
+     - +0.615 ns
 
 Clocking at 32 taps
 ~~~~~~~~~~~~~~~~~~~
@@ -1384,23 +1401,23 @@ the east pins below the keep-out, with the budget of `Lane capture`_.
    * - Figure
      - Limit
      - 24 taps, release 1.3 layout (r19)
-     - 32 taps (r33)
+     - 32 taps, first pass (r32)
    * - core insertion, own report, slow and fast
      - 2.7 ns
      - 1.837 ns, 0.808 ns
-     - (r33)
+     - 2.018 ns, 0.895 ns
    * - core skew, own report, slow and fast
      - 0.6 ns
      - 0.208 ns, 0.087 ns
-     - (r33)
+     - 0.283 ns, 0.144 ns
    * - lane I insertion, spread, capture margin, slow
      - 2.7 ns, 0.5 ns, above 0
      - 1.197, 0.019, 0.780 ns
-     - (r33)
+     - 0.973, 0.005, 0.960 ns
    * - lane Q insertion, spread, capture margin, slow
      - 2.7 ns, 0.5 ns, above 0
      - 1.098, 0.007, 0.781 ns
-     - (r33)
+     - 0.857, 0.009, 1.012 ns
 
 Timing risks
 ~~~~~~~~~~~~
