@@ -25,7 +25,8 @@ xprop: $(SYNTH_DIR)/$(TOP).v place
 	  bash tests/xprop/run.sh netlist $(PLACED_NETLIST)
 
 # EQUIVALENT MUTANTS
-# Proofs that mutants 5, 105 and 107 cannot change the block, each also run on a
-# change that is not equivalent, where it must fail
+# Proofs that the equivalent mutants cannot change the block, each also run on
+# a change that is not equivalent, where it must fail. The draw's numbers are
+# 5, 105 and 107 at 24 taps and 106 and 108 at 32 (make DESIGN=havel_trk32).
 mutant-proofs:
 	WORK_DIR=$(abspath $(BUILD))/mutants DESIGN_JSON=$(abspath $(DESIGN_JSON)) bash tests/mutants/run.sh
