@@ -2,34 +2,131 @@ Verification notes
 ==================
 
 The top-level testbench drives the block at its ports only and checks it
-against the reference model's cases and the specification. Sign-off runs its
-twelve runs in Verilator, measures coverage over them and judges mutants of
-the RTL by them. On the RTL of release 1.3, which holds release 1.2's
-function, sign-off's bench, coverage and mutant checks give these results
-(run r19).
+against the reference model's cases and the specification. One RTL gives two
+products, havel_trk with 24 taps (release 1.5) and the derivative havel_trk32
+with 32 taps, and the same bench serves both. Sign-off runs its twelve runs
+in Verilator, measures coverage over them and judges mutants of the RTL by
+them.
+
+Tap count
+---------
+
+The bench takes its own tap count from the define ``HAVEL_TRK_TAPS``, which
+each product's design description sets (``design.json`` at 24 taps,
+``design_havel_trk32.json`` at 32), and instantiates the top through
+``HAVEL_TRK_TOP``. ID must read ``{0x485452, TAPS}``, so a design whose ID
+gives another tap count fails every run.
+
+The 24-tap cases stay unchanged in ``tests/cases/<case>/``.
+``model/generate_cases.py`` writes the same cases at 32 taps beside them in
+``tests/cases/taps32/<case>/``, from which the bench reads at 32 taps. Both
+sets share their stimulus and loop updates and differ only in the tap count,
+the CIR and the combining time. The twelve run names stay, so the power
+workload of the limits finds its run in both products.
+
+Results
+-------
+
+Sign-off's design, bench, coverage and mutant checks on ``b871f9c`` give
+these results (run r29).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - havel_trk (24 taps)
+     - havel_trk32 (32 taps)
      - Bar
    * - bench
-     - 12 of 12 runs pass
-     - all
+     - 12 of 12 runs pass, 6.6 s of simulation
+     - 12 of 12 runs pass, 7.3 s of simulation
+     - all, under 40 s
    * - coverage, lines
-     - 99.5% (1,201 of 1,207)
+     - 99.51% (1,208 of 1,214)
+     - 99.50% (1,203 of 1,209)
      - 90%
    * - coverage, branches
-     - 99.1% (632 of 638)
+     - 99.06% (635 of 641)
+     - 99.06% (633 of 639)
      - 90%
    * - mutants over all modules
-     - 28 of 30 caught, 2 more proved equivalent by sign-off (release run
-       r13); 27 and 1 in the first run on this RTL
-     - 85%
+     - 27 of 30 caught, 1 more proved equivalent
+     - 28 of 30 caught, 2 more proved equivalent
+     - 26 of 30
    * - mutants in control logic
      - 18 of 20 caught
-     - 70%
+     - 17 of 20 caught
+     - 14 of 20
+
+.. list-table:: FIGURE lines of the workload run (r29)
+   :header-rows: 1
+
+   * - Figure
+     - 24 taps
+     - 32 taps
+     - Limit
+   * - samples_per_cycle
+     - 4.00020
+     - 4.00020
+     - at least 3.999
+   * - update_latency_cycles
+     - 38
+     - 38
+     - at most 48
+   * - cir_latency_cycles
+     - 3119
+     - 4143
+     - at most 4200
+
+At 24 taps the bench gives the same verdicts and FIGURE lines as release
+1.4's bench on the same RTL in all twelve runs (r29). The only difference is
+in ``regs``, which now adds the STSs of case ``upper_taps``.
+
+The first 24-tap mutant run, on ``7672ce9``, caught 0 of 30 mutants. The
+top's module name then came from a macro, and sign-off's mutant runs
+compiled the unmutated top file beside the mutated copy. Since ``b632f53``
+the top file writes the module name out for each product, chosen by the
+define ``HAVEL_TRK32``, and the 24-tap runs catch 27 of 30 and 18 of 20.
+
+Gate-level runs of the bench at 32 taps are part of the derivative's
+sign-off (run r33). No run was made at 28 taps.
+
+Unit benches
+~~~~~~~~~~~~
+
+The correlator, snapshot memory, tracker and combiner benches and the
+register block's ID check depend on TAPS, and their ``run.sh`` runs them at
+both counts. The smoke bench of the top runs on each product. The CORDIC,
+front-end, lane and sequencer benches do not depend on TAPS and run once.
+
+Case upper_taps
+---------------
+
+The ``regs`` run also runs case ``upper_taps``. It has one STS for every
+prompt over the upper 16 taps of the window (15 to 30 at 32 taps, 7 to 22
+at 24) and one more with the main path on the early tap of the last prompt.
+The phase and frequency gains are at their least, the timing term is on and
+P starts 40 ppm off. The prompt tap then turns through every quadrant in
+four updates, and each early and late tap shows in ``trk_ppm``. The run
+grows from 592 to 735 us of simulated time, within its 900 us watchdog.
+
+We added the case because a stuck select bit of tap 28 survived the first
+32-tap mutant run. Every case then used prompt 8 or 20, and the tracker read
+no tap above 21. On copies of the 32-tap RTL whose tap select holds one bit
+of one tap at 0, ``regs`` now fails for these bits (r29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - Select bits caught
+   * - 15 to 30
+     - 5, 12 to 15, 21 and 28 to 31
+   * - 31
+     - 11 to 15 and 27 to 31
+
+Bits 0 and 16 of a tap, and bits 0 to 10 and 16 to 26 of tap 31, are not
+all covered by the top-level bench.
 
 IGNORED at its limit
 --------------------
@@ -57,10 +154,8 @@ ignores one start a cycle. It then reads the register at each step below.
 
 Every read compares all 32 bits, so a count that spills into bit 16 fails
 too. The lane and host clocks stop during the two long holds, since nothing
-needs them. The run grows from 63 us to 592 us of simulated time. In two
-sign-off bench runs made one after the other on a loaded machine, the
-``regs`` run took 0.21 s and then 1.30 s in Verilator, and the twelve runs
-4.98 s and 5.14 s, of which the difference is mostly noise in the long runs.
+needs them. The two holds made the run grow from 63 us to 592 us of
+simulated time.
 
 Two broken copies of the register block show that the check fails when it
 should. A count that wraps past 65,535 reads 0x012B at "IGNORED held at its
@@ -69,42 +164,53 @@ limit", and a count that stops at 65,534 fails at "IGNORED at its limit".
 Surviving mutants
 -----------------
 
-Five mutants of the default draw survive the bench. Sign-off's own proof of
-a mutant runs on the whole design for a bounded time. It proved mutant 5
-equivalent on the RTL of release 1.0 and in runs r12 and r13, and left it
-undecided in the first run on the RTL of 1.1. It decides none of the
-others.
+Five mutants survive the bench at each count. The draws differ between the
+counts, so the same change may carry another number in each. Sign-off's own
+proof of a mutant runs on the whole design for a bounded time. In r29 it
+proved mutant 5 equivalent at 32 taps and left it undecided at 24.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
+   * - Mutant, 24 / 32 taps
      - Place
      - Change
      - Outcome
-   * - 5
+   * - 5 / none
      - ``trk_snap_mem.sv:48``
      - the read select ``macro_sel_data`` has no reset
-     - proved equivalent
-   * - 8
+     - proved equivalent, by ``tests/mutants/run.sh`` at 24 taps and by
+       sign-off at 32
+   * - 8 / 8
      - ``trk_sram_256x16.sv:53``
      - the write request stuck at 1 in the phase wrapper's launch gate
        enable, so the launch flops are clocked in every cycle
-     - power only, no port shows it
-   * - 22
+     - power only, caught by the memory unit bench
+   * - 22 / 28
      - ``trk_snap_mem.sv:30``
      - ``rd_macro == m`` stuck at 1 for macro 4, which is then read with
        every snapshot read
-     - power only, no port shows it
-   * - 105
+     - power only, caught by the memory unit bench
+   * - none / 105
+     - ``trk_sram_512x64.sv:53``
+     - the write request stuck at 1 in the launch gate enable of snapshot
+       macro 7
+     - power only, caught by the memory unit bench
+   * - 105 / 106
      - ``trk_correlator.sv:152``
      - ``bytes_owed`` has no reset
-     - proved equivalent
-   * - 107
-     - ``trk_tracker.sv:207``
+     - proved equivalent by ``tests/mutants/run.sh``
+   * - 107 / 108
+     - ``trk_tracker.sv:240``
      - ``step == STEP_SUM`` stuck at 1 over the clipping of ``P'``, so
        ``ppm_next`` takes the clipped sum in every active tracker step
-     - proved equivalent
+     - proved equivalent by ``tests/mutants/run.sh``
+
+``make mutant-proofs`` runs the proofs for havel_trk and ``make
+DESIGN=havel_trk32 mutant-proofs`` for the derivative. The memory unit bench
+catches the power-only survivors at both counts, as we checked on altered
+copies of the RTL (r29). Sign-off does not count a unit bench, so they stay
+survivors there.
 
 Macro enables
 ~~~~~~~~~~~~~
@@ -117,25 +223,25 @@ macro is written once per snapshot. In an STS of ``S`` snapshots a snapshot
 macro is therefore enabled in ``4S`` cycles and the phase macro in
 ``(TAPS/2 + 1) S``.
 
-Mutant 22 also enables macro 4 for the reads of the other five snapshot
-macros, ``10S`` cycles more per STS, and the read select keeps its data off
-``rd_data``. A wrapper that holds MEN high in every cycle without WEN or REN,
-as mutant 30 of release 1.0's draw did in macro 2, is ignored by the macro.
-Both cost power and change nothing else, so no port of the block can show
-them. The testbench observes ports only, and
-sign-off's design check refuses a bench that reaches inside the design (item
-``bench/inside``), which a monitor bound to the macro model would do. Both
-therefore stay survivors of the top-level bench.
+Mutant 22 (28 at 32 taps) also enables macro 4 for the reads of the other
+snapshot macros, ``10S`` cycles more per STS at 24 taps and ``14S`` at 32,
+and the read select keeps its data off ``rd_data``. A wrapper that holds MEN
+high in every cycle without WEN or REN, as mutant 30 of release 1.0's draw
+did in macro 2, is ignored by the macro. Both cost power and change nothing
+else, so no port of the block can show them. The testbench observes ports
+only, and sign-off's design check refuses a bench that reaches inside the
+design (item ``bench/inside``), which a monitor bound to the macro model
+would do. Both therefore stay survivors of the top-level bench.
 
 The unit bench of the memories (``tests/unit/corr/mem_tb.sv``, run by
-``make units``) checks the enables at the macro pins instead. At every falling
-edge, where the wrapper launches them, each macro's MEN, WEN and REN must equal
-what that cycle's requests call for: a write to every snapshot macro, a read
-of the selected one only, and a write winning over a read. The bench passes
-on the RTL. On a copy with mutant 22 it fails in 264 cycles (macro 4 enabled
-for reads of other macros). A copy whose snapshot wrapper holds MEN high
-fails in 4,613 cycles (MEN high with neither WEN nor REN, in every snapshot
-macro).
+``make units`` at both counts) checks the enables at the macro pins instead.
+At every falling edge, where the wrapper launches them, each macro's MEN, WEN
+and REN must equal what that cycle's requests call for: a write to every
+snapshot macro, a read of the selected one only, and a write winning over a
+read. The bench passes on the RTL. At 24 taps a copy with mutant 22 fails in
+264 cycles (macro 4 enabled for reads of other macros), and a copy whose
+snapshot wrapper holds MEN high fails in 4,613 cycles (MEN high with neither
+WEN nor REN, in every snapshot macro).
 
 Idle pins
 ~~~~~~~~~
@@ -147,27 +253,29 @@ is idle, which again costs power and shows at no port. The same unit bench
 checks, at every falling edge, that each macro's address and data pins keep
 their values in a cycle that neither reads nor writes it, and drives moving
 addresses and data through 40 idle cycles. On a copy with mutant 8 it fails
-in 260 cycles, when the fill goes on past the phase macro's 256 words. The
-same change in the snapshot wrapper fails in every snapshot macro.
+in 260 cycles at 24 taps, when the fill goes on past the phase macro's 256
+words. The same change in the snapshot wrapper, mutant 105 of the 32-tap
+draw, fails in every snapshot macro. Copies with the snapshot launch gate
+always open and with macro 4 read on every read fail at both counts (r29).
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
-Mutant 107. ``ppm_next`` is read only in the update cycle, when
-``loop_ppm`` and ``trk_ppm`` take it, 27 steps after the snapshot strobe. It
-is written in STEP_SUM (step 17) with ``P'`` clipped from ``loop_ppm`` and
-``correction``. ``correction`` changes only in step 16 and ``loop_ppm`` only
-at the update, so every write of the mutant between STEP_SUM and the update
-stores the same value. Writes after the update, and those before STEP_SUM of
-the next snapshot, are overwritten in STEP_SUM before anything reads them. A
-snapshot strobe or an accepted start restarts the steps, so no update is
-reached without passing STEP_SUM.
+Mutant 107 (108 at 32 taps). ``ppm_next`` is read only in the update cycle,
+when ``loop_ppm`` and ``trk_ppm`` take it, 27 steps after the snapshot
+strobe. It is written in STEP_SUM (step 17) with ``P'`` clipped from
+``loop_ppm`` and ``correction``. ``correction`` changes only in step 16 and
+``loop_ppm`` only at the update, so every write of the mutant between
+STEP_SUM and the update stores the same value. Writes after the update, and
+those before STEP_SUM of the next snapshot, are overwritten in STEP_SUM
+before anything reads them. A snapshot strobe or an accepted start restarts
+the steps, so no update is reached without passing STEP_SUM.
 
-Mutant 105. ``bytes_owed`` is read only through ``byte_drop``, which needs
-``sts_active``. A reset clears ``sts_active``, and only an accepted start
-sets it again, with the flush that clears ``bytes_owed`` at the same edge.
-Without its reset the count can differ only while ``sts_active`` is low,
-when nothing reads it.
+Mutant 105 (106 at 32 taps). ``bytes_owed`` is read only through
+``byte_drop``, which needs ``sts_active``. A reset clears ``sts_active``, and
+only an accepted start sets it again, with the flush that clears
+``bytes_owed`` at the same edge. Without its reset the count can differ only
+while ``sts_active`` is low, when nothing reads it.
 
 Mutant 5. After a reset every macro's capture register reads zero, and it
 changes only two cycles after a read request of its macro, in the same edge
@@ -175,31 +283,33 @@ at which that request reaches ``macro_sel_data``. Until then the select
 chooses among zeros, so a select kept from before the reset gives the same
 read data.
 
-``tests/mutants/run.sh`` proves all three with Yosys, ABC and SymbiYosys,
-making each mutant from the files in ``rtl/``:
+``tests/mutants/run.sh`` proves all three with Yosys, ABC and SymbiYosys at
+the tap count of the product's design description, making each mutant from
+the files in ``rtl/``:
 
-- Mutant 107 is proved on a miter of the tracker as written and the changed
-  copy, with every input free, the clock toggling at every step and all
-  registers starting at zero. ABC's ``dprove`` (phase abstraction, then
-  induction) proves the 84 output bits equal in about 30 s.
-- Mutant 105 is proved by a check bound into the correlator, which keeps a
-  copy of ``bytes_owed`` without reset, updated as the mutant updates its
-  own, and asserts that it equals the correlator's whenever ``sts_active``
-  is high. Since the count is read only through ``byte_drop``, this covers
-  the mutant's whole difference. PDR proves it in about 2 s from any start
-  state, with the reset asserted until the first clock edge.
+- The tracker's mutant is proved on a miter of the tracker as written and
+  the changed copy, with every input free, the clock toggling at every step
+  and all registers starting at zero. ABC's ``dprove`` (phase abstraction,
+  then induction) proves the 84 output bits equal.
+- The correlator's mutant is proved by a check bound into the correlator,
+  which keeps a copy of ``bytes_owed`` without reset, updated as the mutant
+  updates its own, and asserts that it equals the correlator's whenever
+  ``sts_active`` is high. Since the count is read only through
+  ``byte_drop``, this covers the mutant's whole difference. PDR proves it
+  from any start state, with the reset asserted until the first clock edge.
 - Mutant 5 is proved by a check bound into the snapshot memory, which keeps
   a copy of the read select without reset, selects the macros' read data by
   it and asserts in every cycle that the result equals ``rd_data``. The
   macros stand in as modules whose read data take any value in every cycle.
-  PDR proves it in about 6 s from any start state.
+  PDR proves it from any start state.
 
 Each proof is also run on a change that is not equivalent, and must fail
 there. ``P'`` written in STEP_LOAD instead is found different by ABC's
-bounded search in frame 55, a copy of ``bytes_owed`` that the flush does not
-clear fails at step 3, and a select copy loaded a cycle early from
-``rd_macro`` fails too. The script passes only when all six outcomes are as
-stated, and takes about 80 s.
+bounded search, a copy of ``bytes_owed`` that the flush does not clear
+fails, and a select copy loaded a cycle early from ``rd_macro`` fails too.
+The script passes only when all six outcomes are as stated, and it reports
+the draw's numbers of the product it runs for. A miter that does not build
+fails the script.
 
 The equivalence checker of the flow, run on mutant 107 against the tracker
 as written with registers free to differ, gave no answer within its budget
@@ -212,7 +322,7 @@ LOCK_LOST
 Release 1.2 added LOCK_LOST by patches to the released bench, model and unit
 benches. From release 1.3 on, the patched files are the project's own, and
 the checks below run on them in ``make ci`` and ``make signoff``. The model
-generates the case files byte for byte as released. The bench keeps its
+generates the released 24-tap case files byte for byte. The bench keeps its
 twelve runs. Its expected LOCK_LOST is set by a fall of
 the expected per-update lock bit within one STS, taken from the model's
 bits for the chip-0 word actually read, and is cleared by every CLEAR write
@@ -260,8 +370,7 @@ a failed test in the cycle of a lane event, of an accepted start and of
 both), and the register block's bench checks bit 12 against a set, CLEAR, a
 set in the CLEAR cycle from 0 and from 1, and core reset. Eighteen wrong
 RTL copies were each caught by the bench they aim at, and 16 wrong models
-by the model's self-test. The case files are unchanged: the patched model's
-generator writes them byte for byte as released.
+by the model's self-test.
 
 Weaknesses found:
 
