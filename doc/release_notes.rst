@@ -4,8 +4,7 @@ Release notes
 Releases of Havel-TRK are listed newest first. A release run clones the
 release commit into an empty folder and runs ``make signoff`` there, and a
 release holds only when that run ends in SIGNOFF PASS for every name it
-signs off. A cell or figure that gives only a run in parentheses, such as
-(r27), is still to be filled in from that run.
+signs off.
 
 .. list-table::
    :header-rows: 1
@@ -15,9 +14,9 @@ signs off. A cell or figure that gives only a run in parentheses, such as
      - Release run
      - Verdict
    * - 1.5
-     - (r27)
+     - ``434bf29``
      - r27
-     - (r27)
+     - SIGNOFF PASS ``havel_trk`` (30 passed)
    * - 1.4
      - ``3ae75ca``
      - r25
@@ -55,9 +54,23 @@ constraints. The patches, the functional ECO scripts, the metal-only ECO 2
 stages and ``havel_trk_eco2`` leave the head, and the metal-only trial
 stays.
 
-From release 1.5 on, the 24-tap netlist is held to release 1.5's, and make
-holds the 24-tap final DEF to the checksum of its release run. The commit,
-the verdict and the figures come from the release run r27.
+Release 1.5 is ``434bf29``. The folded RTL was proved equal to release 1.4's
+patched RTL (r26). ``make signoff`` on a clean checkout with the lock beside
+it rebuilt the block and ended in 31 minutes (run r27)::
+
+    frozen-1-5: build/havel_trk/route/final.def is release 1.5's, 8a3ec7a46f260c502497f71b35296ccc0c711be6f0abda1759aa3bd9e4f200e6
+    SIGNOFF PASS havel_trk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup holds +0.040 ns and hold +0.071 ns over both modes and all corners,
+power at the workload is 39.25 mW against the 40.0 mW goal, IR drop 0.131%,
+DRC 0 and LVS clean. The core tree's own report gives 1.802 ns insertion
+and 0.219 ns skew at the slow corner, and the lanes 1.210 and 1.191 ns with
+spreads of 3 and 18 ps and capture margins of 0.782 and 0.823 ns. The
+recording run on ``730be76`` had failed only its mutants, since the top's
+name then came from a macro (r27), and its figures stand in
+``runs/signoff.csv``. From release 1.5 on, the 24-tap netlist is held to
+release 1.5's, and ``make frozen-1-5`` holds the 24-tap final DEF to the
+release run's checksum.
 
 Release 1.4 is rebuilt from ``3ae75ca`` in a checkout without the lock beside
 it, as described under `Rebuilding an earlier release`_ (run r28).
