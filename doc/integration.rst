@@ -38,7 +38,7 @@ Cells
      - the same files, named ``havel_trk32`` in place of ``havel_trk``
    * - state
      - release 1.5
-     - first full pass (r33)
+     - first full pass (r31 to r33)
 
 Every view names its cell, and the instance names inside are the same in
 both. The ports, pin sides and pin order, clocks, resets, modes, bring-up,
@@ -48,7 +48,7 @@ macro count (the derivative adds a north row of two snapshot SRAMs west of
 the core clock pin), in the pin positions along each side, the supply feed
 points and the chain lengths, and in every figure measured on a layout.
 These notes give those for ``havel_trk``. The derivative's come from its
-first full pass (r33), and firmware tells the cells apart by ID ``[7:0]``
+first full pass (r31 to r33), and firmware tells the cells apart by ID ``[7:0]``
 (0x18 or 0x20, see the interface description).
 
 Pins
@@ -459,7 +459,7 @@ The chip's TopMetal2 straps are expected to run horizontally at a pitch of
 200 um on each rail, VDD at y = 50 + 200k um and VSS at y = 150 + 200k um
 from the block's origin. They feed the block only where they land on its
 TopMetal1 straps of the same net, which gives 190 feed points a rail on
-``havel_trk`` and (r33) on ``havel_trk32``.
+``havel_trk`` and 240 on ``havel_trk32``.
 ``flow/6_3_power_sources.tcl`` writes those points into the sign-off
 configuration, and sign-off feeds the grid there and nowhere else. Straps at
 other offsets but the same pitch should give a similar drop. A wider pitch
@@ -548,54 +548,54 @@ and lead the core chains, as in release 1.0.
 
    * - Chain
      - Clock
-     - Flops
-     - Falling-edge flops
+     - Flops (falling-edge), ``havel_trk``
+     - Flops (falling-edge), ``havel_trk32``
      - Ports
    * - 0
      - ``clk_core``
-     - 984
-     - 96
+     - 1,038 (96)
+     - 1,206 (127)
      - ``scan_in[0]``, ``scan_out[0]``
    * - 1
      - ``clk_core``
-     - 985
-     - 97
+     - 1,039 (97)
+     - 1,207 (127)
      - ``scan_in[1]``, ``scan_out[1]``
    * - 2
      - ``clk_core``
-     - 984
-     - 96
+     - 1,038 (96)
+     - 1,207 (127)
      - ``scan_in[2]``, ``scan_out[2]``
    * - 3
      - ``clk_core``
-     - 985
-     - 97
+     - 1,039 (97)
+     - 1,207 (127)
      - ``scan_in[3]``, ``scan_out[3]``
    * - 4
      - ``clk_core``
-     - 985
-     - 97
+     - 1,039 (97)
+     - 1,207 (127)
      - ``scan_in[4]``, ``scan_out[4]``
    * - 5
      - ``clk_lane_i``
-     - 443
-     - 0
+     - 443 (0)
+     - 443 (0)
      - ``scan_in[5]``, ``scan_out[5]``
    * - 6
      - ``clk_lane_q``
-     - 443
-     - 0
+     - 443 (0)
+     - 443 (0)
      - ``scan_in[6]``, ``scan_out[6]``
    * - 7
      - ``clk_host``
-     - 75
-     - 0
+     - 75 (0)
+     - 75 (0)
      - ``scan_in[7]``, ``scan_out[7]``
 
-The lengths are ``havel_trk``'s, from the stitching report of the placed
-design (``2_2_stitch.rpt``). The derivative's chains are longer and come
-with its first full pass (r33). The longest chain needs 985 shift cycles, 39.4 us at
-25 MHz.
+The lengths come from the stitching reports of the placed designs
+(``2_3_stitch.rpt``, runs r27 and r31), spare flops included. The longest
+chain needs 1,039 shift cycles on ``havel_trk`` (41.6 us at 25 MHz) and 1,207
+on ``havel_trk32`` (48.3 us).
 
 - In the functional mode ``test_mode`` and ``scan_en`` must both be held
   low.
