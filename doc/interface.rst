@@ -330,7 +330,7 @@ registers:
      - eight 512x64
    * - CIR latency after the STS, bound 4,200 cycles
      - 3,119 cycles, the bench's ``cir_latency_cycles`` (r24)
-     - about 4,143 cycles by the specification's budget, bench figure (r29)
+     - 4,143 cycles, the bench's ``cir_latency_cycles`` (r29), as the budget gives
 
 At 32 taps the combiner reads 16 tap pairs in place of 12, each with one
 read a snapshot, which adds up to 1,024 cycles to the CIR latency. Since an ``sts_start`` is
