@@ -44,7 +44,7 @@ The own checks in the same run passed: floorplan and scan targets, views
 read-back (8 figures within tolerance), four-state reset on the RTL, the
 synthesized and the placed netlists, scan shift through all eight chains of
 the placed and final netlists, and the spare report (268 islands, 2,948
-spares and 1,072 ties, largest distances 77 to 86 um against reaches of 103
+spares and 1,072 ties, largest distances 77 to 86 um against reaches of 92
 to 175 um, every spare flop on a tree leaf and a core chain).
 
 .. list-table::
