@@ -230,3 +230,102 @@ column gives sign-off's power at the workload.
      - 0
      - 0
      - 828,324
+   * - r23
+     - 1f3e567
+     - first ECO 2 layouts: pin access shut by held wires, the multiplexer as AND, 31 nets re-routed exactly as listed
+     - +0.225 (setup)
+     - 0
+     - +0.103
+     - 
+     - 0
+     - 828,324
+   * - r24
+     - 3ae75ca
+     - release 1.4 ECO, recording sign-off: SIGNOFF PASS havel_trk_eco2 (30 passed), 39.05 mW
+     - +0.225 (setup)
+     - 0
+     - +0.103
+     - 
+     - 0
+     - 828,324
+   * - r25
+     - 3ae75ca
+     - release 1.4, clean ``make signoff``: SIGNOFF PASS for havel_trk and havel_trk_eco2
+     - +0.225 (setup)
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 828,324
+   * - r26
+     - 5d3546d
+     - folded RTL against release 1.4's patched RTL at 24 taps: EQUIVALENT
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r27
+     - 730be76, 434bf29
+     - release 1.5: recording run (mutants 0 of 30, top named by a macro), then clean ``make signoff``: SIGNOFF PASS, 39.25 mW
+     - +0.040 (recovery)
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 832,329
+   * - r28
+     - 3ae75ca
+     - release 1.4 rebuilt without the lock: SIGNOFF PASS for both names, both final DEFs at their checksums
+     - +0.225 (setup)
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 828,324
+   * - r29
+     - b871f9c
+     - bench, coverage and mutants at 24 and 32 taps: all twelve runs pass at both counts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r30
+     - 19cd03e, 46708c3
+     - havel_trk32 first synthesis and outline (40,718 and 41,218 cells)
+     - +0.28 (estimate)
+     - 0
+     - not timed
+     - 
+     - 
+     - 677,005 at synthesis
+   * - r31
+     - 2af971c
+     - havel_trk32 first placement and global route, fences by tap group and split selects
+     - +0.615
+     - 0
+     - not timed
+     - 0
+     - 
+     - 1,905,951 with macros, at synthesis
+   * - r32
+     - 10568d9
+     - havel_trk32 first clock trees, repaired
+     - +0.322
+     - 0
+     - +0.101
+     - 
+     - 
+     - 
+   * - r33
+     - 10568d9, 92b4baf
+     - havel_trk32 first route and whole sign-off: SIGNOFF FAIL (slack, record), 45.50 mW
+     - -0.009 (recovery)
+     - -0.024
+     - +0.104
+     - 0
+     - 0
+     - 930,854
