@@ -240,7 +240,7 @@ column gives sign-off's power at the workload.
      - 0
      - 828,324
    * - r24
-     - 3ae75ca
+     - 1f3e567
      - release 1.4 ECO, recording sign-off: SIGNOFF PASS havel_trk_eco2 (30 passed), 39.05 mW
      - +0.225 (setup)
      - 0
