@@ -42,7 +42,7 @@ STAMP = python3 scripts/stamp.py
 
 include tools/tools.mk
 
-.PHONY: all ci ci-derivative lint units bench synth place equivalence early check signoff signoff-record FORCE
+.PHONY: all ci ci-derivative lint units bench synth place equivalence early check signoff signoff-product signoff-record FORCE
 
 all: ci
 
@@ -138,7 +138,20 @@ SIGNOFF_CHECKS = place check route-views views-readback route-power route-report
 # The 24-tap final DEF stays release 1.5's (frozen-1-5 in flow/route.mk).
 SIGNOFF_FROZEN = $(if $(filter havel_trk,$(DESIGN)),frozen-1-5)
 
-signoff: $(SIGNOFF_CHECKS) $(SIGNOFF_FROZEN)
+# Both products unless DESIGN is given. Their layouts and own checks run side
+# by side, then each product's sign-off in turn, so one runs at a time.
+PRODUCTS = $(if $(filter command line,$(origin DESIGN)),$(DESIGN),havel_trk havel_trk32)
+
+signoff:
+	$(MAKE) --no-print-directory -j $(words $(PRODUCTS)) $(PRODUCTS:%=signoff-layout-%)
+	set -e; for design in $(PRODUCTS); do \
+	  $(MAKE) --no-print-directory DESIGN=$$design signoff-product; \
+	done
+
+signoff-layout-%:
+	$(MAKE) --no-print-directory -j 1 DESIGN=$* $(SIGNOFF_CHECKS) $(if $(filter havel_trk,$*),frozen-1-5)
+
+signoff-product: $(SIGNOFF_CHECKS) $(SIGNOFF_FROZEN)
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS)
 
 signoff-record: $(SIGNOFF_CHECKS)
