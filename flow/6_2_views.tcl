@@ -13,14 +13,10 @@ set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set corner_name [dict get $corner_names $view_corner]
 
 # One corner a session, because with several loaded every view takes the slow
-# corner's clock-to-output and hides hold at the chip. The constraints are
-# the exception: they load both corners, so each port budget names the
-# register that the final stage and sign-off choose over both.
-if {$view_kind eq "constraints"} {
-  read_corners final {slow fast}
-} else {
-  read_corners final [list $view_corner]
-}
+# corner's clock-to-output and hides hold at the chip. The constraints too,
+# since each port budget then names the register nearest that corner's mean
+# arrival, as the final stage and sign-off time it.
+read_corners final [list $view_corner]
 set block [ord::get_db_block]
 
 proc microns {dbu} {
@@ -128,27 +124,23 @@ if {$view_kind eq "abstract"} {
 
 } elseif {$view_kind eq "constraints"} {
 
-  # CONSTRAINTS OF THE MODE
+  # CONSTRAINTS OF THE MODE AT THE CORNER
   # Written after the tree, so clocks are propagated and port delays carry
-  # the register that stands for the mean clock arrival.
-  foreach corner $loaded_corners {
-    read_spef -corner $corner $view_dir/${design}_[dict get $corner_names $corner].spef
-  }
+  # the register that stands for the mean clock arrival at this corner.
+  set spef $view_dir/${design}_$corner_name.spef
+  read_spef $spef
   load_tree_timing
-  foreach corner $loaded_corners {
-    read_spef -corner $corner $view_dir/${design}_[dict get $corner_names $corner].spef
-  }
-  set sdc_view $view_dir/${design}_$view_mode.sdc
+  read_spef $spef
+  set sdc_view $view_dir/${design}_${view_mode}_$corner_name.sdc
   write_sdc -map_hpins $sdc_view
 
-  # With two corners loaded the writer names the slow library in each
-  # set_driving_cell. The view serves every corner, so the library is left out
-  # and a reader takes the cell from the corner it times.
+  # A library named in set_driving_cell is left out, so that a reader takes
+  # the cell from the library it times with.
   set stream [open $sdc_view]
   set text [read $stream]
   close $stream
-  set named [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text]
-  if {$named == 0 || [regexp -line {^set_driving_cell .*-library} $text]} {
+  regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
+  if {![regexp -line {^set_driving_cell } $text] || [regexp -line {^set_driving_cell .*-library} $text]} {
     error "set_driving_cell lines of $sdc_view not as expected"
   }
   set stream [open $sdc_view w]

@@ -8,7 +8,7 @@ FINAL_LAYOUT = $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef
 LANE_CORNERS = slow fast
 LANE_CAPTURE_REPORTS = $(foreach corner,$(LANE_CORNERS),$(REPORT_DIR)/final_lane_capture_$(corner).rpt)
 
-WORST_PATH_RUNS = func_setup func_hold shift_setup shift_hold
+WORST_PATH_RUNS = func_setup func_hold shift_setup shift_hold func_setup_fast func_hold_slow
 WORST_PATH_LISTS = $(foreach run,$(WORST_PATH_RUNS),$(REPORT_DIR)/final_worst_$(run).paths)
 WORST_PATH_REPORTS = $(WORST_PATH_LISTS:.paths=.rpt)
 
@@ -35,8 +35,11 @@ lane-capture: $(LANE_CAPTURE_REPORTS)
 	@cat $^
 
 # WORST PATHS
-# Setup at the slow corner and hold at the fast one, in each mode
+# Setup at the slow corner and hold at the fast one, in each mode, and the
+# functional mode's other two, each corner in a session of its own as
+# sign-off times it
 worst_paths_env = WORST_PATHS_MODE=$(word 1,$(subst _, ,$(1))) WORST_PATHS_CHECK=$(word 2,$(subst _, ,$(1))) \
+  $(addprefix WORST_PATHS_CORNER=,$(word 3,$(subst _, ,$(1)))) \
   FLOW_SDC=$(abspath constraints/havel_trk_$(word 1,$(subst _, ,$(1))).sdc)
 
 $(REPORT_DIR)/worst_paths_%.sha: $(ROUTE_DIR)/final.odb FORCE

@@ -12,7 +12,7 @@ VIEW_SCRIPTS = flow/6_2_views.tcl flow/config.tcl flow/common.tcl flow/3_0_setti
 VIEW_LEF = $(VIEW_DIR)/$(DESIGN).lef
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef)
-VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 VIEW_FILES = $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 
 # PARASITICS
@@ -47,14 +47,17 @@ $(VIEW_LIBS): $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/$(DESIGN)_%.lib.sha
 	$(call route_stage,flow/6_2_views.tcl,6_2_timing_$*,VIEW_KIND=timing VIEW_CORNER=$(firstword $(subst _, ,$*)))
 
 # CONSTRAINTS
-# Each mode as timed at the slow corner after the tree
-$(VIEW_SDCS:=.sha): $(VIEW_DIR)/$(DESIGN)_%.sdc.sha: $(VIEW_DIR)/$(DESIGN)_slow_1p08V_125C.spef $(VIEW_DIR)/$(DESIGN)_fast_1p32V_m40C.spef \
-  $(ROUTE_DIR)/final.odb FORCE
-	@$(STAMP) $@ $(ROUTE_DIR)/final.odb $(VIEW_DIR)/$(DESIGN)_slow_1p08V_125C.spef $(VIEW_DIR)/$(DESIGN)_fast_1p32V_m40C.spef \
-	  $(VIEW_SCRIPTS) $(SDC_FILES) -- $(ROUTE_WORDS)
+# Each mode as timed after the tree, a file and a session for each corner,
+# since each corner's port budgets count from its own mean-arrival register.
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
+
+$(VIEW_SDCS:=.sha): $(VIEW_DIR)/$(DESIGN)_%.sdc.sha: $(VIEW_SPEFS) $(ROUTE_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(ROUTE_DIR)/final.odb $(VIEW_DIR)/$(DESIGN)_$(call view_corner,$*).spef $(VIEW_SCRIPTS) $(SDC_FILES) -- $(ROUTE_WORDS)
 
 $(VIEW_SDCS): $(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_DIR)/$(DESIGN)_%.sdc.sha
-	$(call route_stage,flow/6_2_views.tcl,6_2_sdc_$*,VIEW_KIND=constraints VIEW_MODE=$* FLOW_SDC=$(abspath constraints/havel_trk_$*.sdc))
+	$(call route_stage,flow/6_2_views.tcl,6_2_sdc_$*,VIEW_KIND=constraints VIEW_MODE=$(call view_mode,$*) \
+	  VIEW_CORNER=$(firstword $(subst _, ,$(call view_corner,$*))) FLOW_SDC=$(abspath constraints/havel_trk_$(call view_mode,$*).sdc))
 
 # CHECKS AND MANIFEST
 # The abstract and the timing models are held to the final DEF, and the
@@ -63,7 +66,7 @@ VIEW_MANIFEST = GDS:6_2_gds:$(ROUTE_DIR)/final.gds LEF:6_2_abstract:$(VIEW_LEF) 
   $(foreach corner,$(VIEW_CORNERS),Liberty:6_2_timing_$(corner):$(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
   netlist:6_1_final:$(ROUTE_DIR)/final.v netlist_pg:6_1_final:$(ROUTE_DIR)/final_pg.v \
   $(foreach corner,$(VIEW_CORNERS),SPEF:6_2_spef_$(corner):$(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),SDC:6_2_sdc_$(mode):$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),SDC:6_2_sdc_$(mode)_$(corner):$(VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 
 route-views: $(ROUTE_DIR)/final.gds $(VIEW_FILES)
 	python3 -B scripts/check_views.py --design $(DESIGN) --def $(ROUTE_DIR)/final.def --lef $(VIEW_LEF) $(addprefix --lib ,$(VIEW_LIBS))
@@ -94,17 +97,16 @@ readback_checks_shift_slow = setup
 readback_checks_shift_fast = hold
 READBACK_REPORTS = $(foreach run,$(READBACK_RUNS),$(REPORT_DIR)/views_readback_$(run).rpt)
 
-# The final stage's figures are rounded to 1 ps, and its slack report times
-# both corners in one session, which moved slow hold by 2.6 ps on the r18
-# layout. At the fast corner its port budgets count from that corner's
-# mean-arrival register, where the views' constraints name the slow corner's,
-# which moved functional hold by up to 6 ps. The fast parasitics read as the
-# slow view moved slow setup by 140 ps, far outside either tolerance.
+# The final stage's worst-path figures are rounded to 1 ps. Its slack report
+# is not compared, since it times both corners in one session, where the port
+# budgets name a register chosen over both corners (30 ps of slow hold on
+# release 1.5's layout). The fast parasitics read as the slow view moved slow
+# setup by 140 ps, far outside either tolerance.
 READBACK_TOLERANCE = 0.004 fast=0.008
 
 readback_mode = $(word 1,$(subst _, ,$(1)))
 readback_corner = $(word 2,$(subst _, ,$(1)))
-readback_views = $(VIEW_DIR)/$(DESIGN)_$(call readback_mode,$(1)).sdc \
+readback_views = $(VIEW_DIR)/$(DESIGN)_$(call readback_mode,$(1))_$(filter $(call readback_corner,$(1))_%,$(VIEW_CORNERS)).sdc \
   $(VIEW_DIR)/$(DESIGN)_$(filter $(call readback_corner,$(1))_%,$(VIEW_CORNERS)).spef
 readback_env = READBACK_MODE=$(call readback_mode,$(1)) READBACK_CORNER=$(call readback_corner,$(1)) \
   READBACK_CHECKS="$(readback_checks_$(1))"
@@ -119,11 +121,10 @@ $(REPORT_DIR)/views_readback_%.rpt: $(REPORT_DIR)/views_readback_%.sha
 	$(call route_stage,scripts/sdc_readback.tcl,views_readback_$*,$(call readback_env,$*))
 
 $(REPORT_DIR)/views_readback.sha: $(READBACK_REPORTS) $(WORST_PATH_REPORTS) $(ROUTE_DIR)/final.odb FORCE
-	@$(STAMP) $@ scripts/sdc_readback.py $(READBACK_REPORTS) $(REPORT_DIR)/final_slack.rpt $(WORST_PATH_REPORTS) \
-	  -- $(READBACK_TOLERANCE)
+	@$(STAMP) $@ scripts/sdc_readback.py $(READBACK_REPORTS) $(WORST_PATH_REPORTS) -- $(READBACK_TOLERANCE)
 
 $(REPORT_DIR)/views_readback.rpt: $(REPORT_DIR)/views_readback.sha
-	python3 scripts/sdc_readback.py $(addprefix --tolerance ,$(READBACK_TOLERANCE)) --final-slack func=$(REPORT_DIR)/final_slack.rpt \
+	python3 scripts/sdc_readback.py $(addprefix --tolerance ,$(READBACK_TOLERANCE)) \
 	  $(addprefix --worst ,$(WORST_PATH_REPORTS)) --out $@ $(READBACK_REPORTS)
 
 views-readback: $(REPORT_DIR)/views_readback.rpt

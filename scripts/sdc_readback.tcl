@@ -18,7 +18,7 @@ foreach check $checks {
 set corner_name [dict get $corner_names $corner]
 set view_dir $results/views
 set netlist_file $results/final.v
-set sdc_view $view_dir/${design}_$mode.sdc
+set sdc_view $view_dir/${design}_${mode}_$corner_name.sdc
 set spef_view $view_dir/${design}_$corner_name.spef
 set output $results/reports/views_readback_${mode}_$corner.rpt
 file delete $output

@@ -1,18 +1,22 @@
 source [file join [file dirname [file normalize [info script]]] .. flow 3_0_settings.tcl]
 
 # DESIGN
-# Setup is listed at the slow corner and hold at the fast one, with one corner
-# a session. The mode comes with FLOW_SDC.
+# Setup is listed at the slow corner and hold at the fast one unless another
+# corner is named, with one corner a session. The mode comes with FLOW_SDC.
 set mode [flow_setting WORST_PATHS_MODE func]
 set check [flow_setting WORST_PATHS_CHECK setup]
 if {$check ni {setup hold}} {
   error "WORST_PATHS_CHECK is setup or hold, not $check"
 }
-set corner [dict get {setup slow hold fast} $check]
+set usual_corner [dict get {setup slow hold fast} $check]
+set corner [flow_setting WORST_PATHS_CORNER $usual_corner]
+if {$corner ni {slow fast}} {
+  error "WORST_PATHS_CORNER is slow or fast, not $corner"
+}
 set delay [dict get {setup max hold min} $check]
 set path_count 5
 set stage final
-set output $results/reports/${stage}_worst_${mode}_$check.paths
+set output $results/reports/${stage}_worst_${mode}_$check[expr {$corner eq $usual_corner ? "" : "_$corner"}].paths
 file delete $output
 
 read_corners $stage [list $corner]
