@@ -300,10 +300,9 @@ if {[llength $snapshot] == 8} {
   set reset_buffers 0
   proc place_reset_buffer {master_name x y input_net} {
     global block reset_buffers
-    set name reset_branch_$reset_buffers
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] reset_branch_$reset_buffers]
+    set net [odb::dbNet_create $block reset_branch_net_$reset_buffers]
     incr reset_buffers
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    set net [odb::dbNet_create $block $name]
     [$inst findITerm A] connect $input_net
     [$inst findITerm X] connect $net
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
