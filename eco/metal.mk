@@ -36,7 +36,7 @@ metal-trial-layout: $(TRIAL_DIR)/final.odb
 	$(call trial_stage,eco/trial_paths.tcl,trial_shift_slow,TRIAL_MODE=shift TRIAL_CORNER=slow FLOW_SDC=$(abspath constraints/havel_trk_shift.sdc))
 	$(call trial_stage,eco/trial_paths.tcl,trial_shift_fast,TRIAL_MODE=shift TRIAL_CORNER=fast FLOW_SDC=$(abspath constraints/havel_trk_shift.sdc))
 	@cat $(TRIAL_DIR)/reports/trial_paths_*.rpt
-	WORK_DIR=$(TRIAL_DIR)/scan SIMULATE_NETLIST='$(SIMULATE_NETLIST)' bash tests/scan/run.sh $(TRIAL_DIR)/final.v $(STITCH_REPORT)
+	WORK_DIR=$(TRIAL_DIR)/scan DESIGN_JSON=$(abspath $(DESIGN_JSON)) SIMULATE_NETLIST='$(SIMULATE_NETLIST)' bash tests/scan/run.sh $(TRIAL_DIR)/final.v $(STITCH_REPORT)
 	@cat $(TRIAL_DIR)/reports/final_slack.rpt
 
 # The configuration is the block's own with the copy's files and a frozen start.
