@@ -120,12 +120,17 @@ Adding a case
 
 Add an entry to CASES. A case gives its sample-clock offset in ppm, the
 signal and noise amplitudes in ADC LSB, the Q word shift, a seed, and its
-STSs. Each STS gives its register writes, optionally withheld bytes, writes
-during the STS by snapshot ("changes"), a limit of P that some update must
-reach ("limit", "max" or "min"), the main path's tap against the prompt tap
-("channel_shift", 0 if not given), and whether its CIR must match the
-channel at W_NOM. A register value may be a function of the tap count. The generator
-checks the channel and the limit at W_NOM before it writes anything.
+STSs, and may narrow W_SPAN ("span"). Each STS gives its register writes,
+optionally withheld bytes, writes during the STS by snapshot ("changes"), a
+limit of P that some update must reach ("limit", "max" or "min"), the main
+path's tap against the prompt tap ("channel_shift", 0 if not given), and
+whether its CIR must match the channel at W_NOM. A register value, and the
+changes, may be a function of the tap count. The generator checks the
+channel and the limit at W_NOM before it writes anything.
+
+``--taps 28 --out DIR`` writes a set at 28 taps, which the specification
+accepts but no product uses, under ``DIR/taps28/`` for ``make bench-taps28``.
+That set is not committed.
 """
 
 import argparse
@@ -143,7 +148,8 @@ import stimulus
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
 CHECK_DIR = os.path.join(ROOT, "build", "model", "cases")
-TAP_COUNTS = (24, 32)
+TAP_COUNTS = (24, 32)        # the products' sets, committed
+SCRATCH_TAP_COUNTS = (28,)   # accepted by the specification, written only with --out
 
 FORMAT = 1
 RAMP_WORDS = 640
@@ -155,7 +161,7 @@ AMPLITUDE = 11.0
 NOISE = 2.5
 PATH_OFFSETS = (0, 3, 7)
 PATH_AMPLITUDES = (1.0, 0.6, 0.4)
-SIZE_LIMIT = 3 * 1024 * 1024   # each set
+SIZE_LIMIT = 4 * 1024 * 1024   # each set; tap_select alone carries about 0.7 MiB of lanes
 
 GAIN = 0x0F71   # KTHETA 1, KFREQ 7, timing term off
 
@@ -174,6 +180,28 @@ def sts_cfg(nseg, nsb, gap, spacing):
 
 def prompt_below_top(distance):
     return lambda taps: taps - 1 - distance
+
+
+def prompt_schedule(per_tap, per_edge, taps):
+    """Prompt of every snapshot: 1 and TAPS - 2 for per_edge snapshots each, the others between them for per_tap."""
+    schedule = [1] * per_edge + [p for p in range(2, taps - 2) for _ in range(per_tap)] + [taps - 2] * per_edge
+    nsb = -(-len(schedule) // 4)
+    return schedule + [taps - 2] * (4 * nsb - len(schedule))
+
+
+def sweep_cfg(per_tap, per_edge):
+    return lambda taps: sts_cfg(4, len(prompt_schedule(per_tap, per_edge, taps)) // 4, 0, 3)
+
+
+def sweep_first(per_tap, per_edge):
+    return lambda taps: prompt_schedule(per_tap, per_edge, taps)[0]
+
+
+def sweep_changes(per_tap, per_edge):
+    def changes(taps):
+        schedule = prompt_schedule(per_tap, per_edge, taps)
+        return {s: {"PROMPT": p} for s, p in enumerate(schedule) if s > 0 and p != schedule[s - 1]}
+    return changes
 
 
 # CASES
@@ -293,6 +321,25 @@ CASES = {
             {"registers": {}, "channel_shift": -1, "check": False},
         ],
     },
+    # The tracker's select, every bit of every tap. The lanes carry noise
+    # alone, so every tap is small and changes sign from one snapshot to the
+    # next, and one LSB turns the prompt's phase by several degrees. PROMPT is
+    # rewritten during the STS, so that each tap is the prompt for a few
+    # snapshots. The first and last taps are only read as early and late
+    # taps, so they get 40 snapshots each, and the timing term is on at its
+    # least step of 1, which any change of either magnitude that turns the
+    # comparison shows in P. The frequency gain passes the phase into P at
+    # 2^-5, which keeps the lanes' drift under a sample.
+    "tap_select": {
+        "ppm": 0, "q_shift": 0, "seed": 113, "amplitude": 0.0, "noise": 1.0, "span": 2,
+        "sts": [
+            {"registers": {"STS_CFG": sweep_cfg(6, 40), "LOOP_GAIN": 0x00AF, "PPM_INIT": 0,
+                           "PROMPT": sweep_first(6, 40)},
+             "changes": sweep_changes(6, 40), "check": False},
+            {"registers": {"STS_CFG": sweep_cfg(3, 20), "PROMPT": sweep_first(3, 20)},
+             "changes": sweep_changes(3, 20), "check": False},
+        ],
+    },
 }
 
 
@@ -320,6 +367,7 @@ def plan_case(case, taps):
         prompt = cfg["prompt"]
         phases = generator.random(len(PATH_OFFSETS))
         main = prompt + entry.get("channel_shift", 0)
+        changes = entry.get("changes", {})
         channel = stimulus.Channel([main + d for d in PATH_OFFSETS], PATH_AMPLITUDES, phases.tolist())
         plans.append({
             "registers": registers,
@@ -332,7 +380,7 @@ def plan_case(case, taps):
             "channel": channel,
             "carrier_phase": float(generator.random()),
             "check": entry["check"],
-            "changes": dict(entry.get("changes", {})),
+            "changes": dict(changes(taps) if callable(changes) else changes),
             "limit": entry.get("limit"),
         })
         pol_first += count
@@ -347,7 +395,8 @@ def offer_cycle(cfg, j):
     return due + period * 5 // 8
 
 
-def build_case(name, case, taps):
+def case_stimulus(case, taps):
+    """Plans of every STS and the lane words of both lanes."""
     plans = plan_case(case, taps)
     eps = case["ppm"] * 1e-6
     last = plans[-1]
@@ -359,9 +408,15 @@ def build_case(name, case, taps):
     noise = case.get("noise", NOISE)
     signal = stimulus.received(4 * lane_words, transmissions, eps, amplitude, noise, case["seed"] + 1000)
     i_words, q_words = stimulus.lane_words(signal, case["q_shift"], RAMP_WORDS)
+    return plans, lane_words, i_words, q_words
+
+
+def build_case(name, case, taps):
+    plans, lane_words, i_words, q_words = case_stimulus(case, taps)
 
     files = {}
-    config = [FORMAT, len(plans), taps, lane_words, RAMP_WORDS, W_SPAN]
+    span = case.get("span", W_SPAN)
+    config = [FORMAT, len(plans), taps, lane_words, RAMP_WORDS, span]
     pol_lines = []
     channel_lines = []
     change_lines = []
@@ -391,7 +446,7 @@ def build_case(name, case, taps):
             for register, value in writes.items():
                 change_lines += [k, snapshot, REGISTER_ADDRESS[register], value]
 
-        for word in range(plan["w_nom"] - W_SPAN, plan["w_nom"] + W_SPAN + 1):
+        for word in range(plan["w_nom"] - span, plan["w_nom"] + span + 1):
             result = hm.run_sts(regs, i_words, q_words, word, model_bytes, taps=taps, changes=plan["changes"])
             if word == plan["w_nom"] and plan["check"]:
                 problems += [f"{name} STS {k} at {taps} taps: {e}" for e in stimulus.channel_errors(result, channel)]
@@ -471,8 +526,9 @@ def compare(left, right):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="compare the committed cases with a fresh run")
-    parser.add_argument("--taps", type=int, choices=TAP_COUNTS, action="append",
-                        help="tap count of the set to write or check (default: every set)")
+    parser.add_argument("--taps", type=int, choices=TAP_COUNTS + SCRATCH_TAP_COUNTS, action="append",
+                        help="tap count of the set to write or check (default: every committed set)")
+    parser.add_argument("--out", help="write the sets under this folder instead of tests/cases")
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
     args = parser.parse_args()
     names = args.cases or list(CASES)
@@ -481,10 +537,18 @@ def main():
         print("unknown case:", " ".join(unknown))
         return 1
 
+    scratch = [taps for taps in args.taps or [] if taps in SCRATCH_TAP_COUNTS]
+    if scratch and not args.out:
+        print(f"sets at {', '.join(str(t) for t in scratch)} taps are not committed: give --out")
+        return 1
+    if args.out and args.check:
+        print("--check compares the committed sets and takes no --out")
+        return 1
+
     failed = False
     for taps in args.taps or TAP_COUNTS:
-        committed = set_folder(CASE_DIR, taps)
-        target = set_folder(CHECK_DIR if args.check else CASE_DIR, taps)
+        committed = set_folder(os.path.abspath(args.out) if args.out else CASE_DIR, taps)
+        target = set_folder(CHECK_DIR, taps) if args.check else committed
         os.makedirs(target, exist_ok=True)
         problems = write_cases(target, names, taps)
         for line in problems:
