@@ -42,7 +42,7 @@ STAMP = python3 scripts/stamp.py
 
 include tools/tools.mk
 
-.PHONY: all ci ci-derivative lint units bench synth place equivalence early check signoff signoff-record FORCE
+.PHONY: all ci ci-derivative lint units bench bench-taps28 select-faults synth place equivalence early check signoff signoff-record FORCE
 
 all: ci
 
@@ -74,6 +74,28 @@ BENCH_CHECKS = lock,design,bench,mutants
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j 4 --out $(SIGNOFF_WORK)/bench
+
+# 28 TAPS
+# The specification accepts 28 taps, which no product uses, so 28 is not a
+# DESIGN: lint and the twelve bench runs at RTL only, with the top's defines
+# set to 28 and cases that the model writes into the build folder.
+TAPS28_DIR = build/taps28
+TAPS28_DEFINES = HAVEL_TRK_TOP=havel_trk HAVEL_TRK_TAPS=28
+
+bench-taps28:
+	@mkdir -p $(TAPS28_DIR)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); d["defines"]["HAVEL_TRK_TAPS"] = "28"; json.dump(d, sys.stdout, indent=2)' \
+	  > $(TAPS28_DIR)/design.json
+	$(MAKE) --no-print-directory lint DEFINES='$(TAPS28_DEFINES)' LINT_DIR=$(TAPS28_DIR)/lint
+	python3 model/generate_cases.py --taps 28 --out $(TAPS28_DIR)/tests/cases
+	RUN_DIR=$(abspath $(TAPS28_DIR)) DESIGN_JSON=$(abspath $(TAPS28_DIR)/design.json) WORK_DIR=$(abspath $(TAPS28_DIR)/tb) bash tb/run.sh
+
+# SELECT FAULTS
+# The regs run on a copy of the RTL with one bit of one tap held at 0 where
+# the tracker's select reads it, once for every bit of every tap: about 15
+# minutes on 4 cores at 32 taps. Outside CI for time.
+select-faults:
+	WORK_DIR=$(abspath $(BUILD))/select DESIGN_JSON=$(abspath $(DESIGN_JSON)) JOBS=4 bash tests/select/run.sh
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/$(TOP).v
