@@ -1,7 +1,7 @@
 VERIF_DIR = $(BUILD)/verif
 STITCH_REPORT = $(PNR_DIR)/reports/2_3_stitch.rpt
 
-.PHONY: scan scan-final xprop mutant-proofs
+.PHONY: scan scan-final xprop mutant-proofs mutant-power-only
 
 # SCAN SHIFT
 # A pattern through every chain of the stitched netlist, with chain lengths
@@ -30,3 +30,10 @@ xprop: $(SYNTH_DIR)/$(TOP).v place
 # 5, 105 and 107 at 24 taps and 106 and 108 at 32 (make DESIGN=havel_trk32).
 mutant-proofs:
 	WORK_DIR=$(abspath $(BUILD))/mutants DESIGN_JSON=$(abspath $(DESIGN_JSON)) bash tests/mutants/run.sh
+
+# POWER-ONLY SURVIVORS
+# The memory unit bench on copies of the RTL that carry the survivors of
+# both draws that change only the macros' pins (8 and 22 at 24 taps, 8, 28
+# and 105 at 32), each of which it must fail.
+mutant-power-only:
+	WORK_DIR=$(abspath $(BUILD))/mutants/power_only bash tests/mutants/power_only.sh
