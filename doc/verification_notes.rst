@@ -89,7 +89,7 @@ the top file writes the module name out for each product, chosen by the
 define ``HAVEL_TRK32``, and the 24-tap runs catch 27 of 30 and 18 of 20.
 
 Gate-level runs of the bench at 32 taps are part of the derivative's
-sign-off (run r33). No run was made at 28 taps.
+sign-off (run r33). Runs at 28 taps are in the section "28 taps".
 
 Unit benches
 ~~~~~~~~~~~~
@@ -125,8 +125,146 @@ of one tap at 0, ``regs`` now fails for these bits (r29):
    * - 31
      - 11 to 15 and 27 to 31
 
-Bits 0 and 16 of a tap, and bits 0 to 10 and 16 to 26 of tap 31, are not
-all covered by the top-level bench.
+Bits 0 and 16 of a tap, and bits 0 to 10 and 16 to 26 of tap 31, were
+not all covered by this case. Case ``tap_select`` below covers them.
+
+Case tap_select
+---------------
+
+The tracker uses a tap read through its select in two ways. The prompt tap
+goes whole into the CORDIC, whose phase reaches P through the frequency
+term, and its magnitude goes to the lock test. The early and late taps reach
+only the comparison of their magnitudes, which sets the timing term. The
+first tap of the window is only ever read as early tap (prompt 1) and the
+last only as late tap (prompt TAPS - 2). A stuck low bit of a large tap turns
+the prompt's phase by less than one step of the CORDIC, and it turns the
+timing comparison only when the early and late magnitudes lie within that
+bit's weight of each other. Neither happened with the channels of the other
+cases.
+
+No bit is dropped on every path. The CORDIC takes all 16 bits of I and Q,
+sign-extended to 19. The magnitude ``max + min / 2`` drops bit 0 of the
+smaller part only while that part is positive; for a negative part, or for
+the larger part, bit 0 changes the magnitude by one. So every select bit
+can change ``trk_ppm`` or PPM for some tap values, and none is left out by
+reasoning.
+
+The ``regs`` run therefore adds case ``tap_select``. Its lanes carry noise
+alone (1 ADC LSB), so every tap is a small number that changes sign from one
+snapshot to the next: its high bits are set whenever it is negative, and one
+LSB turns its phase by several degrees. PROMPT is rewritten between updates
+during the STS, so that each tap is the prompt for a few snapshots. The
+first and last taps get 40 snapshots each as early and late tap, with the
+timing term on at its least step of 1. The frequency gain is 2^-5 (KFREQ
+10, KTHETA 15), so a phase change of 32 moves P, and the lanes drift by
+less than one sample.
+
+.. list-table:: STSs of tap_select
+   :header-rows: 1
+
+   * - STS
+     - Snapshots at 24 / 32 taps
+     - Prompt 1 and TAPS - 2
+     - Other prompts
+   * - 0
+     - 200 / 248 (4 segments)
+     - 40 snapshots each
+     - 6 snapshots each
+   * - 1
+     - 100 / 124 (4 segments)
+     - 20 snapshots each
+     - 3 snapshots each
+
+The case was chosen with ``model/select_faults.py``, which runs the model
+with one select bit held at 0 and compares updates, lock, PPM and CIR with
+the fault-free run. With ``registers`` and ``upper_taps`` beside it, the
+model reaches 768 of 768 select bits at 24 taps and 1024 of 1024 at 32,
+against 467 of 1024 for ``upper_taps`` alone at 32. The lanes take 672 KiB
+at 24 taps and 832 KiB at 32, so the generator's limit for a set rises
+from 3 to 4 MiB.
+
+``make select-faults`` (``tests/select/run.sh``) then runs ``regs`` on a
+scratch copy of the RTL whose select reads the hold register through a mask,
+with plusargs that hold one bit of one tap at 0, once for every bit of every
+tap. It checks first that the copy with no fault passes. At 32 taps (``make
+DESIGN=havel_trk32 select-faults``) it took 18 minutes on 4 cores (r34):
+
+.. list-table:: Select bits held at 0 at 32 taps, run ``regs`` (r34)
+   :header-rows: 1
+
+   * - Taps
+     - Bits caught
+     - Bits missed
+   * - 0 to 25, 27 to 31
+     - all 32 of each
+     - none
+   * - 26
+     - 30
+     - 0 and 17 (bit 0 of I and Q)
+
+So 1022 of the 1024 select bits are caught, among them bits 0 and 16 of
+every tap and all of tap 31. The model gives the same two misses: bit 0 of
+tap 26 changes the prompt's phase at some updates of both STSs, but by less
+than the 32 that P, ``loop_dtheta`` (phase / 2^15), the lock test or the
+combiner (phase / 2^6) would show, and bit 17 changes no update at all. Both
+bits can change an output for other tap values, so they stay uncovered
+by chance of the noise, not by the design. A change of the case's seed or
+length moves the noise of every tap and so the misses, and was not tried
+again within this run's time.
+
+The case adds 1.0 s to ``regs`` at 24 taps (1.4 s before, 2.4 s after),
+which takes 3.7 s at 32, and about 430 us of simulated time at 32 taps,
+within a watchdog raised from 900 us to 1.3 ms. ``make bench`` in CI, with
+its mutant runs, grew from 5 min 30 s to 6 min 2 s at 24 taps (r34). No run at 24 taps with held select
+bits was made. The generic select at 24 taps reads the same 32 bits of a
+tap, and the model reaches all 768 there.
+
+28 taps
+-------
+
+The specification accepts 28 taps, which no product uses. ``make
+bench-taps28`` lints the top with ``HAVEL_TRK_TAPS`` at 28, has the model
+write all thirteen cases at 28 taps into ``build/taps28/tests/cases/taps28``
+and runs the twelve runs there at RTL, through ``RUN_DIR`` in
+``tb/run.sh``. The cases stay in the build folder: they take 3.2 MiB, are
+written again in about 20 seconds from the committed generator, and belong
+to no product, so they would only be a third set to keep in step. There is
+no synthesis, layout or sign-off at 28 taps.
+
+Lint passes, and all twelve runs pass (r34). ID reads 0x4854521C. The CIR
+latency is 3,631 cycles, 512 more than at 24 taps for two more tap pairs of
+256 reads. Samples per cycle (4.00020) and the update latency (38) are as
+at the other counts. Mutants, coverage and held select bits were not run
+at 28 taps.
+
+Runs outside CI
+---------------
+
+These take too long for CI and run by hand after a change to what they
+cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Time on 4 cores
+   * - ``make DESIGN=havel_trk32 bench``
+     - lock, design, bench and mutants at 32 taps
+     - about 7 minutes
+   * - ``make DESIGN=havel_trk32 select-faults``
+     - ``regs`` once for every select bit held at 0, at 32 taps
+     - 18 minutes
+   * - ``make bench-taps28``
+     - lint and the twelve runs at 28 taps
+     - 1.5 minutes
+   * - ``make mutant-proofs``
+     - the proofs of the equivalent mutants, for the product that DESIGN
+       names
+     - a few minutes
+   * - ``make mutant-power-only``
+     - the memory unit bench on copies with the power-only survivors
+     - about 2 minutes
 
 IGNORED at its limit
 --------------------
@@ -208,9 +346,44 @@ proved mutant 5 equivalent at 32 taps and left it undecided at 24.
 
 ``make mutant-proofs`` runs the proofs for havel_trk and ``make
 DESIGN=havel_trk32 mutant-proofs`` for the derivative. The memory unit bench
-catches the power-only survivors at both counts, as we checked on altered
-copies of the RTL (r29). Sign-off does not count a unit bench, so they stay
-survivors there.
+catches the power-only survivors at both counts. ``make mutant-power-only``
+(``tests/mutants/power_only.sh``) makes each of them as sign-off describes
+it in a copy of the RTL, mutant 105 of the 32-tap draw in macro 7 alone,
+and requires the bench to pass on the RTL as written and to fail on every
+copy. Sign-off does not count a unit bench, so they stay survivors there.
+
+With case ``tap_select`` in the bench, the draws on the frozen RTL leave the
+same survivors as in r29 (r34). At 24 taps 27 of 30 are caught and one more
+is proved equivalent, and 18 of 20 in control logic. At 32 taps 28 of 30 and
+17 of 20 are caught.
+
+.. list-table:: Survivors and their answers (r34)
+   :header-rows: 1
+
+   * - Mutant, 24 / 32 taps
+     - Answer
+     - Shown by
+   * - 5 / none
+     - proved equivalent
+     - ``make mutant-proofs``
+   * - 105 / 106
+     - proved equivalent
+     - ``make mutant-proofs``
+   * - 107 / 108
+     - proved equivalent
+     - ``make mutant-proofs``
+   * - 8 / 8
+     - caught by the memory unit bench: ``FAIL phase macro address or data
+       pins changed while idle``
+     - ``make mutant-power-only``
+   * - 22 / 28
+     - caught by the memory unit bench: ``FAIL snapshot macro 4 enables MEN
+       1 WEN 0 REN 1, expected 0 0 0``
+     - ``make mutant-power-only``
+   * - none / 105
+     - caught by the memory unit bench: ``FAIL snapshot macro 7 address or
+       data pins changed while idle``
+     - ``make mutant-power-only``
 
 Macro enables
 ~~~~~~~~~~~~~

@@ -329,3 +329,12 @@ column gives sign-off's power at the workload.
      - 0
      - 0
      - 930,854
+   * - r34
+     - 6306fd6
+     - bench at 24, 28 and 32 taps with case tap_select: all twelve runs pass at each count; 1022 of 1024 select bits caught at 32 taps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
