@@ -33,7 +33,7 @@ Cells
    * - views, under ``build/havel_trk/route/views`` and
        ``build/havel_trk32/route/views``
      - ``final.gds``, ``havel_trk.lef``, ``havel_trk_<corner>.lib``,
-       ``havel_trk_<corner>.spef``, ``havel_trk_<mode>.sdc``, ``final.v``,
+       ``havel_trk_<corner>.spef``, ``havel_trk_<mode>_<corner>.sdc``, ``final.v``,
        ``final_pg.v``
      - the same files, named ``havel_trk32`` in place of ``havel_trk``
    * - state
@@ -138,6 +138,92 @@ the fast one, with a mean arrival at its leaves of 1.60 ns and 0.70 ns
 (run r12, ``scripts/clock_report.tcl``). The host tree is 0.47 ns and
 0.20 ns. The Liberty views carry these insertions as clock-tree arcs, so a
 chip that balances its own registers against the block's reads them there.
+
+The derivative's figures come from its release layout (run r35, signed off
+by r36), with the same scripts and corners:
+
+.. list-table:: ``havel_trk32`` lane capture flops (ns)
+   :header-rows: 1
+
+   * - Lane
+     - Corner
+     - Insertion
+     - Spread
+     - Setup margin
+     - Hold margin
+   * - I
+     - slow
+     - 0.889
+     - 0.001
+     - 1.346
+     - 0.980
+   * - I
+     - fast
+     - 0.372
+     - 0.002
+     - 1.301
+     - 1.254
+   * - Q
+     - slow
+     - 0.861
+     - 0.022
+     - 1.423
+     - 1.008
+   * - Q
+     - fast
+     - 0.360
+     - 0.008
+     - 1.332
+     - 1.265
+
+.. list-table:: ``havel_trk32`` trees over all their flops and macros (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion
+     - Skew
+     - Mean arrival
+   * - ``clk_core``
+     - slow
+     - 1.976
+     - 0.261
+     - 1.758
+   * - ``clk_core``
+     - fast
+     - 0.870
+     - 0.123
+     - 0.759
+   * - ``clk_host``
+     - slow
+     - 0.455
+     - 0.007
+     - 0.424
+   * - ``clk_host``
+     - fast
+     - 0.197
+     - 0.004
+     - 0.183
+   * - ``clk_lane_i``
+     - slow
+     - 0.943
+     - 0.065
+     - 0.860
+   * - ``clk_lane_i``
+     - fast
+     - 0.400
+     - 0.031
+     - 0.362
+   * - ``clk_lane_q``
+     - slow
+     - 0.919
+     - 0.077
+     - 0.820
+   * - ``clk_lane_q``
+     - fast
+     - 0.392
+     - 0.039
+     - 0.348
 
 Clock gates stop the core clock of registers that have nothing to take. All
 are ``sg13g2_slgcp_1`` behind the clock-gate wrapper, with ``scan_en`` as
@@ -657,8 +743,10 @@ every file.
      - the final extraction, scaled for slow and fast as below
      - a calibrated slow or fast rule set, which the kit lacks
    * - constraints
-     - ``havel_trk_func.sdc``, ``havel_trk_shift.sdc``
-     - each mode's constraints as timed after the tree at the slow corner,
+     - ``havel_trk_func_slow_1p08V_125C.sdc`` and the same for ``typ`` and
+       ``fast`` and for ``shift``
+     - each mode's constraints as timed after the tree, a file and a session
+       for each corner with that corner's libraries and parasitics alone,
        flattened to the netlist's pins
      - nothing, but they name the block's registers as reference pins, so
        they serve only with its netlist
@@ -692,16 +780,22 @@ file has every signal pin with its direction and the arcs listed above
 against the right clock, and that every clock-to-output and clock insertion
 falls from slow through typical to fast.
 
+Each port budget counts from the register nearest the mean clock arrival,
+and that register differs between corners. A chip's timing run must
+therefore read the constraints of the corner it times. One file for all
+corners, written with both corners loaded, named a register chosen over both
+and read 9.5 ps more shift setup at the slow corner than the block's own
+timing (derivative, r33).
+
 ``make views-readback`` reads each mode's constraints back from the views
 alone: in one session a corner, the final netlist, the kit's Liberty of that
-corner, the corner's SPEF and the mode's SDC, with propagated clocks. The
-slack it finds is held to the final stage's own reports, functional setup
+corner, the corner's SPEF and that corner's SDC of the mode, with propagated
+clocks. The slack it finds is held to the final stage's worst-path reports,
+each timed with one corner loaded as sign-off times it: functional setup
 and hold at both corners, shift setup at the slow and shift hold at the fast
-corner, within 4 ps at the slow corner and 8 ps at the fast one. The views'
-constraints name the slow corner's reference register for the port budgets,
-which moves fast-corner hold by a few picoseconds. The check fails on a
-clock period cut by 0.5 ns and on the fast parasitics read as the slow view.
-It runs in ``make signoff``.
+corner, within 4 ps at the slow corner and 8 ps at the fast one. The check
+fails on a clock period cut by 0.5 ns and on the fast parasitics read as the
+slow view. It runs in ``make signoff``.
 
 Spare cells
 -----------

@@ -337,6 +337,12 @@ read a snapshot, which adds up to 1,024 cycles to the CIR latency. Since an ``st
 accepted only after ``cir_last``, the block stays busy that much longer
 after each STS.
 
+Only the 24-tap and 32-tap cells are built and signed off. The RTL also
+takes 28 taps, which the specification accepts: ID then reads 0x4854521C,
+seven snapshot macros stand behind the CIR and its latency is 3,631 cycles.
+That count is run through lint and the twelve bench runs at RTL alone
+(``make bench-taps28``, run r34), with no synthesis, layout or sign-off.
+
 Requests that meet
 ------------------
 

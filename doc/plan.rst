@@ -34,7 +34,8 @@ Parameters
 ----------
 
 ``TAPS`` is the top parameter (24, 28 or 32). It sets the number of
-correlator taps and of snapshot macros (``TAPS/4``). The first synthesis gave
+correlator taps and of snapshot macros (``TAPS/4``). Two products are built,
+at 24 and 32 taps; 28 taps is run through lint and the bench at RTL only. The first synthesis gave
 42,172 cells without buffers at 32 taps, 41,024 at 28 and 39,731 at 24, so 24
 taps come nearest to the first estimate of 32,000 cells and are built (run
 r01). The planned size of the block as built is therefore about 40,000
@@ -1402,22 +1403,27 @@ the east pins below the keep-out, with the budget of `Lane capture`_.
      - Limit
      - 24 taps, release 1.3 layout (r19)
      - 32 taps, first pass (r32)
+     - 32 taps, closure layout (r35)
    * - core insertion, own report, slow and fast
      - 2.7 ns
      - 1.837 ns, 0.808 ns
      - 2.018 ns, 0.895 ns
+     - 1.976 ns, 0.870 ns
    * - core skew, own report, slow and fast
      - 0.6 ns
      - 0.208 ns, 0.087 ns
      - 0.283 ns, 0.144 ns
+     - 0.261 ns, 0.123 ns
    * - lane I insertion, spread, capture margin, slow
      - 2.7 ns, 0.5 ns, above 0
      - 1.197, 0.019, 0.780 ns
      - 0.973, 0.005, 0.960 ns
+     - 0.889, 0.001, 0.980 ns
    * - lane Q insertion, spread, capture margin, slow
      - 2.7 ns, 0.5 ns, above 0
      - 1.098, 0.007, 0.781 ns
      - 0.857, 0.009, 1.012 ns
+     - 0.861, 0.022, 1.008 ns
 
 Timing risks
 ~~~~~~~~~~~~
@@ -1428,6 +1434,33 @@ Timing risks
 - The CIR latency is about 4,143 of 4,200 cycles (16 tap pairs x 256
   reads, `Latency budgets`_), which leaves about 57 cycles for any stage
   added to the combiner's read path.
+
+Core reset at 32 taps
+~~~~~~~~~~~~~~~~~~~~~
+
+The wrappers' enable flops take the core reset at the falling edge, so its
+release must reach them within half a cycle: 4.006 ns, less about 0.3 ns by
+which their capture clock leads the synchronizer's launch clock, 0.24 ns of
+uncertainty and 0.2 ns of recovery time, which leaves about 3.2 ns after the
+launch for the synchronizer's clock-to-output, its bypass mux and the
+distribution. With eight macros these 27 flops lie on both sides of the
+spine, up to 1.3 mm from the die's centre. The SRAMs block Metal1 to
+Metal4, and Metal5 crosses them only from east to west, so a wire between
+the bands takes the corridor east of the spine. Left to repair, which
+buffers the whole 6,000-load reset net for slew, the release reached the
+north-west wrapper over 3.3 mm and 22 buffers and missed by 84 ps by the
+flow's extraction (r33).
+
+The synchronizer's two stages and its bypass are therefore placed together
+just east of the spine's lane at mid height, where both bands are reached
+without crossing the spine. The falling-edge flops get a branch of their
+own, held against repair: a trunk of ``buf_16`` along the corridor with a
+tap at each leaf row, then a row of ``buf_8`` along each leaf row to its
+wrapper, at most 250 um apart. At the slow corner a ``buf_8`` stage over
+250 um takes about 0.15 ns, so the farthest wrapper (about 1.9 mm) is
+reached in about 1.7 ns, with over 1 ns to spare (r35). The other flops
+keep repair's tree and a full cycle. The 24-tap floorplan has no north row,
+and its layout is not changed.
 
 Spares and power
 ~~~~~~~~~~~~~~~~
