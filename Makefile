@@ -92,8 +92,9 @@ bench-taps28:
 
 # SELECT FAULTS
 # The regs run on a copy of the RTL with one bit of one tap held at 0 where
-# the tracker's select reads it, once for every bit of every tap: about 15
-# minutes on 4 cores at 32 taps. Outside CI for time.
+# the tracker's select reads it, once for every bit of every tap: about 18
+# minutes on 4 cores at 32 taps. Outside CI for time. FAULTS="26:0 26:17"
+# runs only the listed bits.
 select-faults:
 	WORK_DIR=$(abspath $(BUILD))/select DESIGN_JSON=$(abspath $(DESIGN_JSON)) JOBS=4 bash tests/select/run.sh
 

@@ -11,6 +11,24 @@ taps=$(python3 "$root/scripts/design_defines.py" "$design" | sed -n 's/^HAVEL_TR
 rm -rf "$work"
 mkdir -p "$work/root/rtl"
 
+# BITS TO HOLD
+# FAULTS="26:0 26:17" runs only the listed bits (tap:bit), for a recheck.
+if [ -n "${FAULTS:-}" ]; then
+  for fault in $FAULTS; do
+    echo "$fault" | tr ':' ' '
+  done > "$work/faults.txt"
+  if ! awk -v taps="$taps" 'NF != 2 || $1 !~ /^[0-9]+$/ || $2 !~ /^[0-9]+$/ || $1 >= taps || $2 > 31 { bad = 1 } END { exit bad }' "$work/faults.txt"; then
+    echo "FAIL: FAULTS must list tap:bit pairs within $taps taps and 32 bits"
+    exit 1
+  fi
+else
+  for tap in $(seq 0 $((taps - 1))); do
+    for bit in $(seq 0 31); do
+      echo "$tap $bit"
+    done
+  done > "$work/faults.txt"
+fi
+
 # SCRATCH COPY OF THE RTL
 # The tracker's select reads the hold register through a mask, and the
 # plusargs +select_tap and +select_bit hold one bit of one tap at 0 in it.
@@ -66,11 +84,8 @@ cat "$work/clean.txt"
 # A fault is caught when the run ends without BENCH PASS as its last bench line.
 mkdir -p "$work/faults"
 cd "$work/root"
-for tap in $(seq 0 $((taps - 1))); do
-  for bit in $(seq 0 31); do
-    echo "$tap $bit"
-  done
-done | xargs -P "$jobs" -n 2 sh -c '
+
+xargs -P "$jobs" -n 2 sh -c '
   log=$0/faults/$1_$2.log
   "$0/bench/obj/bench" "+test='"$run"'" "+period_ns=8.0128" "+select_tap=$1" "+select_bit=$2" > "$log" 2>&1
   if [ "$(grep -e "^BENCH " "$log" | tail -n 1)" = "BENCH PASS" ]; then
@@ -78,13 +93,17 @@ done | xargs -P "$jobs" -n 2 sh -c '
   else
     echo "$1 $2 caught"
   fi
-' "$work" > "$work/verdicts.txt"
+' "$work" < "$work/faults.txt" > "$work/verdicts.txt"
 
 # RESULT BY TAP
 sort -n -k1 -k2 "$work/verdicts.txt" > "$work/verdicts_sorted.txt"
 caught=$(grep -c " caught$" "$work/verdicts.txt")
-total=$((taps * 32))
+total=$(wc -l < "$work/faults.txt")
 awk '$3 == "missed" { missed[$1] = missed[$1] " " $2 } END { for (tap in missed) printf "tap %d: bits%s missed\n", tap, missed[tap] }' \
   "$work/verdicts_sorted.txt" | sort -n -k2
-echo "$caught of $total select bits caught by run $run at $taps taps"
+if [ -n "${FAULTS:-}" ]; then
+  echo "$caught of $total select bits listed in FAULTS caught by run $run at $taps taps"
+else
+  echo "$caught of $total select bits caught by run $run at $taps taps"
+fi
 [ "$caught" -eq "$total" ]
