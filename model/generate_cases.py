@@ -120,7 +120,9 @@ Adding a case
 
 Add an entry to CASES. A case gives its sample-clock offset in ppm, the
 signal and noise amplitudes in ADC LSB, the Q word shift, a seed, and its
-STSs, and may narrow W_SPAN ("span"). Each STS gives its register writes,
+STSs, and may narrow W_SPAN ("span"). A case that gains STSs at its end can
+keep the noise of its first ``noise_kept`` STSs, whose lanes and expected
+files then stay as they were. Each STS gives its register writes,
 optionally withheld bytes, writes during the STS by snapshot ("changes"), a
 limit of P that some update must reach ("limit", "max" or "min"), the main
 path's tap against the prompt tap ("channel_shift", 0 if not given), and
@@ -331,13 +333,17 @@ CASES = {
     # comparison shows in P. The frequency gain passes the phase into P at
     # 2^-5, which keeps the lanes' drift under a sample.
     "tap_select": {
-        "ppm": 0, "q_shift": 0, "seed": 113, "amplitude": 0.0, "noise": 1.0, "span": 2,
+        "ppm": 0, "q_shift": 0, "seed": 113, "amplitude": 0.0, "noise": 1.0, "span": 2, "noise_kept": 2,
         "sts": [
             {"registers": {"STS_CFG": sweep_cfg(6, 40), "LOOP_GAIN": 0x00AF, "PPM_INIT": 0,
                            "PROMPT": sweep_first(6, 40)},
              "changes": sweep_changes(6, 40), "check": False},
             {"registers": {"STS_CFG": sweep_cfg(3, 20), "PROMPT": sweep_first(3, 20)},
              "changes": sweep_changes(3, 20), "check": False},
+            # The sweeps' snapshots on tap 26 leave its bits 0 and 17 unseen
+            # at 32 taps, so a last STS holds the prompt at TAPS - 6 for 8
+            # snapshots more. The two sweeps keep their lanes (noise_kept).
+            {"registers": {"STS_CFG": sts_cfg(1, 8, 0, 3), "PROMPT": prompt_below_top(5)}, "check": False},
         ],
     },
 }
@@ -395,18 +401,26 @@ def offer_cycle(cfg, j):
     return due + period * 5 // 8
 
 
+def lanes_through(plans):
+    """Lane words that reach past the last of these STSs."""
+    last = plans[-1]
+    return last["w_nom"] + W_SPAN + int(hm.sts_cycles(last["cfg"]) * 1.002) + 64
+
+
 def case_stimulus(case, taps):
     """Plans of every STS and the lane words of both lanes."""
     plans = plan_case(case, taps)
     eps = case["ppm"] * 1e-6
-    last = plans[-1]
-    lane_words = last["w_nom"] + W_SPAN + int(hm.sts_cycles(last["cfg"]) * 1.002) + 64
+    lane_words = lanes_through(plans)
+    kept = case.get("noise_kept")
+    noise_break = 4 * lanes_through(plans[:kept]) if kept else None
 
     transmissions = [stimulus.Transmission(p["registers"], p["pol_bytes"], 4 * p["w_nom"],
                                            p["carrier_phase"], p["channel"]) for p in plans]
     amplitude = case.get("amplitude", AMPLITUDE)
     noise = case.get("noise", NOISE)
-    signal = stimulus.received(4 * lane_words, transmissions, eps, amplitude, noise, case["seed"] + 1000)
+    signal = stimulus.received(4 * lane_words, transmissions, eps, amplitude, noise, case["seed"] + 1000,
+                               noise_break)
     i_words, q_words = stimulus.lane_words(signal, case["q_shift"], RAMP_WORDS)
     return plans, lane_words, i_words, q_words
 

@@ -59,8 +59,13 @@ class Transmission:
         return np.array(chips, dtype=np.float64), np.array(signs)
 
 
-def received(length, transmissions, eps, amplitude, noise, seed):
-    """Complex baseband at the ADC, one value per input sample, before quantization."""
+def received(length, transmissions, eps, amplitude, noise, seed, noise_break=None):
+    """Complex baseband at the ADC, one value per input sample, before quantization.
+
+    The noise of the first noise_break samples is drawn as for a signal of
+    that length, so that STSs added to the end of a case leave the lanes of
+    the earlier ones as they were.
+    """
     generator = np.random.default_rng(seed)
     signal = np.zeros(length, dtype=np.complex128)
     for sts in transmissions:
@@ -76,7 +81,13 @@ def received(length, transmissions, eps, amplitude, noise, seed):
                 shape = np.exp(-distance ** 2 / (2 * PULSE_WIDTH ** 2))
                 turns = sts.carrier_phase + nc * eps * (index[keep] - sts.chip0_sample) / (1 + eps)
                 np.add.at(signal, index[keep], amplitude * gain * signs[keep] * shape * np.exp(2j * np.pi * turns))
-    signal += noise * (generator.standard_normal(length) + 1j * generator.standard_normal(length))
+    head = length if noise_break is None else min(noise_break, length)
+    real = generator.standard_normal(head)
+    imaginary = generator.standard_normal(head)
+    if head < length:
+        real = np.concatenate([real, generator.standard_normal(length - head)])
+        imaginary = np.concatenate([imaginary, generator.standard_normal(length - head)])
+    signal += noise * (real + 1j * imaginary)
     return signal
 
 
