@@ -174,6 +174,16 @@ less than one sample.
      - 100 / 124 (4 segments)
      - 20 snapshots each
      - 3 snapshots each
+   * - 2
+     - 8 / 8 (1 segment)
+     - none
+     - prompt TAPS - 6 (18 / 26) for all 8
+
+STS 2 was added in r39 for bits 0 and 17 of tap 26, which the two sweeps
+leave uncaught at 32 taps (see below). Its lanes carry noise drawn after
+that of the sweeps (``noise_kept`` in the generator), so STSs 0 and 1 keep
+the lanes and expected files of r34 line for line, and every bit that
+they catch stays caught.
 
 The case was chosen with ``model/select_faults.py``, which runs the model
 with one select bit held at 0 and compares updates, lock, PPM and CIR with
@@ -186,38 +196,56 @@ from 3 to 4 MiB.
 ``make select-faults`` (``tests/select/run.sh``) then runs ``regs`` on a
 scratch copy of the RTL whose select reads the hold register through a mask,
 with plusargs that hold one bit of one tap at 0, once for every bit of every
-tap. It checks first that the copy with no fault passes. At 32 taps (``make
-DESIGN=havel_trk32 select-faults``) it took 18 minutes on 4 cores (r34):
+tap. It checks first that the copy with no fault passes. ``FAULTS="26:0
+26:17"`` runs only the listed bits (tap:bit), and a list outside the
+window is refused before the build.
 
-.. list-table:: Select bits held at 0 at 32 taps, run ``regs`` (r34)
+In r34 the two sweeps caught 1022 of the 1024 bits at 32 taps. Bits 0 and
+17 of tap 26 (bit 0 of I and bit 1 of Q) were missed, and the model gave
+the same two misses: bit 0 turned the prompt's phase at some updates of
+both sweeps, but by less than the 32 that P, ``loop_dtheta`` (phase /
+2^15), the lock test or the combiner (phase / 2^6) would show, and bit 17
+changed no update at all. Both bits can change an output for other tap
+values, so they were missed by chance of the noise, not because of the
+design. STS 2 was added for them, and the model reaches both in it.
+
+With STS 2, ``make DESIGN=havel_trk32 select-faults`` catches every bit.
+It took 16 minutes on 4 cores (r39):
+
+.. list-table:: Select bits held at 0 at 32 taps, run ``regs``
    :header-rows: 1
 
-   * - Taps
-     - Bits caught
-     - Bits missed
-   * - 0 to 25, 27 to 31
-     - all 32 of each
-     - none
-   * - 26
-     - 30
-     - 0 and 17 (bit 0 of I and Q)
+   * - Bits
+     - r34
+     - r39
+   * - taps 0 to 25 and 27 to 31, all bits
+     - caught
+     - caught
+   * - tap 26, bits 0 and 17
+     - missed
+     - caught in STS 2
+   * - all select bits
+     - 1022 of 1024
+     - 1024 of 1024
 
-So 1022 of the 1024 select bits are caught, among them bits 0 and 16 of
-every tap and all of tap 31. The model gives the same two misses: bit 0 of
-tap 26 changes the prompt's phase at some updates of both STSs, but by less
-than the 32 that P, ``loop_dtheta`` (phase / 2^15), the lock test or the
-combiner (phase / 2^6) would show, and bit 17 changes no update at all. Both
-bits can change an output for other tap values, so they stay uncovered
-by chance of the noise, not by the design. A change of the case's seed or
-length moves the noise of every tap and so the misses, and was not tried
-again within this run's time.
+The first failing part of ``regs`` is ``registers`` for 64 bits,
+``upper_taps`` for 441, and STS 0, 1 and 2 of ``tap_select`` for 511, 6 and
+2.
+
+STS 2 takes the lane word count past 2^16, which CHIP0 holds modulo 2^16.
+The bench therefore unwraps every CHIP0 read after a run's first around
+the word that it predicts from the first. Before that change, ``regs``
+failed on the RTL with ``chip 0 at stream word -10793, outside the model's
+results around 54743``.
 
 The case adds 1.0 s to ``regs`` at 24 taps (1.4 s before, 2.4 s after),
-which takes 3.7 s at 32, and about 430 us of simulated time at 32 taps,
-within a watchdog raised from 900 us to 1.3 ms. ``make bench`` in CI, with
-its mutant runs, grew from 5 min 30 s to 6 min 2 s at 24 taps (r34). No run at 24 taps with held select
-bits was made. The generic select at 24 taps reads the same 32 bits of a
-tap, and the model reaches all 768 there.
+and about 430 us of simulated time at 32 taps, within a watchdog raised
+from 900 us to 1.3 ms (r34). STS 2 adds about 12 us at 32 taps (1,185 us in all), with 115 us left
+to the watchdog, and no measurable wall time (r39). ``make bench`` in CI,
+with its mutant runs, grew from 5 min 30 s to 6 min 2 s at 24 taps in r34,
+and took 6 min 9 s in r39. No run at 24 taps with held select bits was
+made. The generic select at 24 taps reads the same 32 bits of a tap, and
+the model reached all 768 there in quick mode with the sweeps alone (r34).
 
 28 taps
 -------
@@ -254,7 +282,7 @@ cover.
      - about 7 minutes
    * - ``make DESIGN=havel_trk32 select-faults``
      - ``regs`` once for every select bit held at 0, at 32 taps
-     - 18 minutes
+     - 16 minutes
    * - ``make bench-taps28``
      - lint and the twelve runs at 28 taps
      - 1.5 minutes

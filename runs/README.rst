@@ -338,3 +338,12 @@ column gives sign-off's power at the workload.
      - 
      - 
      - 
+   * - r39
+     - 387e0c8, 4ca98e3
+     - bench with STS 2 of tap_select: 1024 of 1024 select bits caught at 32 taps; all twelve runs pass at 24, 28 and 32 taps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
