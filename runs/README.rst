@@ -338,6 +338,33 @@ column gives sign-off's power at the workload.
      - 
      - 
      - 
+   * - r35
+     - 8f83ec8
+     - havel_trk32 closure layout with the core reset branch, flow's own figures; views read back a corner
+     - +0.275 (recovery +1.112)
+     - 0
+     - +0.085
+     - 0
+     - 
+     - 940,688
+   * - r36
+     - 8f83ec8
+     - havel_trk32 recording sign-off: SIGNOFF PASS (29 passed), 46.15 mW
+     - +0.533 (recovery +1.175)
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 940,688
+   * - r37
+     - df820bf
+     - havel_trk32 metal-only trial on a copy: 0 cells changed, 9 nets re-routed, partial sign-off passes
+     - +0.533
+     - 0
+     - +0.099
+     - 
+     - 0
+     - 940,688
    * - r39
      - 387e0c8, 4ca98e3
      - bench with STS 2 of tap_select: 1024 of 1024 select bits caught at 32 taps; all twelve runs pass at 24, 28 and 32 taps
