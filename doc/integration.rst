@@ -37,8 +37,8 @@ Cells
        ``final_pg.v``
      - the same files, named ``havel_trk32`` in place of ``havel_trk``
    * - state
-     - release 1.5
-     - first full pass (r31 to r33)
+     - release 2.0, with release 1.5's layout
+     - release 2.0 (layout r35, signed off by r36)
 
 Every view names its cell, and the instance names inside are the same in
 both. The ports, pin sides and pin order, clocks, resets, modes, bring-up,
@@ -47,9 +47,9 @@ common to both cells. They differ in the die size and keep-out, in the
 macro count (the derivative adds a north row of two snapshot SRAMs west of
 the core clock pin), in the pin positions along each side, the supply feed
 points and the chain lengths, and in every figure measured on a layout.
-These notes give those for ``havel_trk``. The derivative's come from its
-first full pass (r31 to r33), and firmware tells the cells apart by ID ``[7:0]``
-(0x18 or 0x20, see the interface description).
+These notes give those for ``havel_trk``, and the derivative's where they
+differ, from its release layout (r35, signed off by r36). Firmware tells the
+cells apart by ID ``[7:0]`` (0x18 or 0x20, see the interface description).
 
 Pins
 ----
@@ -64,6 +64,11 @@ ports on the south side east of the south row of SRAMs. Every signal pin is
 when it no longer matches the layout.
 
 .. include:: pins.rst
+
+The derivative has the same pins in the same order on the same sides, at
+positions of its own, written from its final layout in the same way:
+
+.. include:: pins_havel_trk32.rst
 
 Clocks
 ------
@@ -640,7 +645,7 @@ and lead the core chains, as in release 1.0.
    * - 0
      - ``clk_core``
      - 1,038 (96)
-     - 1,206 (127)
+     - 1,207 (127)
      - ``scan_in[0]``, ``scan_out[0]``
    * - 1
      - ``clk_core``
@@ -660,7 +665,7 @@ and lead the core chains, as in release 1.0.
    * - 4
      - ``clk_core``
      - 1,039 (97)
-     - 1,207 (127)
+     - 1,208 (127)
      - ``scan_in[4]``, ``scan_out[4]``
    * - 5
      - ``clk_lane_i``
@@ -679,8 +684,8 @@ and lead the core chains, as in release 1.0.
      - ``scan_in[7]``, ``scan_out[7]``
 
 The lengths come from the stitching reports of the placed designs
-(``2_3_stitch.rpt``, runs r27 and r31), spare flops included. The longest
-chain needs 1,039 shift cycles on ``havel_trk`` (41.6 us at 25 MHz) and 1,207
+(``2_3_stitch.rpt``, runs r27 and r35), spare flops included. The longest
+chain needs 1,039 shift cycles on ``havel_trk`` (41.6 us at 25 MHz) and 1,208
 on ``havel_trk32`` (48.3 us).
 
 - In the functional mode ``test_mode`` and ``scan_en`` must both be held
