@@ -13,8 +13,9 @@ route-reports``.
 The recovery path in r33
 ------------------------
 
-A clean rebuild of r33's commit gave r33's layout again, with the flow's
-worst recovery at -0.084 ns on ``u_snap_mem.u_snap[0].u_sram.macro_ren``.
+A clean rebuild on ``ce86324``, whose RTL and flow are r33's, gave r33's
+figures again, with the flow's worst recovery at -0.084 ns on
+``u_snap_mem.u_snap[0].u_sram.macro_ren``.
 The synchronizer had been placed by the placer alone: ``stage1`` at (1175,
 1206) in the upper band and ``stage2`` at (1044, 590) in the lower band, 750
 um apart across the spine. The reset then left the lower band eastwards,
