@@ -13,6 +13,10 @@ signs off.
      - Commit
      - Release run
      - Verdict
+   * - 2.0
+     - ``907b9f1``
+     - r38
+     - SIGNOFF PASS ``havel_trk`` (30 passed) and ``havel_trk32`` (30 passed)
    * - 1.5
      - ``434bf29``
      - r27
@@ -39,6 +43,56 @@ signs off.
      - ``0a46ba9``
      - r09
      - SIGNOFF PASS ``havel_trk`` (30 passed)
+
+Release 2.0
+-----------
+
+Release 2.0 signs off both products together. The 24-tap block keeps
+release 1.5's layout, and its final DEF stays at release 1.5's checksum.
+The derivative ``havel_trk32`` (32 taps, eight snapshot SRAMs) is closed on
+the outline frozen with its first full pass, whose die is now a goal of its
+limits (3,930,000 to 3,952,000 um2).
+
+The derivative's first sign-off (r33) missed by 9 ps on the core reset's
+recovery into the falling-edge enables of the north-west SRAM's wrapper.
+The synchronizer had been placed by the placer alone, with its two stages
+on opposite sides of the spine, and repair's tree reached that wrapper over
+3.3 mm. The floorplan stage now places the synchronizer and its bypass
+together east of the spine at mid height, and gives the 27 falling-edge
+flops a branch of 42 held buffers along the corridor and each leaf row. The
+class went to +1.175 ns at sign-off and +1.112 ns in the flow (r35, r36).
+The views' constraints are now written a file and a session for each mode
+and corner, since each corner's port budgets name that corner's own
+mean-arrival register, and the read-back compares them with one-corner
+reports only.
+
+The flow's own figures are pessimistic against sign-off's because the flow
+reads the kit's current cell Liberty (0.1.4) and sign-off the platform's
+copy of 0.1.3, and because the flow scales the corner resistance as well as
+the capacitance (r35). Layouts that close in the flow close against both.
+
+The bench adds case ``tap_select`` to run ``regs``, which catches all of the
+tracker's 1,024 select bits at 32 taps under a held-bit campaign (r34,
+r39), and 28 taps is run through lint and the bench at RTL (r34). ``make signoff``
+now signs off both products in one call.
+
+Release 2.0 is ``907b9f1``. The derivative's recording run r36 wrote its
+figures into ``runs/signoff.csv``. ``make signoff`` on a clean checkout
+with the lock beside it and an empty HOME built both products side by side,
+ran the own checks and then each sign-off in turn, in 52 minutes (run
+r38)::
+
+    frozen-1-5: build/havel_trk/route/final.def is release 1.5's, 8a3ec7a46f260c502497f71b35296ccc0c711be6f0abda1759aa3bd9e4f200e6
+    SIGNOFF PASS havel_trk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS havel_trk32: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The derivative's final DEF (sha256 ``b8a23b62...``) equals that of r35 and
+r36. Its figures: setup +0.533 ns and hold +0.099 ns over both modes and all
+corners, worst recovery +1.175 ns, power 46.15 mW at the workload (no goal),
+IR drop 0.180%, die area 3,950,457 um2 within its goal, DRC 0 and LVS
+clean. The 24-tap figures are release 1.5's. A metal-only trial on a copy
+of the derivative's layout used one island with 0 cells added, removed,
+resized or moved and 9 nets re-routed (r37).
 
 Release 1.5
 -----------

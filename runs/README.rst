@@ -365,6 +365,15 @@ column gives sign-off's power at the workload.
      - 
      - 0
      - 940,688
+   * - r38
+     - 907b9f1
+     - release run of release 2.0: SIGNOFF PASS havel_trk (30 passed) and havel_trk32 (30 passed), 52 minutes
+     - +0.040 / +0.533
+     - 0
+     - +0.071 / +0.099
+     - 0
+     - 0
+     - 832,329 / 940,688
    * - r39
      - 387e0c8, 4ca98e3
      - bench with STS 2 of tap_select: 1024 of 1024 select bits caught at 32 taps; all twelve runs pass at 24, 28 and 32 taps
