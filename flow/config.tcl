@@ -65,6 +65,10 @@ set spine_west 59.0                   ;# west corridor, core edge to spine
 # wells, so it takes the wells of two macros as different nets. Macros side by
 # side and back to back therefore stand apart by at least the PWell width of rule NW.b1.
 set macro_well_gap 1.8
+# A lane east of the spine, past both its ends, holds no cells and carries the
+# nets between the bands that take the east corridor.
+set lane_width 30.0
+set lane_reach 40.0                   ;# past the halo at each end of the spine
 
 # POWER GRID
 set rail_width 0.44
@@ -98,3 +102,10 @@ set spare_tie_fanout 8                ;# inputs on one tie cell, Liberty's fanou
 set spare_row_width 24.0              ;# island width before it wraps to the next row, um
 set spare_pin_edge_clear 30.0         ;# rows in front of a spine macro's pin edge, from the edge, um
 set spare_crowded 0.75                ;# gcell usage over capacity, Metal2 to Metal5, that an island avoids
+
+# PRODUCT SETTINGS
+# A product's own settings are read after the shared ones and override them.
+set product_settings [file join $flow_dir settings_$design.tcl]
+if {[file exists $product_settings]} {
+  source $product_settings
+}

@@ -2,7 +2,7 @@
 # The placed database is copied in, so these stages never write into the placement results.
 ROUTE_DIR = $(BUILD)/route
 ROUTE_ENV = FLOW_RESULTS=$(abspath $(ROUTE_DIR)) FLOW_THREADS=4 FLOW_SDC=$(abspath $(FUNC_SDC))
-ROUTE_COMMON = flow/config.tcl $(SPARES) flow/common.tcl flow/3_0_settings.tcl scripts/scale_spef.py $(SDC_FILES)
+ROUTE_COMMON = flow/config.tcl $(wildcard flow/settings_$(DESIGN).tcl) $(SPARES) flow/common.tcl flow/3_0_settings.tcl scripts/scale_spef.py $(SDC_FILES)
 
 define route_stage
 	@mkdir -p $(ROUTE_DIR)/logs

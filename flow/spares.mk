@@ -7,7 +7,7 @@ ROUTE_DIR ?= $(BUILD)/route
 SPARE_USAGE = $(ROUTE_DIR)/reports/4_1_groute_spare_usage.rpt
 SPARE_REPORT = $(ROUTE_DIR)/reports/spares.rpt
 SPARE_CHECK = $(PNR_DIR)/reports/2_place_spares.rpt
-SPARE_SCRIPTS = scripts/spare_report.tcl flow/config.tcl $(SPARES) flow/common.tcl $(SPARE_REPORT_SETTINGS)
+SPARE_SCRIPTS = scripts/spare_report.tcl flow/config.tcl $(wildcard flow/settings_$(DESIGN).tcl) $(SPARES) flow/common.tcl $(SPARE_REPORT_SETTINGS)
 SPARE_WORDS = $(PLACE_AND_ROUTE) $(TOOL_VERSIONS)
 
 # On an ECO folder SPARE_REPORT_USED names the metal-only stage's report, and

@@ -14,5 +14,5 @@ set spare_mix {
   flop sg13g2_sdfrbpq_1 1
 }
 set spare_ties {tielo sg13g2_tielo 3 tiehi sg13g2_tiehi 1}
-set spare_max_distance {nand 103 nor 110 and 100 or 105 aoi 96 xor 93 mux 93 inv 137 buf 118 bufx 112 flop 175}
-set spare_islands 274
+set spare_max_distance {nand 103 nor 110 and 100 or 105 aoi 96 xor 90 mux 90 inv 137 buf 118 bufx 112 flop 175}
+set spare_islands 273

@@ -17,7 +17,7 @@ PNR_THREADS ?= 4
 PNR_ENV = FLOW_DESIGN=$(DESIGN) FLOW_NETLIST=$(abspath $(PNR_NETLIST)) FLOW_AREA=$(abspath $(PNR_AREA)) \
   FLOW_SDC=$(abspath $(PNR_SDC)) FLOW_OUTLINE=$(abspath $(PNR_OUTLINE)) FLOW_SPARES=$(abspath $(PNR_SPARES)) \
   FLOW_RESULTS=$(abspath $(PNR_RESULTS)) FLOW_THREADS=$(PNR_THREADS)
-PNR_COMMON = flow/config.tcl $(PNR_SPARES) flow/common.tcl
+PNR_COMMON = flow/config.tcl $(wildcard flow/settings_$(DESIGN).tcl) $(PNR_SPARES) flow/common.tcl
 PNR_WORDS = $(PLACE_AND_ROUTE) FLOW_THREADS=$(PNR_THREADS) $(TOOL_VERSIONS)
 STAMP ?= python3 scripts/stamp.py
 

@@ -7,7 +7,7 @@
 VIEW_DIR = $(ROUTE_DIR)/views
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
-VIEW_SCRIPTS = flow/6_2_views.tcl flow/config.tcl flow/common.tcl flow/3_0_settings.tcl
+VIEW_SCRIPTS = flow/6_2_views.tcl flow/config.tcl $(wildcard flow/settings_$(DESIGN).tcl) flow/common.tcl flow/3_0_settings.tcl
 
 VIEW_LEF = $(VIEW_DIR)/$(DESIGN).lef
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
