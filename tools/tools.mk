@@ -25,6 +25,10 @@ SIMULATE = poppy sim --threads 4 --build-threads 4
 SIMULATE_NETLIST = poppy sim -nospecify --threads 4 --build-threads 4
 SIMULATE_TWO_STATE = poppy verilate
 
+# Workload activity of a netlist: a four-state run that writes the toggle count
+# and high time of every net to the SAIF file given after the command
+SIMULATE_ACTIVITY = poppy sim -nospecify --threads 4 --build-threads 4 --timescale 1ns/1ps --activity
+
 # EQUIVALENCE
 EQ_LIBS = $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
 EQ_REFERENCE = gatesyn --run-record $(EQ_DIR)/ref/run.json ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) \
