@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Break sign-off's instance power down by unit and class, with register and clock-gate activity."""
+"""Break sign-off's or the flow's instance power down by unit and class, with register and clock-gate activity."""
 
 import argparse
 import collections
@@ -8,13 +8,14 @@ import math
 import re
 import sys
 from pathlib import Path
+from types import SimpleNamespace
 
 CLOCK_PORTS = {"clk_core": 124.8e6, "clk_lane_i": 124.8e6, "clk_lane_q": 124.8e6, "clk_host": 32.0e6}
 CLASSES = ["flop clock", "flop data", "tree", "gates", "combinational", "macros", "outside"]
 
 
 def fail(message):
-    print(f"power_breakdown: {message}", file=sys.stderr)
+    print(f"{Path(sys.argv[0]).stem}: {message}", file=sys.stderr)
     sys.exit(1)
 
 
@@ -36,6 +37,10 @@ def cell_kind(cell):
 def unit_of(name):
     first = name.split(".", 1)[0]
     return first if first.startswith("u_") and "." in name else None
+
+
+def is_outside(name, kind):
+    return unit_of(name) is None or (kind == "buffer" and not name.startswith("u_"))
 
 
 # NETLIST
@@ -64,6 +69,22 @@ def read_activity(path):
         if match:
             key = match.group(1).replace("\\[", "[").replace("\\]", "]").replace("\\$", "$")
             activity[key] = (float(match.group(2)), float(match.group(3)))
+    if not activity:
+        fail(f"no activity read from {path}")
+    return activity
+
+
+def read_pin_activity(path):
+    activity = {}
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header != ["pin", "density_per_s", "duty", "origin"]:
+            fail(f"unexpected header in {path}: {header}")
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                fail(f"unparsed line in {path}: {line.strip()}")
+            activity[fields[0]] = (float(fields[1]), float(fields[2]))
     if not activity:
         fail(f"no activity read from {path}")
     return activity
@@ -170,27 +191,61 @@ def group_of(name):
     return re.sub(r"\[\d+\]$", "", re.sub(r"\[\d+\]$", "", base))
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--signoff", required=True, help="sign-off run folder of the design")
-    parser.add_argument("--netlist", required=True, help="final netlist of the same layout")
-    parser.add_argument("--run", required=True, help="name of the run, for the heading")
-    parser.add_argument("--groups", type=int, default=60, help="register groups listed")
-    args = parser.parse_args()
-
-    folder = Path(args.signoff)
+# SIGN-OFF RUN
+def read_signoff_figures(run):
+    folder = Path(run)
     report = json.loads((folder / "report.json").read_text())
     figures = report.get("figures", {})
     for key in ("power_mw", "workload_ns", "workload_energy_nj"):
         if key not in figures:
             fail(f"{key} missing from {folder / 'report.json'}")
-    power = read_power(folder / "power" / "instances.tsv")
-    activity = read_activity(folder / "activity" / "activity.tcl")
-    instances = read_netlist(args.netlist)
+    return figures
+
+
+def read_signoff_power(run):
+    folder = Path(run)
+    return read_power(folder / "power" / "instances.tsv"), read_activity(folder / "activity" / "activity.tcl")
+
+
+def check_instances(power, instances, netlist):
     missing = [name for name, row in power.items() if name not in instances and cell_kind(row[0]) != "passive"]
     if missing:
-        fail(f"{len(missing)} powered instances not in the netlist, first {missing[0]}")
+        fail(f"{len(missing)} powered instances of {netlist} not in the netlist, first {missing[0]}")
 
+
+# AGAINST SIGN-OFF
+# The flow's classes and units beside those of a sign-off run, each side split
+# by its own layout's netlist, since a stage before routing lacks the later
+# stages' cells.
+def print_against(flow, run, netlist):
+    if not netlist:
+        fail("--against takes --against-netlist, the final netlist of the layout that it measured")
+    figures = read_signoff_figures(run)
+    power, activity = read_signoff_power(run)
+    instances = read_netlist(netlist)
+    check_instances(power, instances, netlist)
+    signoff = classify(power, activity, instances)
+    flow_mw = sum(flow.table["all"].values()) * 1e3
+    signoff_mw = sum(signoff.table["all"].values()) * 1e3
+    print(f"AGAINST SIGN-OFF ({run}, power_mw {figures['power_mw']:.3f}; difference is the flow's less sign-off's)")
+    print(f"  {'class':<15}{'flow':>9}{'sign-off':>10}{'difference':>11}")
+    for klass in CLASSES:
+        ours, theirs = flow.table["all"][klass] * 1e3, signoff.table["all"][klass] * 1e3
+        print(f"  {klass:<15}{ours:9.3f}{theirs:10.3f}{ours - theirs:11.3f}")
+    print(f"  {'total':<15}{flow_mw:9.3f}{signoff_mw:10.3f}{flow_mw - signoff_mw:11.3f}")
+    print()
+    print(f"  {'unit':<15}{'flow':>9}{'sign-off':>10}{'difference':>11}")
+    units = sorted(set(flow.table) | set(signoff.table), key=lambda unit: -sum(signoff.table[unit].values()))
+    for unit in units:
+        if unit == "all":
+            continue
+        ours, theirs = sum(flow.table[unit].values()) * 1e3, sum(signoff.table[unit].values()) * 1e3
+        print(f"  {unit:<15}{ours:9.3f}{theirs:10.3f}{ours - theirs:11.3f}")
+    print()
+
+
+# CLASSES
+def classify(power, activity, instances):
     tree, gates, sinks, loads, drivers = clock_network(instances)
     tree_units = downstream_units(instances, tree, gates, loads)
 
@@ -248,21 +303,65 @@ def main():
         elif kind == "macro":
             table[unit]["macros"] += total
             table["all"]["macros"] += total
-        elif unit == "top" or (kind == "buffer" and not name.startswith("u_")):
+        elif is_outside(name, kind):
             table["outside"]["outside"] += total
             table["all"]["outside"] += total
         else:
             table[unit]["combinational"] += total
             table["all"]["combinational"] += total
 
+    return SimpleNamespace(table=table, groups=groups, fits=fits, tree=tree, gates=gates, sinks=sinks,
+                           loads=loads, rate=rate)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--signoff", help="sign-off run folder of the design")
+    parser.add_argument("--netlist", required=True, help="final netlist of the same layout, or the stage's with --table")
+    parser.add_argument("--table", help="the flow's instance power of one stage, in place of sign-off's")
+    parser.add_argument("--pins", help="the flow's pin activity of the same stage, with --table")
+    parser.add_argument("--against", help="sign-off run folder whose classes are set beside the flow's, with --table")
+    parser.add_argument("--against-netlist", help="final netlist of the layout that --against measured")
+    parser.add_argument("--run", required=True, help="name of the run, for the heading")
+    parser.add_argument("--groups", type=int, default=60, help="register groups listed")
+    args = parser.parse_args()
+
+    if args.table:
+        if args.signoff or not args.pins:
+            fail("--table takes --pins and no --signoff")
+        figures = None
+        power = read_power(args.table)
+        activity = read_pin_activity(args.pins)
+    else:
+        if not args.signoff or args.pins or args.against:
+            fail("--signoff, or --table with --pins, names the instance power")
+        figures = read_signoff_figures(args.signoff)
+        power, activity = read_signoff_power(args.signoff)
+    instances = read_netlist(args.netlist)
+    check_instances(power, instances, args.netlist)
+
+    result = classify(power, activity, instances)
+    table, groups, fits, rate = result.table, result.groups, result.fits, result.rate
+    tree, gates, sinks, loads = result.tree, result.gates, result.sinks, result.loads
+
     total_mw = sum(table["all"].values()) * 1e3
-    print(f"Power breakdown of run {args.run}, written by scripts/power_breakdown.py from sign-off's")
-    print("instance power (power/instances.tsv), the workload's pin activity (activity/activity.tcl)")
-    print("and the final netlist. Powers in mW at the typical corner over the whole workload run.")
+    if figures is None:
+        print(f"Power breakdown of {args.run}, written by scripts/power_breakdown.py from the flow's")
+        print(f"instance power ({Path(args.table).name}), its pin activity ({Path(args.pins).name}) and the")
+        print("stage's netlist. Powers in mW at the typical corner over the whole workload run.")
+        print()
+        print(f"sum of instances {total_mw:.3f}")
+    else:
+        print(f"Power breakdown of run {args.run}, written by scripts/power_breakdown.py from sign-off's")
+        print("instance power (power/instances.tsv), the workload's pin activity (activity/activity.tcl)")
+        print("and the final netlist. Powers in mW at the typical corner over the whole workload run.")
+        print()
+        print(f"power_mw {figures['power_mw']:.3f}  workload_ns {figures['workload_ns']:.1f}  "
+              f"workload_energy_nj {figures['workload_energy_nj']:.1f}  sum of instances {total_mw:.3f}")
     print()
-    print(f"power_mw {figures['power_mw']:.3f}  workload_ns {figures['workload_ns']:.1f}  "
-          f"workload_energy_nj {figures['workload_energy_nj']:.1f}  sum of instances {total_mw:.3f}")
-    print()
+
+    if args.against:
+        print_against(result, args.against, args.against_netlist)
 
     # By class
     print("BY CLASS")
