@@ -16,7 +16,7 @@ SPARE_WORDS = $(PLACE_AND_ROUTE) $(TOOL_VERSIONS)
 SPARE_REPORT_USED ?=
 SPARE_USED_FILE = $(if $(SPARE_REPORT_USED),$(if $(filter /%,$(SPARE_REPORT_USED)),$(SPARE_REPORT_USED),$(ROUTE_DIR)/$(SPARE_REPORT_USED)))
 
-.PHONY: spare-report spare-check spare-probe spare-used-probe spare-plan
+.PHONY: spare-report spare-check spare-probe spare-used-probe spare-plan spare-slack
 
 # Runs the report on the results folder $(1) with the options $(3), logging to $(2)
 define spare_run
@@ -38,6 +38,37 @@ $(SPARE_REPORT): $(ROUTE_DIR)/reports/spares.sha
 
 spare-report: $(SPARE_REPORT)
 	@grep -e "^RESULT" -e "islands," $<
+
+# SLACK AT THE NEAREST SPARE
+# Cells that their nearest spare does not fit are listed, not failed, since the
+# reach promises no path a join at its full length. The report fails where its
+# cells or worst slack differ from the spare report's and the final stage's.
+# For a build made elsewhere, make -o with the path of its spare report keeps
+# make from redoing any stage there.
+SPARE_SLACK_DIR ?= $(ROUTE_DIR)/reports
+SPARE_SLACK = $(SPARE_SLACK_DIR)/spare_slack.rpt
+SPARE_SLACK_THREADS ?= 4
+SPARE_SLACK_SCRIPTS = scripts/spare_slack.tcl scripts/spare_slack.py scripts/spare_plan.py $(SPARE_TABLES) $(ROUTE_COMMON)
+SPARE_SLACK_INPUTS = $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef $(ROUTE_DIR)/final_slow.spef \
+  $(ROUTE_DIR)/reports/final_slack.rpt $(SPARE_REPORT)
+
+$(SPARE_SLACK_DIR)/spare_slack.sha: $(SPARE_REPORT) FORCE
+	@$(STAMP) $@ $(SPARE_SLACK_SCRIPTS) $(SPARE_SLACK_INPUTS) -- $(SPARE_WORDS) FLOW_THREADS=$(SPARE_SLACK_THREADS)
+
+$(SPARE_SLACK): $(SPARE_SLACK_DIR)/spare_slack.sha
+	@echo "spare slack: $(ROUTE_DIR) > $@"
+	@rm -f $@ $(SPARE_SLACK_DIR)/spare_slack.tsv
+	@FLOW_RESULTS=$(abspath $(ROUTE_DIR)) FLOW_THREADS=$(SPARE_SLACK_THREADS) FLOW_SDC=$(abspath $(FUNC_SDC)) \
+	  SPARE_SLACK_TABLE=$(abspath $(SPARE_SLACK_DIR))/spare_slack.tsv \
+	  $(PLACE_AND_ROUTE) scripts/spare_slack.tcl > $(SPARE_SLACK_DIR)/spare_slack_session.log 2>&1 || \
+	  (tail -5 $(SPARE_SLACK_DIR)/spare_slack_session.log; exit 1)
+	@python3 scripts/spare_slack.py $(SPARE_SLACK_DIR)/spare_slack.tsv --plan-tables $(SPARE_TABLES) \
+	  --spare-report $(SPARE_REPORT) --final-slack $(ROUTE_DIR)/reports/final_slack.rpt \
+	  --misses $(SPARE_SLACK_DIR)/spare_slack_misses.tsv > $@.part || (rm -f $@.part; exit 1)
+	@mv $@.part $@
+
+spare-slack: $(SPARE_SLACK)
+	@sed -n -e '/^Worst setup slack/p' -e '/^NEAREST SPARE/,/^$$/p' -e '/^CELLS THAT/,/^$$/p' $<
 
 # PLACED LAYOUT
 $(PNR_DIR)/reports/2_place_spares.sha: place FORCE
