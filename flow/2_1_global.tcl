@@ -25,6 +25,20 @@ create_blockage -region [list $lane_west \
   [expr {$lane_west + $lane_width}] \
   [expr {[tcl::mathfunc::max {*}[lmap box $spine {lindex $box 3}]] + $macro_halo + $lane_reach}]]
 
+# CORNERS OF THE LANE
+# Nets between a band and the lane turn at the spine's east corners, in the
+# gcell rows across the pin edges. Where a product sets a size, those corners
+# hold no cells either, so that the turns keep the tracks there.
+if {$lane_corner > 0} {
+  set spine_east [tcl::mathfunc::max {*}[lmap box $spine {lindex $box 2}]]
+  set spine_bottom [tcl::mathfunc::min {*}[lmap box $spine {lindex $box 1}]]
+  set spine_top [tcl::mathfunc::max {*}[lmap box $spine {lindex $box 3}]]
+  create_blockage -region [list [expr {$spine_east - $lane_corner}] [expr {$spine_bottom - $macro_halo - $lane_corner}] \
+    $lane_west $spine_bottom]
+  create_blockage -region [list [expr {$spine_east - $lane_corner}] $spine_top \
+    $lane_west [expr {$spine_top + $macro_halo + $lane_corner}]]
+}
+
 # PLACEMENT FENCES
 # A product's settings may fence groups of cells, each a box in um and a list
 # of instance patterns. The fences hold for global placement alone, and later

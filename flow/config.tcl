@@ -69,6 +69,7 @@ set macro_well_gap 1.8
 # nets between the bands that take the east corridor.
 set lane_width 30.0
 set lane_reach 40.0                   ;# past the halo at each end of the spine
+set lane_corner 0.0                   ;# cell-free corners beside the lane, um
 
 # POWER GRID
 set rail_width 0.44

@@ -1,5 +1,5 @@
 # Written by scripts/spare_plan.py --tcl from build/havel_trk32/pnr/2_place.v
-set spare_pitch 70.0
+set spare_pitch 75.0
 set spare_mix {
   nand sg13g2_nand2_2   1
   nor  sg13g2_nor2_2    1
@@ -14,5 +14,5 @@ set spare_mix {
   flop sg13g2_sdfrbpq_1 1
 }
 set spare_ties {tielo sg13g2_tielo 3 tiehi sg13g2_tiehi 1}
-set spare_max_distance {nand 103 nor 110 and 100 or 105 aoi 96 xor 90 mux 90 inv 137 buf 118 bufx 112 flop 175}
-set spare_islands 273
+set spare_max_distance {nand 103 nor 110 and 100 or 105 aoi 96 xor 95 mux 95 inv 137 buf 118 bufx 112 flop 175}
+set spare_islands 239
