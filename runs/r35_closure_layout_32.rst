@@ -6,7 +6,7 @@ recovery into the three falling-edge enables of macro 0's wrapper. This run
 reads that path, designs the core reset's distribution for the derivative,
 splits the gap between the flow's and sign-off's figures on this class, and
 makes the views' constraints equal to the final stage's. The layout was
-rebuilt in a clean clone (``/work/c32``) on ``8f83ec8`` with ``make
+rebuilt in a clean clone of ``8f83ec8`` with ``make
 DESIGN=havel_trk32 place route-final route-power route-views views-readback
 route-reports``.
 
@@ -115,7 +115,7 @@ endpoint in the flow's own session with ``scripts/timing_inputs.tcl``: with
 the kit's cell Liberty and the flow's parasitics (the flow's figure), with
 sign-off's cell Liberty, and with sign-off's Liberty and sign-off's own slow
 SPEF. Sign-off's report is set beside them, and ``scripts/path_segments.py``
-splits each report. The 24-tap layout is release 1.5's (``/work/t24``,
+splits each report. The 24-tap layout is release 1.5's (in a clone of its own,
 final DEF at release 1.5's checksum, with ``signoff run
 signoff/havel_trk.toml --only slack``); the derivative's is this run's
 closure layout with the recording sign-off r36::

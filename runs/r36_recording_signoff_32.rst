@@ -1,7 +1,7 @@
 r36: recording sign-off of havel_trk32
 ======================================
 
-The closure layout of r35 was signed off in its clone (``/work/c32``, commit
+The closure layout of r35 was signed off in its clone (commit
 ``8f83ec8``, ``tb/pending`` empty) with ``signoff run
 signoff/havel_trk32.toml --record -j 12``, which wrote the derivative's
 sixteen main figures into ``runs/signoff.csv`` (committed as ``e05fd8f``).

@@ -2,7 +2,7 @@ r37: metal-only trial on the derivative's spares
 ================================================
 
 On a copy of the derivative's closure layout (r35, signed off by r36;
-``build/havel_trk32/trial`` in the clone ``/work/m32`` on ``df820bf``, not
+``build/havel_trk32/trial`` in a clone of ``df820bf``, not
 released), ``make DESIGN=havel_trk32 metal-trial`` made the change of r21
 with metal alone: an AND of ``result[4]`` and ``result[5]`` of the first
 resampler sample, registered by a spare flop and ORed into the next state

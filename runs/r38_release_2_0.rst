@@ -1,8 +1,8 @@
 r38: release run of release 2.0
 ===============================
 
-``907b9f1`` was cloned into an empty folder (``/work/rel20``, with the lock
-beside it and ``build/`` linked to an empty folder) and ``make signoff``
+``907b9f1`` was cloned into an empty folder (with the lock beside it and
+``build/`` linked to another empty folder) and ``make signoff``
 ran there with an empty HOME. It built both products side by side through
 synthesis, placement, trees, routes, GDS, views and the own checks, held
 the 24-tap final DEF to release 1.5's checksum, and then ran each product's
