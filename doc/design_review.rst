@@ -653,3 +653,88 @@ findings are D1 to D5.
      - plan corrected: the tracker reads the hold register and sits with
        it, and its select is split by band with the others (D2)
      - run r31: first placement at 32 taps
+
+Power recovery review
+---------------------
+
+The plan for the derivative's power recovery (release 2.1) was read against
+the requirements, the whole plan, release 2.0's run records and reports, the
+flow's settings and repair stages, and the derivative's limits. Its findings
+are W1 to W5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The plan read the 3.8 mW excess of the outside class as buffering
+       that could be removed. A buffer's figure holds the switching of the
+       net that it drives, and at the 24-tap block's count per area the
+       derivative has only about 590 surplus buffers, worth about 0.5 mW.
+       The baselines also mixed two releases.
+     - serious
+     - the cause traced instead: the outside class split into internal and
+       switching power by the net group that its buffers drive, on both
+       release layouts by one script, with release 1.5's layout as the
+       24-tap baseline; the chip bus holds 4.9 of the 6.9 mW between the
+       products
+     - run r40 (``make power-groups``)
+   * - W2
+     - The chip bus's wire is set by the tap-group fences before each macro
+       in both bands, which gave zero overflow. Pulling the groups together
+       is r31's unfenced case, 1,937 tracks over, and with the floorplan
+       frozen the tree, hold buffers and sizing would have to find 3.15 mW
+       on their own.
+     - serious
+     - the derivative's fences redesigned inside the frozen outline,
+       keep-out, pins and macro rows: the tap groups and the tracker in one
+       fence in the upper band, the snapshot memory's shared logic east of
+       the lane, a 60 um lane with cell-free corners; zero overflow at
+       global route before a candidate counted
+     - run r42 (candidates at global route, power beside overflow and
+       slack); sign-off's power goal in r44 and the release run
+   * - W3
+     - Sizing bounded only by positive flow slack leaves paths below the
+       slack that the spare plan's reach assumes for each kind (0.37 to
+       0.79 ns), and a spare joined at full reach then fails. The metal-only
+       trial's path has slack to spare and would not show it.
+     - serious
+     - the flow sizes for timing only, with no power recovery. The reach is
+       derived again on the derivative's new placement (``make
+       spare-plan``), the spare report checks the islands against it, and
+       the spare slack report sets every logic cell's slow-corner slack
+       against a join from its nearest island of each kind and lists the
+       cells that it does not fit
+     - runs r43 (``make spare-slack``) and r45 (metal-only trial on the new
+       layout); the cells left are an open item
+   * - W4
+     - Judged at placement, the flow's power has no tree, hold or port
+       buffers. The flow loads only the slow and fast corners and the kit's
+       newer Liberty, and at 1.08 V the dynamic power reads about 37 mW,
+       under the goal with nothing changed.
+     - serious
+     - the flow's power report reads the typical corner with sign-off's
+       Liberty revision and the workload's activity, on the databases after
+       the tree, at global route and after routing, and was compared class
+       by class with sign-off once
+     - run r41 (``make flow-power``, 39.33 against 46.15 mW on release
+       2.0's layout, the difference in the flops' clock pins)
+   * - W5
+     - No legal place for a change: the only per-design flow files were the
+       outline and the spare plan, a change of the shared settings moves the
+       24-tap DEF off release 1.5's checksum, and the plan's ban on
+       conditions in stage scripts contradicts the core reset branch.
+     - serious
+     - the derivative's changes stand in ``flow/settings_havel_trk32.tcl``,
+       read after the shared settings, with shared defaults that change
+       nothing at 24 taps (no fences, a 30 um lane, no cell-free corners)
+     - ``make frozen-1-5`` in the release run (r46)
+
+The review also noted that the tree's room is bounded by setup before the
+0.6 ns skew target. The tree was not changed for power (r40 puts most of its
+excess in the leaves that follow the sink count).

@@ -645,22 +645,22 @@ and lead the core chains, as in release 1.0.
    * - 0
      - ``clk_core``
      - 1,038 (96)
-     - 1,207 (127)
+     - 1,208 (127)
      - ``scan_in[0]``, ``scan_out[0]``
    * - 1
      - ``clk_core``
      - 1,039 (97)
-     - 1,207 (127)
+     - 1,208 (127)
      - ``scan_in[1]``, ``scan_out[1]``
    * - 2
      - ``clk_core``
      - 1,038 (96)
-     - 1,207 (127)
+     - 1,208 (127)
      - ``scan_in[2]``, ``scan_out[2]``
    * - 3
      - ``clk_core``
      - 1,039 (97)
-     - 1,207 (127)
+     - 1,208 (127)
      - ``scan_in[3]``, ``scan_out[3]``
    * - 4
      - ``clk_core``
@@ -684,7 +684,7 @@ and lead the core chains, as in release 1.0.
      - ``scan_in[7]``, ``scan_out[7]``
 
 The lengths come from the stitching reports of the placed designs
-(``2_3_stitch.rpt``, runs r27 and r35), spare flops included. The longest
+(``2_3_stitch.rpt``, runs r27 and r44), spare flops included. The longest
 chain needs 1,039 shift cycles on ``havel_trk`` (41.6 us at 25 MHz) and 1,208
 on ``havel_trk32`` (48.3 us).
 

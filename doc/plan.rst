@@ -1382,6 +1382,42 @@ and 771 in the first run.
      - above 0
      - +0.615 ns
 
+Floorplan of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's strips put the chip bus over the whole die: each of its 160
+registers loads one tap in every group, every cycle, and with a strip before
+each macro in both bands it took 645 mm of wire, 599 buffers and 6.34 mW
+(r40). The snapshot writes, which the strips kept short, change twice a
+sub-block, so their wire costs tracks rather than power. Release 2.1 keeps
+the outline, keep-out, pins, macro rows, power grid and constraints of 2.0
+and turns the trade round. Its changes stand in
+``flow/settings_havel_trk32.tcl``, read after the shared settings, whose
+defaults leave the 24-tap layout as it is.
+
+- The eight tap groups and the tracker are fenced together in the upper
+  band, x 420 to 1600 um between the pin strips of the north row and the
+  spine (61% full). The chip bus stays inside the fence, and the tracker
+  sits with the hold registers that its selects read. The rotator and the
+  resampler take the east corridor beside the fence, and the combiner
+  stays in the lower band by the MAC pins.
+- The writes to the lower band's four macros leave the fence to the east and
+  run down a lane 60 um wide beside the spine, which holds no cells. Its
+  corners beside the spine's east end are kept free of cells for 50 um too,
+  because the turns from the bands into the lane overflowed there by a
+  track.
+- The snapshot memory's shared address, enable and read-select logic serves
+  all eight wrappers, the correlator and the combiner. It is fenced in a box
+  east of the lane at the spine's mid height, beside the core reset
+  synchronizer and for the same reason: from there both bands are reached
+  without crossing the spine within the half cycle to the wrappers'
+  falling-edge flops.
+- The fences hold for global placement only. The spare plan was derived
+  again on this placement (island pitch 75 um).
+
+The candidates, each judged at global route by the flow's power, overflow
+and worst slack by class, are in r42.
+
 Clocking at 32 taps
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1468,7 +1504,14 @@ Spares and power
 The spare islands follow the derivation of `Release 1.3: spare cells`_, run
 again on the derivative's placement by ``make DESIGN=havel_trk32
 spare-plan``, which writes the derivative's own spare settings and tables.
-Its islands, spares and reach come with the first full pass (r33). Power at
-the workload is measured and reported (r33). The 40.0 mW goal is the 24-tap
-product's and is not carried over, since the statement of work sets no
-power target.
+Its islands, spares and reach came with the first full pass (r33) and were
+derived again on release 2.1's placement.
+
+From release 2.1 the derivative's limits hold a goal of at most 43.0 mW at
+the workload, at the typical corner, beside the 24-tap product's 40.0 mW.
+Release 2.0 drew 46.15 mW. The flow's own power report (``make
+flow-power``) reads the typical corner with sign-off's Liberty revision and
+the workload's activity on the databases after the tree, at global route and
+after routing, and judges floorplans at global route. It reads about 6.8 mW
+under sign-off at both tap counts, almost all in the flops' clock pins
+(r41), so it counts savings of wire, buffers and tree one for one.

@@ -18,16 +18,16 @@ havel_trk,wire_length_um,3.46944e+06
 havel_trk32,bench_cir_latency_cycles,4143
 havel_trk32,bench_samples_per_cycle,4.0002
 havel_trk32,bench_update_latency_cycles,38
-havel_trk32,cell_area_um2,940688
+havel_trk32,cell_area_um2,924968
 havel_trk32,core_area_um2,3.78037e+06
 havel_trk32,die_area_um2,3.95046e+06
-havel_trk32,excepted_endpoints,1996
+havel_trk32,excepted_endpoints,2004
 havel_trk32,exceptions,15
-havel_trk32,hold_slack_ns,0.098763
+havel_trk32,hold_slack_ns,0.09174
 havel_trk32,max_delays_ns,48.0128
 havel_trk32,period_ns,8.0128
-havel_trk32,power_mw,46.1463
-havel_trk32,setup_slack_ns,0.532677
+havel_trk32,power_mw,40.7335
+havel_trk32,setup_slack_ns,0.207389
 havel_trk32,synth_cells,43070
-havel_trk32,timed_endpoints,35304
-havel_trk32,wire_length_um,4.12192e+06
+havel_trk32,timed_endpoints,35334
+havel_trk32,wire_length_um,4.17942e+06
