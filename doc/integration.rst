@@ -37,8 +37,8 @@ Cells
        ``final_pg.v``
      - the same files, named ``havel_trk32`` in place of ``havel_trk``
    * - state
-     - release 2.0, with release 1.5's layout
-     - release 2.0 (layout r35, signed off by r36)
+     - release 2.1, with release 1.5's layout
+     - release 2.1 (layout and recording sign-off r44)
 
 Every view names its cell, and the instance names inside are the same in
 both. The ports, pin sides and pin order, clocks, resets, modes, bring-up,
@@ -48,7 +48,7 @@ macro count (the derivative adds a north row of two snapshot SRAMs west of
 the core clock pin), in the pin positions along each side, the supply feed
 points and the chain lengths, and in every figure measured on a layout.
 These notes give those for ``havel_trk``, and the derivative's where they
-differ, from its release layout (r35, signed off by r36). Firmware tells the
+differ, from its release 2.1 layout (r44). Firmware tells the
 cells apart by ID ``[7:0]`` (0x18 or 0x20, see the interface description).
 
 Pins
@@ -144,8 +144,8 @@ the fast one, with a mean arrival at its leaves of 1.60 ns and 0.70 ns
 0.20 ns. The Liberty views carry these insertions as clock-tree arcs, so a
 chip that balances its own registers against the block's reads them there.
 
-The derivative's figures come from its release layout (run r35, signed off
-by r36), with the same scripts and corners:
+The derivative's figures come from its release 2.1 layout (run r44), with
+the same scripts and corners:
 
 .. list-table:: ``havel_trk32`` lane capture flops (ns)
    :header-rows: 1
@@ -158,28 +158,28 @@ by r36), with the same scripts and corners:
      - Hold margin
    * - I
      - slow
-     - 0.889
-     - 0.001
-     - 1.346
-     - 0.980
+     - 1.101
+     - 0.038
+     - 1.422
+     - 0.808
    * - I
      - fast
-     - 0.372
-     - 0.002
-     - 1.301
-     - 1.254
+     - 0.483
+     - 0.020
+     - 1.355
+     - 1.162
    * - Q
      - slow
-     - 0.861
-     - 0.022
-     - 1.423
-     - 1.008
+     - 1.004
+     - 0.025
+     - 1.446
+     - 0.894
    * - Q
      - fast
-     - 0.360
-     - 0.008
-     - 1.332
-     - 1.265
+     - 0.414
+     - 0.013
+     - 1.338
+     - 1.226
 
 .. list-table:: ``havel_trk32`` trees over all their flops and macros (ns)
    :header-rows: 1
@@ -191,44 +191,45 @@ by r36), with the same scripts and corners:
      - Mean arrival
    * - ``clk_core``
      - slow
-     - 1.976
-     - 0.261
-     - 1.758
+     - 1.808
+     - 0.307
+     - 1.592
    * - ``clk_core``
      - fast
-     - 0.870
-     - 0.123
-     - 0.759
+     - 0.792
+     - 0.136
+     - 0.686
    * - ``clk_host``
      - slow
-     - 0.455
-     - 0.007
-     - 0.424
+     - 0.487
+     - 0.009
+     - 0.453
    * - ``clk_host``
      - fast
-     - 0.197
+     - 0.208
      - 0.004
-     - 0.183
+     - 0.192
    * - ``clk_lane_i``
      - slow
-     - 0.943
-     - 0.065
-     - 0.860
+     - 1.152
+     - 0.082
+     - 1.044
    * - ``clk_lane_i``
      - fast
-     - 0.400
-     - 0.031
-     - 0.362
+     - 0.510
+     - 0.043
+     - 0.447
    * - ``clk_lane_q``
      - slow
-     - 0.919
-     - 0.077
-     - 0.820
+     - 1.079
+     - 0.093
+     - 0.966
    * - ``clk_lane_q``
      - fast
-     - 0.392
-     - 0.039
-     - 0.348
+     - 0.445
+     - 0.040
+     - 0.389
+
 
 Clock gates stop the core clock of registers that have nothing to take. All
 are ``sg13g2_slgcp_1`` behind the clock-gate wrapper, with ``scan_en`` as
@@ -621,6 +622,45 @@ whose layout r12 signed off):
 Each unit's row includes its own gates and the tree cells that clock only
 its registers. The clock network as a whole (1,325 tree cells and 179 gate
 copies) draws 7.04 mW.
+
+The derivative ``havel_trk32`` has a goal of at most 43.0 mW at the same
+workload run (305.6 us at 32 taps). Its release 2.1 layout reads 40.73 mW
+(sign-off, r44), by unit from sign-off's instance power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Power (mW)
+     - Of which flops' clock pins
+   * - correlator
+     - 9.08
+     - 3.50
+   * - resampler
+     - 7.37
+     - 2.48
+   * - rotator
+     - 5.93
+     - 2.04
+   * - lanes I and Q, with their FIFOs
+     - 5.04
+     - 1.25
+   * - lane reader
+     - 1.40
+     - 0.77
+   * - snapshot and phase memories
+     - 1.23
+     - 0.34
+   * - combiner, tracker, sequencer and registers
+     - 2.10
+     - 1.25
+   * - tree shared by several units
+     - 3.97
+     - 
+   * - port, repair and hold buffers outside the units, and the top's
+       registers
+     - 4.61
+     - 1.58
 
 Scan test
 ---------

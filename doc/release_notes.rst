@@ -13,6 +13,10 @@ signs off.
      - Commit
      - Release run
      - Verdict
+   * - 2.1
+     - see below
+     - r46
+     - see below
    * - 2.0
      - ``907b9f1``
      - r38
@@ -43,6 +47,37 @@ signs off.
      - ``0a46ba9``
      - r09
      - SIGNOFF PASS ``havel_trk`` (30 passed)
+
+Release 2.1
+-----------
+
+Release 2.1 redesigns the derivative's floorplan for power and keeps the
+24-tap block at release 1.5's final DEF. The derivative's limits gain a goal
+of at most 43.0 mW at the workload. Release 2.0's derivative drew 46.15 mW,
+and its chip bus alone (160 registers, one load in each tap group, every
+cycle) took 645 mm of wire and 6.34 mW, since each tap group stood in a
+strip before its own macro in both bands (r40).
+
+- The eight tap groups and the tracker stand in one fence in the upper band.
+  The snapshot writes to the lower band, which change twice a sub-block, run
+  down a 60 um lane beside the spine whose corners at the spine's east end
+  hold no cells. The snapshot memory's shared logic is fenced east of the
+  lane at mid height, so that the combiner's read address reaches every
+  wrapper without crossing the spine twice.
+- These settings stand in ``flow/settings_havel_trk32.tcl``, read after the
+  shared settings, whose defaults leave the 24-tap layout unchanged. The
+  spare plan was derived again on the new placement.
+- The flow reports its own power at the typical corner with sign-off's
+  Liberty and the workload's activity after the tree, at global route and
+  after routing (``make flow-power``, r41). Candidates were judged at global
+  route with zero overflow as a condition (r42).
+- New reports: power by net group (``make power-groups``, r40) and the slack
+  at each logic cell's nearest spares (``make spare-slack``, r43).
+
+The derivative reads 40.73 mW at sign-off, with the chip bus at 63 mm and
+1.86 mW, setup +0.207 ns and hold +0.092 ns, and +0.124 ns and +0.078 ns by
+the flow's own extraction (recording run r44). RTL, bench, cases, outline,
+pins, scan architecture and constraints are those of release 2.0.
 
 Release 2.0
 -----------

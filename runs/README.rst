@@ -383,3 +383,48 @@ column gives sign-off's power at the workload.
      - 
      - 
      - 
+   * - r40
+     - 907b9f1
+     - both release layouts (r38) by net group: chip bus 645.1 mm and 6.34 mW at 32 taps, 16.6 mm and 1.44 mW at 24
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r41
+     - 907b9f1
+     - the flow's power at typical on release layouts: 39.33 mW (32 taps) and 32.85 mW (24) against sign-off's 46.15 and 39.25
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r42
+     - 4831075, c5d4aa8
+     - derivative floorplan candidates at global route: release candidate 33.68 mW by the flow at global route, zero overflow
+     - +0.44 (global route)
+     - 0
+     - +0.098
+     - 0
+     - 
+     - 
+   * - r43
+     - c5d4aa8
+     - spare slack on the derivative's layouts: 1,725 cells miss a kind at their nearest island
+     - +0.124 (flow)
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - r44
+     - c5d4aa8, bde5b6a
+     - derivative release 2.1 layout and recording sign-off: SIGNOFF PASS (29 passed), 40.73 mW
+     - +0.207
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 924,968
