@@ -14,9 +14,9 @@ signs off.
      - Release run
      - Verdict
    * - 2.1
-     - see below
+     - ``3718587``
      - r46
-     - see below
+     - SIGNOFF PASS ``havel_trk`` (30 passed) and ``havel_trk32`` (30 passed)
    * - 2.0
      - ``907b9f1``
      - r38
@@ -78,6 +78,12 @@ The derivative reads 40.73 mW at sign-off, with the chip bus at 63 mm and
 1.86 mW, setup +0.207 ns and hold +0.092 ns, and +0.124 ns and +0.078 ns by
 the flow's own extraction (recording run r44). RTL, bench, cases, outline,
 pins, scan architecture and constraints are those of release 2.0.
+
+Release 2.1 is ``3718587``. ``make signoff`` on a clean checkout with an
+empty HOME and the lock beside it ended in SIGNOFF PASS for both products,
+30 checks passed each, in 55 minutes (r46), with the 24-tap final DEF at
+release 1.5's checksum. A metal-only trial on the new layout passed its
+partial sign-off without DRC (r45).
 
 Release 2.0
 -----------

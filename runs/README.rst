@@ -428,3 +428,21 @@ column gives sign-off's power at the workload.
      - 0
      - 0
      - 924,968
+   * - r45
+     - bde5b6a
+     - havel_trk32 metal-only trial on a copy: 0 cells changed, 8 nets re-routed, partial sign-off passes (DRC not run)
+     - +1.402 (changed path)
+     - 0
+     - +0.189 (changed path)
+     - 
+     - 
+     - 
+   * - r46
+     - 3718587
+     - release run of release 2.1: SIGNOFF PASS havel_trk (30 passed) and havel_trk32 (30 passed), 55 minutes
+     - +0.040 / +0.207
+     - 0
+     - +0.071 / +0.092
+     - 0
+     - 0
+     - 832,329 / 924,968
