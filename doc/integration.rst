@@ -395,7 +395,8 @@ MAC
 ---
 
 - ``sts_start`` is honoured only while the tracker is armed and idle. The MAC
-  must not raise it again before ``cir_last`` of the previous STS.
+  must not raise it again before ``cir_last`` of the previous STS, and may
+  raise it in the cycle in which ``cir_last`` is taken.
 - Polarity bytes may be sent from the cycle after ``sts_start`` and must stay
   ahead of the pulses that use them, as the interface description states.
 - The CIR of an STS during which STATUS.CIR_BAD was set must be discarded.

@@ -197,7 +197,8 @@ read 0.
      - ``[0]`` ARM, ``[1]`` DISARM, ``[2]`` CLEAR sticky bits and IGNORED,
        ``[3]`` CAPTURE lane words; a 1 acts once, reads 0; ARM, DISARM and
        CAPTURE act one edge after the access edge, CLEAR at it; DISARM wins
-       over ARM in one write
+       over ARM in one write, but the ARM is still judged, so a refused ARM
+       sets ARM_REFUSED
      - 0
    * - 0x02
      - STATUS

@@ -299,7 +299,7 @@ Polarity stream
 last polarity byte, while the buffer has room and the core is out of reset.
 It rises at the earliest in ``t0 + 3``. The polarity port is registered at the
 pins, and the byte that holds pulse ``p`` is in time only if it is taken at or
-before the edge that starts ``t(c_p) + 4``, where ``c_p`` is the STS cycle of
+before the edge that starts ``t(c_p) + 5``, where ``c_p`` is the STS cycle of
 the pulse's chip.
 The buffer holds eight bytes. A byte is due when its first pulse is taken by
 the correlator's reference. A byte missing then sets the sticky underrun
@@ -422,7 +422,7 @@ ARM is refused, and sets the sticky ARM_REFUSED bit, unless both lanes are out
 of reset as seen in the core and both FIFOs hold at least 4 words. An STS may
 be started only while armed and idle (no STS running and no CIR being sent).
 The block is idle again from the cycle after the edge that takes ``cir_last``,
-so an ``sts_start`` in that cycle is accepted.
+so an ``sts_start`` sampled at that edge is accepted.
 Any other ``sts_start`` is counted in IGNORED and does nothing else.
 
 CIR quality
