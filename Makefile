@@ -72,8 +72,13 @@ units:
 # BENCH
 BENCH_CHECKS = lock,design,bench,mutants
 
+# The sign-off bench holds twelve runs at most, so the runs past the twelfth
+# go through the bench's own script.
+BENCH_MORE = late_byte overflow_pair
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j 4 --out $(SIGNOFF_WORK)/bench
+	WORK_DIR=$(abspath $(BUILD))/tb DESIGN_JSON=$(abspath $(DESIGN_JSON)) bash tb/run.sh $(BENCH_MORE)
 
 # 28 TAPS
 # The specification accepts 28 taps, which no product uses, so 28 is not a

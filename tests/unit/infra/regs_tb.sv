@@ -244,6 +244,126 @@ module regs_tb #(
     end
   end
 
+  // RESET SKEW
+  // A zero-delay simulation clears a whole domain at once, so a reset tree
+  // that reaches some flops one edge before the rest is emulated by forcing
+  // those flops to their reset value just before an edge and asserting the
+  // reset pin just after it.
+
+  // Read that the core has acknowledged and the host has not yet taken, with
+  // ack_level and the register read cleared first
+  task automatic core_reset_skew(input logic [7:0] address, input logic [31:0] expected,
+                                 input int edge_count, input string what);
+    logic [31:0] read_data;
+    bit          read_done;
+    bit          taken_before;
+    fork
+      access(1'b0, address, 32'h0, read_data, read_done, 400);
+      begin
+        @(posedge dut.ack_level);
+        @(posedge clk_host);
+        repeat (edge_count) @(negedge clk_core);
+        // 1 ns before the next rising edge
+        #3;
+        taken_before = host_ack;
+        force dut.ack_level = 1'b0;
+        if (address == ADDR_STATUS) begin
+          force dut.lane_i_err = 1'b0;
+        end else begin
+          force dut.cfg_ppm_init = '0;
+        end
+        @(posedge clk_core);
+        #0.8;
+        rst_core_pin_n = 1'b0;
+        release dut.ack_level;
+        if (address == ADDR_STATUS) begin
+          release dut.lane_i_err;
+        end else begin
+          release dut.cfg_ppm_init;
+        end
+        #150;
+        rst_core_pin_n = 1'b1;
+      end
+    join
+    if (taken_before) begin
+      fail($sformatf("%s at core edge %0d: the host took the read before the reset", what, edge_count));
+    end
+    if (!read_done) begin
+      fail($sformatf("%s at core edge %0d: the read did not finish", what, edge_count));
+    end else if (read_data !== expected) begin
+      fail($sformatf("%s at core edge %0d: read %h, expected %h", what, edge_count, read_data, expected));
+    end
+  endtask
+
+  // Write of PPM_INIT passed on while the core is in reset. The core is
+  // released so that it carries the write out at the given core edge after a
+  // chosen host edge (0 is the first edge more than 1 ns after it). At that
+  // host edge req_level is cleared first, with the bus already moved to
+  // LOCK_MIN, and the rest of the host domain just after it.
+  task automatic host_reset_skew(input int edge_count, input string what);
+    real         host_edge;
+    real         host_period;
+    real         core_edge;
+    real         core_period;
+    logic [31:0] read_data;
+
+    @(posedge clk_core);
+    #1;
+    rst_core_pin_n = 1'b0;
+    @(posedge clk_host);
+    #2;
+    host_req   = 1'b1;
+    host_we    = 1'b1;
+    host_addr  = ADDR_PPM_INIT;
+    host_wdata = 32'h0096_3C5A;
+
+    // Edge times
+    @(posedge clk_host);
+    host_edge = $realtime;
+    @(posedge clk_host);
+    host_period = $realtime - host_edge;
+    host_edge = host_edge + 8 * host_period;
+    @(posedge clk_core);
+    core_edge = $realtime;
+    @(posedge clk_core);
+    core_period = $realtime - core_edge;
+    while (core_edge <= host_edge + 1.0) begin
+      core_edge += core_period;
+    end
+    core_edge += edge_count * core_period;
+
+    // The write comes at the 19th core edge after the pin rises: two for the
+    // synchronizer, sixteen to settle and one for the write
+    if (core_edge - 19 * core_period + 1.0 < $realtime) begin
+      fail($sformatf("%s at core edge %0d: the core release is already past", what, edge_count));
+    end
+    #(core_edge - 19 * core_period + 1.0 - $realtime);
+    rst_core_pin_n = 1'b1;
+
+    // Skewed host reset
+    #(host_edge - 1.0 - $realtime);
+    host_addr  = ADDR_LOCK_MIN;
+    host_wdata = 32'h0000_7E81;
+    force dut.req_level = 1'b0;
+    @(posedge clk_host);
+    #0.7;
+    rst_host_pin_n = 1'b0;
+    host_req = 1'b0;
+    release dut.req_level;
+    #60;
+    rst_host_pin_n = 1'b1;
+
+    read_reg(ADDR_PPM_INIT, read_data);
+    if (read_data !== 32'h0096_3C5A) begin
+      fail($sformatf("%s at core edge %0d: PPM_INIT read %h, expected 00963c5a", what, edge_count, read_data));
+    end
+    read_reg(ADDR_LOCK_MIN, read_data);
+    if (read_data !== 32'(LOCK_MIN_RESET)) begin
+      fail($sformatf("%s at core edge %0d: LOCK_MIN read %h, expected %h", what, edge_count, read_data,
+                     32'(LOCK_MIN_RESET)));
+    end
+  endtask
+
   // SEQUENCE
   logic [31:0] shadow [16];
   logic [31:0] data;
@@ -536,6 +656,23 @@ module regs_tb #(
     arms_before = arm_count;
     write_reg(ADDR_CTRL, 32'h1);
     if (arm_count != arms_before + 1) fail("ARM after both resets");
+
+    // Skewed core reset during a read, at each core edge from the host's
+    // first synchronizer edge until the host takes the read: the read
+    // returns the value before the reset
+    for (int edge_count = 0; edge_count < 8; edge_count++) begin
+      write_reg(ADDR_PPM_INIT, 32'h00C3_A55A);
+      core_reset_skew(ADDR_PPM_INIT, 32'h00C3_A55A, edge_count, "PPM_INIT read over a skewed core reset");
+      expect_reg(ADDR_PPM_INIT, 32'h0);
+      core_pulse(set_lane_i_err);
+      core_reset_skew(ADDR_STATUS, 32'h10, edge_count, "STATUS read over a skewed core reset");
+      expect_status(32'h0, "LANE_I_ERR after a skewed core reset");
+    end
+
+    // Skewed host reset as the core carries out a write, at both core edges
+    // at which the core still sees the request: the write is whole
+    host_reset_skew(0, "PPM_INIT write over a skewed host reset");
+    host_reset_skew(1, "PPM_INIT write over a skewed host reset");
 
     if (errors == 0) begin
       $display("BENCH PASS");
