@@ -318,8 +318,12 @@ synchronizer and one more register, so the core knows the lane word index
 of every word it reads. The level is that synchronized write pointer less
 the read pointer, as LEVEL shows it. The core reads both FIFOs in lockstep,
 as many words as the resampler asks for. A level of 13 words or more is an
-overflow, and the core then flushes both FIFOs and sets the sticky FIFO
-error.
+overflow. The core then flushes both FIFOs by moving both read pointers on
+by the same count, the I level less the centre of 6 words, and sets the
+sticky FIFO error. The I level is back at the centre and the pairing stays
+as the bring-up found it. Each read pointer taking its own lane's
+synchronized write pointer would not keep it, since either of the two
+samples can be one word old.
 
 While no STS runs the controller centres the pair: every eight cycles it
 compares the I level with 6 words and reads 2 words instead of 1 when the
