@@ -306,7 +306,12 @@ the correlator's reference. A byte missing then sets the sticky underrun
 error and marks the CIR bad, and its pulses weigh 0. When it arrives later it
 is accepted and dropped, so later bytes keep their pulse positions. The buffer
 is emptied after the last correlated cycle of every STS (in ``t(c_last) + 7``)
-and at every accepted ``sts_start``.
+and at every accepted ``sts_start``. Bytes that an STS still owes after its
+last correlated cycle are taken and dropped until its last byte has been
+taken, so none is left with the MAC. The next accepted ``sts_start`` ends
+this at the latest, and a byte taken up to the edge that starts ``t0 + 2``
+of the new STS is the old STS's and is dropped. An STS's byte count follows
+STS_CFG as it was when the STS was accepted.
 
 Lane FIFOs and the read controller
 ----------------------------------
