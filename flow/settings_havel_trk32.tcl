@@ -21,6 +21,8 @@ set placement_fences {
 # The writes to the lower band join the lane's traffic between the bands. At
 # 30 um the lane's ends overflowed by a track or two, and at 60 um the turns
 # at the spine's east corners still did, until those corners were kept free
-# of cells too.
-set lane_width 60.0
+# of cells too. At 60 um the lane's vertical tracks in the gcell row of the
+# spine's south edge were still full to the last track, so it is one gcell
+# wider.
+set lane_width 67.2
 set lane_corner 50.0
