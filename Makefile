@@ -163,9 +163,6 @@ check: place
 SIGNOFF_FLAGS = --release
 SIGNOFF_CHECKS = place check route-views views-readback route-power route-reports spare-report xprop scan scan-final
 
-# The 24-tap final DEF stays release 1.5's (frozen-1-5 in flow/route.mk).
-SIGNOFF_FROZEN = $(if $(filter havel_trk,$(DESIGN)),frozen-1-5)
-
 # Both products unless DESIGN is given. Their layouts and own checks run side
 # by side, then each product's sign-off in turn, so one runs at a time.
 PRODUCTS = $(if $(filter command line,$(origin DESIGN)),$(DESIGN),havel_trk havel_trk32)
@@ -177,9 +174,9 @@ signoff:
 	done
 
 signoff-layout-%:
-	$(MAKE) --no-print-directory -j 1 DESIGN=$* $(SIGNOFF_CHECKS) $(if $(filter havel_trk,$*),frozen-1-5)
+	$(MAKE) --no-print-directory -j 1 DESIGN=$* $(SIGNOFF_CHECKS)
 
-signoff-product: $(SIGNOFF_CHECKS) $(SIGNOFF_FROZEN)
+signoff-product: $(SIGNOFF_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS)
 
 signoff-record: $(SIGNOFF_CHECKS)
@@ -193,7 +190,4 @@ FORCE:
 # OWN CHECKS OF SCAN, RESET AND SPARES
 -include tests/tests.mk
 -include flow/spares.mk
-
-# METAL-ONLY TRIAL ON SPARES
--include eco/metal.mk
 

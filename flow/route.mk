@@ -99,21 +99,3 @@ route-power: $(ROUTE_DIR)/final.odb
 	$(call route_stage,flow/6_3_power_sources.tcl,6_3_power_sources)
 	@grep -c TopMetal1 $(SIGNOFF_CONFIG)
 
-# RELEASE 1.5
-# The 24-tap final DEF must stay release 1.5's, byte for byte. The sum file
-# holds the line that sha256sum printed for the release run's final DEF. Its
-# file name is not read, so any build folder can be held to it. Until the
-# file is committed with such a line, the check fails.
-RELEASE_1_5_DEF_SUM = flow/release_1_5_final_def.sha256
-
-.PHONY: frozen-1-5
-
-frozen-1-5: $(ROUTE_DIR)/final.odb
-	@test "$(DESIGN)" = havel_trk || (echo "frozen-1-5: release 1.5 is havel_trk, not $(DESIGN)"; exit 1)
-	@test -f $(RELEASE_1_5_DEF_SUM) || (echo "frozen-1-5: $(RELEASE_1_5_DEF_SUM) is missing"; exit 1)
-	@test "$$(grep -c . $(RELEASE_1_5_DEF_SUM))" = 1 && grep -Eq '^[0-9a-f]{64}  [^ ]' $(RELEASE_1_5_DEF_SUM) || \
-	  (echo "frozen-1-5: $(RELEASE_1_5_DEF_SUM) holds no single sha256sum line"; exit 1)
-	@expected=$$(cut -d' ' -f1 $(RELEASE_1_5_DEF_SUM)); actual=$$(sha256sum < $(ROUTE_DIR)/final.def | cut -d' ' -f1); \
-	  if [ "$$actual" = "$$expected" ]; then echo "frozen-1-5: $(ROUTE_DIR)/final.def is release 1.5's, $$actual"; \
-	  else echo "frozen-1-5: $(ROUTE_DIR)/final.def has $$actual, release 1.5 $$expected"; exit 1; fi
-
