@@ -91,6 +91,40 @@ define ``HAVEL_TRK32``, and the 24-tap runs catch 27 of 30 and 18 of 20.
 Gate-level runs of the bench at 32 taps are part of the derivative's
 sign-off (run r33). Runs at 28 taps are in the section "28 taps".
 
+Runs past the twelfth
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's bench takes twelve runs at most, so two more runs of the same
+bench go through ``tb/run.sh``, which ``make bench`` calls for each product.
+They count for no sign-off check. Both failed on the RTL of release 2.1 and
+pass on release 2.2's (r47).
+
+- ``overflow_pair``: both lane clocks within 3 ps of the core clock, with a
+  fixed jitter pattern of up to 3 ps, so that either write-pointer sample
+  can be a word old. After the bring-up, up to four STSs at PPM_INIT
+  0x800000 each overflow the FIFOs, and after each one a capture on the ramp
+  must pair equal counts with Q_OFFSET unchanged. A model STS of case
+  ``tap_select`` then follows. On release 2.1 the first capture read I 1966
+  and Q 1965 at 24 taps, and the model STS's CIR and updates were wrong
+  with CIR_BAD clear.
+- ``late_byte``: STS_CFG 0x2004 with bytes 0 to 30 at their deadlines and
+  byte 31 first offered at ``t(272)``, ``t(288)`` and ``t(308)`` in three
+  rounds, held until it moves. Byte 31 must move when first offered, no
+  further byte may be taken, UNDERRUN and CIR_BAD must be set, and a model
+  STS of case ``short`` must follow exactly. On release 2.1 byte 31 was
+  not taken by ``cir_last`` and became the next STS's byte 0.
+
+A reset of one domain that reaches some of its flops a clock edge before
+the rest cannot be shown in a zero-delay simulation of the top. The register
+block's unit bench therefore forces the flops that the reset reaches first
+to their reset value just before a clock edge, asserts the reset just after
+it and releases the forces. A read that the core has acknowledged must
+return the value before a core reset that reaches ``ack_level`` and the read
+register first, at each of the eight core edges before the host takes it,
+and a write already passed to the core must be carried out as taken when a
+host reset reaches ``req_level`` first while the bus has moved on. On
+release 2.1 all 20 of these checks failed at both tap counts.
+
 Unit benches
 ~~~~~~~~~~~~
 
@@ -330,10 +364,10 @@ limit", and a count that stops at 65,534 fails at "IGNORED at its limit".
 Surviving mutants
 -----------------
 
-Five mutants survive the bench at each count. The draws differ between the
-counts, so the same change may carry another number in each. Sign-off's own
-proof of a mutant runs on the whole design for a bounded time. In r29 it
-proved mutant 5 equivalent at 32 taps and left it undecided at 24.
+Four mutants survive the bench at 24 taps and five at 32. The draws differ
+between the counts, so the same change may carry another number in each.
+Sign-off's own proof of a mutant runs on the whole design for a bounded
+time, and it now proves mutant 5 equivalent at both counts.
 
 .. list-table::
    :header-rows: 1
@@ -342,31 +376,30 @@ proved mutant 5 equivalent at 32 taps and left it undecided at 24.
      - Place
      - Change
      - Outcome
-   * - 5 / none
+   * - 5 / 5
      - ``trk_snap_mem.sv:48``
      - the read select ``macro_sel_data`` has no reset
-     - proved equivalent, by ``tests/mutants/run.sh`` at 24 taps and by
-       sign-off at 32
+     - proved equivalent, by sign-off and by ``tests/mutants/run.sh``
    * - 8 / 8
      - ``trk_sram_256x16.sv:53``
      - the write request stuck at 1 in the phase wrapper's launch gate
        enable, so the launch flops are clocked in every cycle
      - power only, caught by the memory unit bench
-   * - 22 / 28
+   * - 24 / 30
      - ``trk_snap_mem.sv:30``
      - ``rd_macro == m`` stuck at 1 for macro 4, which is then read with
        every snapshot read
      - power only, caught by the memory unit bench
-   * - none / 105
+   * - none / 104
      - ``trk_sram_512x64.sv:53``
      - the write request stuck at 1 in the launch gate enable of snapshot
        macro 7
      - power only, caught by the memory unit bench
-   * - 105 / 106
-     - ``trk_correlator.sv:152``
+   * - 104 / 105
+     - ``trk_correlator.sv:157``
      - ``bytes_owed`` has no reset
      - proved equivalent by ``tests/mutants/run.sh``
-   * - 107 / 108
+   * - 106 / 107
      - ``trk_tracker.sv:240``
      - ``step == STEP_SUM`` stuck at 1 over the clipping of ``P'``, so
        ``ppm_next`` takes the clipped sum in every active tracker step
@@ -376,39 +409,38 @@ proved mutant 5 equivalent at 32 taps and left it undecided at 24.
 DESIGN=havel_trk32 mutant-proofs`` for the derivative. The memory unit bench
 catches the power-only survivors at both counts. ``make mutant-power-only``
 (``tests/mutants/power_only.sh``) makes each of them as sign-off describes
-it in a copy of the RTL, mutant 105 of the 32-tap draw in macro 7 alone,
+it in a copy of the RTL, mutant 104 of the 32-tap draw in macro 7 alone,
 and requires the bench to pass on the RTL as written and to fail on every
 copy. Sign-off does not count a unit bench, so they stay survivors there.
 
-With case ``tap_select`` in the bench, the draws on the frozen RTL leave the
-same survivors as in r29 (r34). At 24 taps 27 of 30 are caught and one more
-is proved equivalent, and 18 of 20 in control logic. At 32 taps 28 of 30 and
-17 of 20 are caught.
+On the RTL of release 2.2 (r47) the draws catch 28 of 30 and 18 of 20 in
+control logic at 24 taps, and 28 of 30 and 17 of 20 at 32 taps. The
+survivors are the changes of release 2.1's draws, renumbered.
 
-.. list-table:: Survivors and their answers (r34)
+.. list-table:: Survivors and their answers (r47)
    :header-rows: 1
 
    * - Mutant, 24 / 32 taps
      - Answer
      - Shown by
-   * - 5 / none
+   * - 5 / 5
+     - proved equivalent
+     - sign-off, ``make mutant-proofs``
+   * - 104 / 105
      - proved equivalent
      - ``make mutant-proofs``
-   * - 105 / 106
-     - proved equivalent
-     - ``make mutant-proofs``
-   * - 107 / 108
+   * - 106 / 107
      - proved equivalent
      - ``make mutant-proofs``
    * - 8 / 8
      - caught by the memory unit bench: ``FAIL phase macro address or data
        pins changed while idle``
      - ``make mutant-power-only``
-   * - 22 / 28
+   * - 24 / 30
      - caught by the memory unit bench: ``FAIL snapshot macro 4 enables MEN
        1 WEN 0 REN 1, expected 0 0 0``
      - ``make mutant-power-only``
-   * - none / 105
+   * - none / 104
      - caught by the memory unit bench: ``FAIL snapshot macro 7 address or
        data pins changed while idle``
      - ``make mutant-power-only``
@@ -424,7 +456,7 @@ macro is written once per snapshot. In an STS of ``S`` snapshots a snapshot
 macro is therefore enabled in ``4S`` cycles and the phase macro in
 ``(TAPS/2 + 1) S``.
 
-Mutant 22 (28 at 32 taps) also enables macro 4 for the reads of the other
+Mutant 24 (30 at 32 taps) also enables macro 4 for the reads of the other
 snapshot macros, ``10S`` cycles more per STS at 24 taps and ``14S`` at 32,
 and the read select keeps its data off ``rd_data``. A wrapper that holds MEN
 high in every cycle without WEN or REN, as mutant 30 of release 1.0's draw
@@ -439,7 +471,7 @@ The unit bench of the memories (``tests/unit/corr/mem_tb.sv``, run by
 At every falling edge, where the wrapper launches them, each macro's MEN, WEN
 and REN must equal what that cycle's requests call for: a write to every
 snapshot macro, a read of the selected one only, and a write winning over a
-read. The bench passes on the RTL. At 24 taps a copy with mutant 22 fails in
+read. The bench passes on the RTL. At 24 taps a copy with mutant 24 fails in
 264 cycles (macro 4 enabled for reads of other macros), and a copy whose
 snapshot wrapper holds MEN high fails in 4,613 cycles (MEN high with neither
 WEN nor REN, in every snapshot macro).
@@ -455,14 +487,14 @@ checks, at every falling edge, that each macro's address and data pins keep
 their values in a cycle that neither reads nor writes it, and drives moving
 addresses and data through 40 idle cycles. On a copy with mutant 8 it fails
 in 260 cycles at 24 taps, when the fill goes on past the phase macro's 256
-words. The same change in the snapshot wrapper, mutant 105 of the 32-tap
+words. The same change in the snapshot wrapper, mutant 104 of the 32-tap
 draw, fails in every snapshot macro. Copies with the snapshot launch gate
 always open and with macro 4 read on every read fail at both counts (r29).
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
-Mutant 107 (108 at 32 taps). ``ppm_next`` is read only in the update cycle,
+Mutant 106 (107 at 32 taps). ``ppm_next`` is read only in the update cycle,
 when ``loop_ppm`` and ``trk_ppm`` take it, 27 steps after the snapshot
 strobe. It is written in STEP_SUM (step 17) with ``P'`` clipped from
 ``loop_ppm`` and ``correction``. ``correction`` changes only in step 16 and
@@ -472,7 +504,7 @@ those before STEP_SUM of the next snapshot, are overwritten in STEP_SUM
 before anything reads them. A snapshot strobe or an accepted start restarts
 the steps, so no update is reached without passing STEP_SUM.
 
-Mutant 105 (106 at 32 taps). ``bytes_owed`` is read only through
+Mutant 104 (105 at 32 taps). ``bytes_owed`` is read only through
 ``byte_drop``, which needs ``sts_active``. A reset clears ``sts_active``, and
 only an accepted start sets it again, with the flush that clears
 ``bytes_owed`` at the same edge. Without its reset the count can differ only
@@ -512,7 +544,7 @@ The script passes only when all six outcomes are as stated, and it reports
 the draw's numbers of the product it runs for. A miter that does not build
 fails the script.
 
-The equivalence checker of the flow, run on mutant 107 against the tracker
+The equivalence checker of the flow, run on mutant 106 against the tracker
 as written with registers free to differ, gave no answer within its budget
 of 900 s, because ``ppm_next`` does differ in the steps where nothing reads
 it. The open tools stand in for that reason.

@@ -27,13 +27,13 @@ xprop: $(SYNTH_DIR)/$(TOP).v place
 # EQUIVALENT MUTANTS
 # Proofs that the equivalent mutants cannot change the block, each also run on
 # a change that is not equivalent, where it must fail. The draw's numbers are
-# 5, 105 and 107 at 24 taps and 106 and 108 at 32 (make DESIGN=havel_trk32).
+# 5, 104 and 106 at 24 taps and 5, 105 and 107 at 32 (make DESIGN=havel_trk32).
 mutant-proofs:
 	WORK_DIR=$(abspath $(BUILD))/mutants DESIGN_JSON=$(abspath $(DESIGN_JSON)) bash tests/mutants/run.sh
 
 # POWER-ONLY SURVIVORS
 # The memory unit bench on copies of the RTL that carry the survivors of
-# both draws that change only the macros' pins (8 and 22 at 24 taps, 8, 28
-# and 105 at 32), each of which it must fail.
+# both draws that change only the macros' pins (8 and 24 at 24 taps, 8, 30
+# and 104 at 32), each of which it must fail.
 mutant-power-only:
 	WORK_DIR=$(abspath $(BUILD))/mutants/power_only bash tests/mutants/power_only.sh

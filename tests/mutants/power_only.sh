@@ -39,13 +39,13 @@ make_copy phase_launch_gate
 sed -i 's/^    \.enable  (write_req | read_req),$/    .enable  (1'"'"'b1 | read_req),/' "$work/phase_launch_gate/rtl/trk_sram_256x16.sv"
 changed phase_launch_gate trk_sram_256x16.sv
 
-# Mutant 22 at 24 taps, 28 at 32: macro 4 read with every snapshot read
+# Mutant 24 at 24 taps, 30 at 32: macro 4 read with every snapshot read
 make_copy macro4_read
 sed -i 's/^    assign read_this = rd_en & (rd_macro == 3'"'"'(m));$/    assign read_this = rd_en \& (m == 4 ? 1'"'"'b1 : rd_macro == 3'"'"'(m));/' \
   "$work/macro4_read/rtl/trk_snap_mem.sv"
 changed macro4_read trk_snap_mem.sv
 
-# Mutant 105 at 32 taps: the launch gate of snapshot macro 7 enabled in every
+# Mutant 104 at 32 taps: the launch gate of snapshot macro 7 enabled in every
 # cycle. The wrapper is shared by all macros, so the copy takes a parameter
 # that only macro 7 sets, and keeps the instance names that the bench reaches.
 make_copy macro7_launch_gate

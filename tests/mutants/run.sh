@@ -14,11 +14,11 @@ failed=0
 
 # Sign-off's draw numbers two of the mutants differently at 32 taps
 if [ "$taps" = 32 ]; then
-  step_mutant=108
-  owed_mutant=106
-else
   step_mutant=107
   owed_mutant=105
+else
+  step_mutant=106
+  owed_mutant=104
 fi
 
 # Each proof must pass on its mutant and fail on a change that is not
@@ -35,7 +35,7 @@ expect() {
   fi
 }
 
-# MUTANT 107 (108 AT 32 TAPS)
+# MUTANT 106 (107 AT 32 TAPS)
 # P' is clipped into ppm_next in every active step of the tracker, not only in
 # STEP_SUM. The tracker as written and the changed copy run side by side from
 # registers at zero, with every input free.
@@ -79,10 +79,10 @@ EOF
   fi
 }
 
-if tracker_miter mutant_107 "1'b1"; then
-  timeout 1200 yosys-abc -c "read_aiger $work/mutant_107/miter.aig; print_stats; dprove -a -F 40 -T 600 -v" \
-    > "$work/mutant_107/prove.log" 2>&1
-  expect "mutant $step_mutant proved equivalent" "$work/mutant_107/prove.log" "^Networks are equivalent"
+if tracker_miter step_mutant "1'b1"; then
+  timeout 1200 yosys-abc -c "read_aiger $work/step_mutant/miter.aig; print_stats; dprove -a -F 40 -T 600 -v" \
+    > "$work/step_mutant/prove.log" 2>&1
+  expect "mutant $step_mutant proved equivalent" "$work/step_mutant/prove.log" "^Networks are equivalent"
 fi
 
 # P' written in STEP_LOAD instead, from the correction of the update before
@@ -92,7 +92,7 @@ if tracker_miter wrong_step "step == STEP_LOAD"; then
   expect "P' in the wrong step found different" "$work/wrong_step/bmc.log" "was asserted in frame"
 fi
 
-# MUTANT 105 (106 AT 32 TAPS)
+# MUTANT 104 (105 AT 32 TAPS)
 # bytes_owed without its reset. The count is kept beside the correlator's own
 # by a bound check, which holds the two equal whenever the count is read.
 mkdir -p "$work/owed"
