@@ -194,6 +194,17 @@ foreach inst [$block getInsts] {
   lappend points $x $y
 }
 
+# Repair pulls the cells at the pins towards them after the islands are
+# fixed, so a product may have the pins covered as if they were cells.
+if {[info exists spare_cover_pins] && $spare_cover_pins} {
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lassign [box_microns [$bpin getBBox]] x0 y0 x1 y1
+      lappend points [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    }
+  }
+}
+
 set nearest [lrepeat [expr {[llength $points] / 2}] 1e9]
 
 # ISLAND PLACES
