@@ -37,8 +37,8 @@ Cells
        ``final_pg.v``
      - the same files, named ``havel_trk32`` in place of ``havel_trk``
    * - state
-     - release 2.1, with release 1.5's layout
-     - release 2.1 (layout and recording sign-off r44)
+     - release 2.2 (layout and recording sign-off r47)
+     - release 2.2 (layout and recording sign-off r47)
 
 Every view names its cell, and the instance names inside are the same in
 both. The ports, pin sides and pin order, clocks, resets, modes, bring-up,
@@ -48,7 +48,7 @@ macro count (the derivative adds a north row of two snapshot SRAMs west of
 the core clock pin), in the pin positions along each side, the supply feed
 points and the chain lengths, and in every figure measured on a layout.
 These notes give those for ``havel_trk``, and the derivative's where they
-differ, from its release 2.1 layout (r44). Firmware tells the
+differ, from its release 2.2 layout (r47). Firmware tells the
 cells apart by ID ``[7:0]`` (0x18 or 0x20, see the interface description).
 
 Pins
@@ -104,47 +104,101 @@ the block.
 Lane data are launched on the falling edge of the lane clock and must be
 valid 1.5 ns either side of each rising edge at the block's pins. The chip
 must route each lane's clock and its 24 data bits so that this window holds
-at the pins. The capture flops sit at the pins on a short local tree, which
-leaves this margin to the window on the release layout (run r12, from
-``scripts/lane_capture_report.tcl``, maximum RC at the slow corner and
-minimum RC at the fast one):
+at the pins. The capture flops sit at the pins on a short local tree. The
+tables give the 24-tap block's release 2.2 layout (run r47), from
+``scripts/lane_capture_report.tcl`` and ``scripts/clock_report.tcl`` with
+maximum RC at the slow corner and minimum RC at the fast one. Insertion is
+the latest clock arrival at a capture flop, spread the range of arrivals
+over the lane's 24 capture flops, and the margins are the worst slack to the
+window from the data pins.
 
-.. list-table::
+.. list-table:: ``havel_trk`` lane capture flops (ns)
    :header-rows: 1
 
    * - Lane
      - Corner
-     - Insertion (ns)
-     - Setup margin (ns)
-     - Hold margin (ns)
+     - Insertion
+     - Spread
+     - Setup margin
+     - Hold margin
    * - I
      - slow
-     - 1.237
-     - 1.664
-     - 0.745
+     - 1.225
+     - 0.005
+     - 1.619
+     - 0.772
    * - I
      - fast
-     - 0.532
-     - 1.445
-     - 1.139
+     - 0.526
+     - 0.007
+     - 1.430
+     - 1.149
    * - Q
      - slow
-     - 1.067
-     - 1.524
-     - 0.887
+     - 1.344
+     - 0.024
+     - 1.324
+     - 1.007
    * - Q
      - fast
-     - 0.463
-     - 1.383
-     - 1.198
+     - 0.562
+     - 0.012
+     - 1.290
+     - 1.263
 
-The core tree has an insertion of 1.80 ns at the slow corner and 0.81 ns at
-the fast one, with a mean arrival at its leaves of 1.60 ns and 0.70 ns
-(run r12, ``scripts/clock_report.tcl``). The host tree is 0.47 ns and
-0.20 ns. The Liberty views carry these insertions as clock-tree arcs, so a
-chip that balances its own registers against the block's reads them there.
+.. list-table:: ``havel_trk`` trees over all their flops and macros (ns)
+   :header-rows: 1
 
-The derivative's figures come from its release 2.1 layout (run r44), with
+   * - Clock
+     - Corner
+     - Insertion
+     - Skew
+     - Mean arrival
+   * - ``clk_core``
+     - slow
+     - 1.857
+     - 0.251
+     - 1.637
+   * - ``clk_core``
+     - fast
+     - 0.819
+     - 0.106
+     - 0.715
+   * - ``clk_host``
+     - slow
+     - 0.500
+     - 0.007
+     - 0.466
+   * - ``clk_host``
+     - fast
+     - 0.213
+     - 0.005
+     - 0.197
+   * - ``clk_lane_i``
+     - slow
+     - 1.288
+     - 0.076
+     - 1.181
+   * - ``clk_lane_i``
+     - fast
+     - 0.550
+     - 0.034
+     - 0.501
+   * - ``clk_lane_q``
+     - slow
+     - 1.425
+     - 0.098
+     - 1.298
+   * - ``clk_lane_q``
+     - fast
+     - 0.599
+     - 0.051
+     - 0.542
+
+The Liberty views carry these insertions as clock-tree arcs, so a chip that
+balances its own registers against the block's reads them there.
+
+The derivative's figures come from its release 2.2 layout (run r47), with
 the same scripts and corners:
 
 .. list-table:: ``havel_trk32`` lane capture flops (ns)
@@ -158,28 +212,28 @@ the same scripts and corners:
      - Hold margin
    * - I
      - slow
-     - 1.101
-     - 0.038
-     - 1.422
-     - 0.808
+     - 1.005
+     - 0.003
+     - 1.554
+     - 0.866
    * - I
      - fast
-     - 0.483
-     - 0.020
-     - 1.355
-     - 1.162
+     - 0.425
+     - 0.003
+     - 1.386
+     - 1.201
    * - Q
      - slow
-     - 1.004
-     - 0.025
-     - 1.446
-     - 0.894
+     - 1.115
+     - 0.003
+     - 1.546
+     - 0.841
    * - Q
      - fast
-     - 0.414
-     - 0.013
-     - 1.338
-     - 1.226
+     - 0.497
+     - 0.003
+     - 1.406
+     - 1.165
 
 .. list-table:: ``havel_trk32`` trees over all their flops and macros (ns)
    :header-rows: 1
@@ -191,44 +245,44 @@ the same scripts and corners:
      - Mean arrival
    * - ``clk_core``
      - slow
-     - 1.808
-     - 0.307
-     - 1.592
+     - 1.859
+     - 0.283
+     - 1.640
    * - ``clk_core``
      - fast
-     - 0.792
-     - 0.136
-     - 0.686
+     - 0.821
+     - 0.146
+     - 0.711
    * - ``clk_host``
      - slow
-     - 0.487
-     - 0.009
-     - 0.453
+     - 0.563
+     - 0.010
+     - 0.525
    * - ``clk_host``
      - fast
-     - 0.208
-     - 0.004
-     - 0.192
+     - 0.234
+     - 0.006
+     - 0.216
    * - ``clk_lane_i``
      - slow
-     - 1.152
-     - 0.082
-     - 1.044
+     - 1.076
+     - 0.076
+     - 0.986
    * - ``clk_lane_i``
      - fast
-     - 0.510
-     - 0.043
-     - 0.447
+     - 0.455
+     - 0.031
+     - 0.410
    * - ``clk_lane_q``
      - slow
-     - 1.079
-     - 0.093
-     - 0.966
+     - 1.204
+     - 0.084
+     - 1.097
    * - ``clk_lane_q``
      - fast
-     - 0.445
-     - 0.040
-     - 0.389
+     - 0.531
+     - 0.036
+     - 0.481
 
 
 Clock gates stop the core clock of registers that have nothing to take. All
@@ -574,59 +628,16 @@ the block.
      - Run
    * - static drop, worst rail
      - 3% of the supply
-     - 0.153% (1.84 mV)
-     - sign-off, r12
+     - 0.145% (1.74 mV)
+     - sign-off, r47
    * - power at the workload, typical corner
      - 40.0 mW (goal)
-     - 37.05 mW
-     - sign-off, r12
+     - 39.22 mW
+     - sign-off, r47
 
 The workload is the ``workload`` run of the top-level testbench, 297.4 us
-with an STS of four full segments at +50 ppm, which takes 11,018 nJ. By unit,
-from sign-off's instance power (``scripts/power_breakdown.py``, run r11,
-whose layout r12 signed off):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Power (mW)
-     - Of which flops' clock pins
-   * - resampler
-     - 7.78
-     - 2.36
-   * - correlator
-     - 7.61
-     - 2.88
-   * - rotator
-     - 6.25
-     - 1.95
-   * - lanes I and Q, with their FIFOs
-     - 5.04
-     - 1.21
-   * - lane reader
-     - 1.49
-     - 0.74
-   * - snapshot and phase memories
-     - 0.99
-     - 0.26
-   * - combiner, tracker, sequencer and registers
-     - 2.10
-     - 1.14
-   * - tree shared by several units
-     - 2.67
-     - 
-   * - port, repair and hold buffers outside the units
-     - 3.11
-     - 
-
-Each unit's row includes its own gates and the tree cells that clock only
-its registers. The clock network as a whole (1,325 tree cells and 179 gate
-copies) draws 7.04 mW.
-
-The derivative ``havel_trk32`` has a goal of at most 43.0 mW at the same
-workload run (305.6 us at 32 taps). Its release 2.1 layout reads 40.73 mW
-(sign-off, r44), by unit from sign-off's instance power:
+with an STS of four full segments at +50 ppm, which takes 11,664 nJ. By unit,
+from sign-off's instance power (``scripts/power_breakdown.py``, run r47):
 
 .. list-table::
    :header-rows: 1
@@ -635,38 +646,81 @@ workload run (305.6 us at 32 taps). Its release 2.1 layout reads 40.73 mW
      - Power (mW)
      - Of which flops' clock pins
    * - correlator
-     - 9.08
-     - 3.50
+     - 7.60
+     - 3.04
    * - resampler
-     - 7.37
+     - 7.45
      - 2.48
    * - rotator
-     - 5.93
+     - 5.98
      - 2.04
    * - lanes I and Q, with their FIFOs
-     - 5.04
+     - 5.41
      - 1.25
    * - lane reader
      - 1.40
      - 0.77
    * - snapshot and phase memories
-     - 1.23
-     - 0.34
+     - 0.97
+     - 0.27
    * - combiner, tracker, sequencer and registers
-     - 2.10
-     - 1.25
+     - 1.97
+     - 1.21
    * - tree shared by several units
-     - 3.97
+     - 3.86
      - 
    * - port, repair and hold buffers outside the units, and the top's
        registers
-     - 4.61
-     - 1.58
+     - 4.57
+     - 1.34
+
+Each unit's row includes its own gates and the tree cells that clock only
+its registers. The clock network as a whole (1,369 tree cells and 175 clock
+gates) draws 7.86 mW.
+
+The derivative ``havel_trk32`` has a goal of at most 43.0 mW at the same
+workload run (305.6 us at 32 taps). Its release 2.2 layout reads 41.72 mW
+(sign-off, r47), by unit from sign-off's instance power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Power (mW)
+     - Of which flops' clock pins
+   * - correlator
+     - 8.98
+     - 3.58
+   * - resampler
+     - 7.48
+     - 2.48
+   * - rotator
+     - 6.08
+     - 2.05
+   * - lanes I and Q, with their FIFOs
+     - 5.26
+     - 1.25
+   * - lane reader
+     - 1.44
+     - 0.77
+   * - snapshot and phase memories
+     - 1.65
+     - 0.34
+   * - combiner, tracker, sequencer and registers
+     - 2.17
+     - 1.27
+   * - tree shared by several units
+     - 4.25
+     - 
+   * - port, repair and hold buffers outside the units, and the top's
+       registers
+     - 4.42
+     - 1.55
 
 Scan test
 ---------
 
-Every one of the 5,884 flops is a scan flop (``sg13g2_sdfrbpq_1`` or
+Every flop is a scan flop (``sg13g2_sdfrbpq_1`` or
 ``_2``), and the chains are stitched by location after the first global
 placement. Each chain stays within one clock domain, starts with its
 falling-edge flops and never ends on a synchronizer's first stage. The clock
@@ -685,28 +739,28 @@ and lead the core chains, as in release 1.0.
      - Ports
    * - 0
      - ``clk_core``
-     - 1,038 (96)
-     - 1,208 (127)
+     - 1,041 (96)
+     - 1,209 (127)
      - ``scan_in[0]``, ``scan_out[0]``
    * - 1
      - ``clk_core``
-     - 1,039 (97)
-     - 1,208 (127)
+     - 1,042 (97)
+     - 1,210 (127)
      - ``scan_in[1]``, ``scan_out[1]``
    * - 2
      - ``clk_core``
-     - 1,038 (96)
-     - 1,208 (127)
+     - 1,042 (96)
+     - 1,210 (127)
      - ``scan_in[2]``, ``scan_out[2]``
    * - 3
      - ``clk_core``
-     - 1,039 (97)
-     - 1,208 (127)
+     - 1,042 (97)
+     - 1,210 (127)
      - ``scan_in[3]``, ``scan_out[3]``
    * - 4
      - ``clk_core``
-     - 1,039 (97)
-     - 1,208 (127)
+     - 1,043 (97)
+     - 1,210 (127)
      - ``scan_in[4]``, ``scan_out[4]``
    * - 5
      - ``clk_lane_i``
@@ -720,14 +774,14 @@ and lead the core chains, as in release 1.0.
      - ``scan_in[6]``, ``scan_out[6]``
    * - 7
      - ``clk_host``
-     - 75 (0)
-     - 75 (0)
+     - 76 (0)
+     - 76 (0)
      - ``scan_in[7]``, ``scan_out[7]``
 
 The lengths come from the stitching reports of the placed designs
-(``2_3_stitch.rpt``, runs r27 and r44), spare flops included. The longest
-chain needs 1,039 shift cycles on ``havel_trk`` (41.6 us at 25 MHz) and 1,208
-on ``havel_trk32`` (48.3 us).
+(``2_3_stitch.rpt``, run r47), spare flops included. The longest
+chain needs 1,043 shift cycles on ``havel_trk`` (41.7 us at 25 MHz) and 1,210
+on ``havel_trk32`` (48.4 us).
 
 - In the functional mode ``test_mode`` and ``scan_en`` must both be held
   low.
@@ -846,14 +900,15 @@ slow view. It runs in ``make signoff``.
 Spare cells
 -----------
 
-``havel_trk`` holds 258 spare islands for metal-only changes, on a diamond grid
-of 70 um over every region with logic. Each island has one two-input NAND,
+``havel_trk`` holds 270 spare islands for metal-only changes, on a diamond grid
+of 70 um over every region with logic and its pins (``havel_trk32`` 309, on a
+grid of 75 um). Each island has one two-input NAND,
 NOR, AND and OR (drive 2), an ``a21oi_2``, an ``xor2_1``, a ``mux2_1``, an
 ``inv_4``, a ``buf_2``, a ``buf_8`` and a core scan flop
 (``sg13g2_sdfrbpq_1``), with three low and one high tie cell. No island
 stands in the keep-out, a macro halo or the 30 um in front of a spine pin
-edge. Every register or logic gate has a spare of each kind within 86 um
-(run r19), against the plan's reach of 92 to 175 um by kind.
+edge. Every register or logic gate has a spare of each kind within the
+plan's reach of 92 to 175 um by kind (spare report, r47).
 
 - Cells are named ``spare_<island>_<kind><n>``, with the island as its grid
   column and row (``spare_c13r20_nand0``) and the kinds ``nand``, ``nor``,
@@ -874,8 +929,9 @@ edge. Every register or logic gate has a spare of each kind within 86 um
 - A change keeps every cell where it is, fill included, and touches only
   metal and vias. ``eco/metal_only.tcl`` makes one from a list of pin
   moves and routes the touched nets incrementally, with antenna repair by
-  jumpers only; run r21 made a trial change with island ``c13r20`` and
-  signed it off with the base layers frozen.
+  jumpers only. Its make rules (``eco/metal.mk``) run at release 2.1's
+  commit ``3718587``, where run r45 made a trial change on the derivative
+  and signed it off with the base layers frozen.
 - The reach in the plan assumes a change on the tightest half-cycle paths
   into the SRAM wrappers. The core reset's recovery into the wrappers
   (+0.180 ns in release 1.2) and the data launch into them have too little

@@ -1151,7 +1151,9 @@ Islands in the layout
   allowed place. The first two rounds search half a spacing around the aim,
   on the even and then the odd grid points, and a last round a whole
   spacing. Cells that global placement left over a macro are left out,
-  since legalization moves them to its edge.
+  since legalization moves them to its edge. At 24 taps the pins count as
+  cells too, since repair after the tree pulls the registers at the pins
+  towards them (release 2.2).
 - No island stands in the keep-out, a placement blockage, a macro's halo or
   the 30 um in front of a spine macro's pin edge, which are the rows where
   the spine's pins are reached.
@@ -1401,8 +1403,10 @@ each macro in both bands it took 645 mm of wire, 599 buffers and 6.34 mW
 sub-block, so their wire costs tracks rather than power. Release 2.1 keeps
 the outline, keep-out, pins, macro rows, power grid and constraints of 2.0
 and turns the trade round. Its changes stand in
-``flow/settings_havel_trk32.tcl``, read after the shared settings, whose
-defaults leave the 24-tap layout as it is.
+``flow/settings_havel_trk32.tcl``, read after the shared settings. From
+release 2.2 the 24-tap block has settings of its own too
+(``flow/settings_havel_trk.tcl``), which keep its spine's east corners free
+of cells for 50 um, as here, and let its islands cover the pins.
 
 - The eight tap groups and the tracker are fenced together in the upper
   band, x 420 to 1600 um between the pin strips of the north row and the
@@ -1411,10 +1415,11 @@ defaults leave the 24-tap layout as it is.
   resampler take the east corridor beside the fence, and the combiner
   stays in the lower band by the MAC pins.
 - The writes to the lower band's four macros leave the fence to the east and
-  run down a lane 60 um wide beside the spine, which holds no cells. Its
-  corners beside the spine's east end are kept free of cells for 50 um too,
-  because the turns from the bands into the lane overflowed there by a
-  track.
+  run down a lane beside the spine, which holds no cells. Its corners beside
+  the spine's east end are kept free of cells for 50 um too, because the
+  turns from the bands into the lane overflowed there by a track. The lane
+  is 67.2 um wide from release 2.2, since at 60 um its vertical tracks in
+  the gcell row of the spine's south edge overflowed by one.
 - The snapshot memory's shared address, enable and read-select logic serves
   all eight wrappers, the correlator and the combiner. It is fenced in a box
   east of the lane at the spine's mid height, beside the core reset

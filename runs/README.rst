@@ -446,3 +446,12 @@ column gives sign-off's power at the workload.
      - 0
      - 0
      - 832,329 / 924,968
+   * - r47
+     - 4548b39, 84f06bd
+     - release 2.2 layouts of both products from the mended RTL and their recording sign-offs: SIGNOFF PASS havel_trk (29 passed, 39.22 mW) and havel_trk32 (29 passed, 41.72 mW)
+     - +0.114 / +0.238
+     - 0
+     - +0.063 / +0.100
+     - 0
+     - 0
+     - 834,103 / 934,948
