@@ -243,14 +243,15 @@ module tb_lane_reader;
     expect_centred();
     run(10, 1'b1, 1'b1);
 
-    // Overflow: the FIFOs flush and the error is set once
+    // Overflow: both read pointers move the I level back to the centre, and
+    // the error is set once. Two words arrive in the cycles after it.
     sts_run = 1'b1;
     pop = 2'd0;
     pulses = error_pulses;
     run(9, 1'b0, 1'b0);
     if (error_pulses == pulses)
       fail("no FIFO error on overflow");
-    if (level_i > 5'd4)
+    if (level_i < 5'(FIFO_CENTRE) || level_i > 5'(FIFO_CENTRE) + 5'd3)
       fail($sformatf("level %0d after an overflow", level_i));
     sts_run = 1'b0;
     pop = 2'd1;
