@@ -125,6 +125,11 @@ and a write already passed to the core must be carried out as taken when a
 host reset reaches ``req_level`` first while the bus has moved on. On
 release 2.1 all 20 of these checks failed at both tap counts.
 
+The lane reader's unit bench expects the I level back at the centre after
+an overflow, 6 to 9 words with those written since, where it expected a
+flushed FIFO before release 2.2. It reads 8 on the mended RTL and 2 on
+release 2.1's.
+
 Unit benches
 ~~~~~~~~~~~~
 
