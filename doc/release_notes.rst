@@ -13,6 +13,10 @@ signs off.
      - Commit
      - Release run
      - Verdict
+   * - 2.2
+     - ``84f06bd``
+     - r48
+     - SIGNOFF PASS ``havel_trk`` (30 passed) and ``havel_trk32`` (30 passed)
    * - 2.1
      - ``3718587``
      - r46
@@ -47,6 +51,42 @@ signs off.
      - ``0a46ba9``
      - r09
      - SIGNOFF PASS ``havel_trk`` (30 passed)
+
+Release 2.2
+-----------
+
+Release 2.2 mends three faults in the RTL that both products share, and
+lays both out again from it. Each mend has a test that failed on release
+2.1's RTL (verification notes, r47):
+
+- At a FIFO overflow both read pointers move by the same count, the I level
+  less the centre of 6 words, so a stale write-pointer sample can no longer
+  move Q against I (bench run ``overflow_pair``).
+- An STS takes and drops every polarity byte that it still owes after its
+  last correlated cycle, counted against the STS_CFG of its acceptance, so
+  none is left for the next STS (bench run ``late_byte``).
+- The read hold's gate enable and the host side's hold load are ANDs of
+  flops that their domain's reset clears, so neither can pulse while a
+  reset spreads (reset-skew cases of the register block's unit bench).
+
+The plan gives the overflow's rule and the cycle until which late bytes are
+taken. The plan, interface and integration notes also state the polarity
+deadline as the edge that starts ``t(c_p) + 5``, that an ``sts_start``
+sampled at the edge that takes ``cir_last`` is accepted, and that an ARM
+which DISARM overrides is still judged, as the block behaves.
+
+The 24-tap block leaves release 1.5's layout. Its spare islands also cover
+the pins, and its spine's east corners are kept free of cells. The
+derivative's lane beside the spine is 67.2 um wide. The recording sign-offs
+gave SIGNOFF PASS for both: 39.22 mW, +0.114 ns setup and +0.063 ns hold at
+24 taps, 41.72 mW, +0.238 ns and +0.100 ns at 32 (r47). Ports, registers,
+cases, outlines, pins, scan architecture and constraints are those of
+release 2.1.
+
+Release 2.2 is ``84f06bd``. ``make signoff`` on a clean checkout with an
+empty HOME and the lock beside it ended in SIGNOFF PASS for both products,
+30 checks passed each, in 24 minutes (r48), with both final DEFs equal to
+those of the recording runs.
 
 Release 2.1
 -----------

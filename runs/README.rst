@@ -455,3 +455,12 @@ column gives sign-off's power at the workload.
      - 0
      - 0
      - 834,103 / 934,948
+   * - r48
+     - 84f06bd
+     - release run of release 2.2: SIGNOFF PASS havel_trk (30 passed) and havel_trk32 (30 passed), 24 minutes
+     - +0.114 / +0.238
+     - 0
+     - +0.063 / +0.100
+     - 0
+     - 0
+     - 834,103 / 934,948
