@@ -74,7 +74,7 @@ BENCH_CHECKS = lock,design,bench,mutants
 
 # The sign-off bench holds twelve runs at most, so the runs past the twelfth
 # go through the bench's own script.
-BENCH_MORE = late_byte overflow_pair
+BENCH_MORE = late_byte overflow_pair owed_bytes
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j 4 --out $(SIGNOFF_WORK)/bench
