@@ -27,7 +27,7 @@ xprop: $(SYNTH_DIR)/$(TOP).v place
 # EQUIVALENT MUTANTS
 # Proofs that the equivalent mutants cannot change the block, each also run on
 # a change that is not equivalent, where it must fail. The draw's numbers are
-# 5, 104 and 106 at 24 taps and 5, 105 and 107 at 32 (make DESIGN=havel_trk32).
+# 5, 104 and 107 at 24 taps and 5, 105 and 108 at 32 (make DESIGN=havel_trk32).
 mutant-proofs:
 	WORK_DIR=$(abspath $(BUILD))/mutants DESIGN_JSON=$(abspath $(DESIGN_JSON)) bash tests/mutants/run.sh
 

@@ -14,10 +14,10 @@ failed=0
 
 # Sign-off's draw numbers two of the mutants differently at 32 taps
 if [ "$taps" = 32 ]; then
-  step_mutant=107
+  step_mutant=108
   owed_mutant=105
 else
-  step_mutant=106
+  step_mutant=107
   owed_mutant=104
 fi
 
@@ -35,7 +35,7 @@ expect() {
   fi
 }
 
-# MUTANT 106 (107 AT 32 TAPS)
+# MUTANT 107 (108 AT 32 TAPS)
 # P' is clipped into ppm_next in every active step of the tracker, not only in
 # STEP_SUM. The tracker as written and the changed copy run side by side from
 # registers at zero, with every input free.
