@@ -82,7 +82,7 @@ bench:
 
 # 28 TAPS
 # The specification accepts 28 taps, which no product uses, so 28 is not a
-# DESIGN: lint and the twelve bench runs at RTL only, with the top's defines
+# DESIGN: lint and every run of tb/run.sh at RTL only, with the top's defines
 # set to 28 and cases that the model writes into the build folder.
 TAPS28_DIR = build/taps28
 TAPS28_DEFINES = HAVEL_TRK_TOP=havel_trk HAVEL_TRK_TAPS=28

@@ -37,8 +37,8 @@ Cells
        ``final_pg.v``
      - the same files, named ``havel_trk32`` in place of ``havel_trk``
    * - state
-     - release 2.2 (layout and recording sign-off r47)
-     - release 2.2 (layout and recording sign-off r47)
+     - release 2.3 (layout and recording sign-off r49)
+     - release 2.3 (layout and recording sign-off r49)
 
 Every view names its cell, and the instance names inside are the same in
 both. The ports, pin sides and pin order, clocks, resets, modes, bring-up,
@@ -48,7 +48,7 @@ macro count (the derivative adds a north row of two snapshot SRAMs west of
 the core clock pin), in the pin positions along each side, the supply feed
 points and the chain lengths, and in every figure measured on a layout.
 These notes give those for ``havel_trk``, and the derivative's where they
-differ, from its release 2.2 layout (r47). Firmware tells the
+differ, from its release 2.3 layout (r49). Firmware tells the
 cells apart by ID ``[7:0]`` (0x18 or 0x20, see the interface description).
 
 Pins
@@ -105,7 +105,7 @@ Lane data are launched on the falling edge of the lane clock and must be
 valid 1.5 ns either side of each rising edge at the block's pins. The chip
 must route each lane's clock and its 24 data bits so that this window holds
 at the pins. The capture flops sit at the pins on a short local tree. The
-tables give the 24-tap block's release 2.2 layout (run r47), from
+tables give the 24-tap block's release 2.3 layout (run r49), from
 ``scripts/lane_capture_report.tcl`` and ``scripts/clock_report.tcl`` with
 maximum RC at the slow corner and minimum RC at the fast one. Insertion is
 the latest clock arrival at a capture flop, spread the range of arrivals
@@ -123,28 +123,28 @@ window from the data pins.
      - Hold margin
    * - I
      - slow
-     - 1.225
-     - 0.005
-     - 1.619
-     - 0.772
+     - 1.071
+     - 0.018
+     - 1.499
+     - 0.887
    * - I
      - fast
-     - 0.526
-     - 0.007
-     - 1.430
-     - 1.149
+     - 0.445
+     - 0.006
+     - 1.362
+     - 1.217
    * - Q
      - slow
-     - 1.344
-     - 0.024
-     - 1.324
-     - 1.007
+     - 1.061
+     - 0.008
+     - 1.631
+     - 0.794
    * - Q
      - fast
-     - 0.562
-     - 0.012
-     - 1.290
-     - 1.263
+     - 0.422
+     - 0.005
+     - 1.395
+     - 1.200
 
 .. list-table:: ``havel_trk`` trees over all their flops and macros (ns)
    :header-rows: 1
@@ -156,49 +156,49 @@ window from the data pins.
      - Mean arrival
    * - ``clk_core``
      - slow
-     - 1.857
-     - 0.251
-     - 1.637
+     - 1.957
+     - 0.314
+     - 1.708
    * - ``clk_core``
      - fast
-     - 0.819
-     - 0.106
-     - 0.715
+     - 0.863
+     - 0.123
+     - 0.760
    * - ``clk_host``
      - slow
-     - 0.500
-     - 0.007
-     - 0.466
+     - 0.442
+     - 0.006
+     - 0.412
    * - ``clk_host``
      - fast
-     - 0.213
-     - 0.005
-     - 0.197
+     - 0.191
+     - 0.002
+     - 0.177
    * - ``clk_lane_i``
      - slow
-     - 1.288
-     - 0.076
-     - 1.181
+     - 1.113
+     - 0.057
+     - 1.011
    * - ``clk_lane_i``
      - fast
-     - 0.550
-     - 0.034
-     - 0.501
+     - 0.465
+     - 0.029
+     - 0.417
    * - ``clk_lane_q``
      - slow
-     - 1.425
-     - 0.098
-     - 1.298
+     - 1.157
+     - 0.092
+     - 1.055
    * - ``clk_lane_q``
      - fast
-     - 0.599
-     - 0.051
-     - 0.542
+     - 0.482
+     - 0.057
+     - 0.433
 
 The Liberty views carry these insertions as clock-tree arcs, so a chip that
 balances its own registers against the block's reads them there.
 
-The derivative's figures come from its release 2.2 layout (run r47), with
+The derivative's figures come from its release 2.3 layout (run r49), with
 the same scripts and corners:
 
 .. list-table:: ``havel_trk32`` lane capture flops (ns)
@@ -212,28 +212,28 @@ the same scripts and corners:
      - Hold margin
    * - I
      - slow
-     - 1.005
-     - 0.003
-     - 1.554
-     - 0.866
+     - 1.113
+     - 0.013
+     - 1.545
+     - 0.844
    * - I
      - fast
-     - 0.425
-     - 0.003
-     - 1.386
-     - 1.201
+     - 0.468
+     - 0.006
+     - 1.383
+     - 1.194
    * - Q
      - slow
-     - 1.115
-     - 0.003
-     - 1.546
-     - 0.841
+     - 1.024
+     - 0.012
+     - 1.466
+     - 0.909
    * - Q
      - fast
-     - 0.497
-     - 0.003
-     - 1.406
-     - 1.165
+     - 0.430
+     - 0.005
+     - 1.350
+     - 1.226
 
 .. list-table:: ``havel_trk32`` trees over all their flops and macros (ns)
    :header-rows: 1
@@ -245,44 +245,44 @@ the same scripts and corners:
      - Mean arrival
    * - ``clk_core``
      - slow
-     - 1.859
-     - 0.283
-     - 1.640
+     - 1.829
+     - 0.300
+     - 1.603
    * - ``clk_core``
      - fast
-     - 0.821
-     - 0.146
-     - 0.711
+     - 0.809
+     - 0.141
+     - 0.696
    * - ``clk_host``
      - slow
-     - 0.563
-     - 0.010
-     - 0.525
+     - 0.514
+     - 0.003
+     - 0.482
    * - ``clk_host``
      - fast
-     - 0.234
-     - 0.006
-     - 0.216
+     - 0.218
+     - 0.003
+     - 0.202
    * - ``clk_lane_i``
      - slow
-     - 1.076
-     - 0.076
-     - 0.986
+     - 1.179
+     - 0.073
+     - 1.079
    * - ``clk_lane_i``
      - fast
-     - 0.455
-     - 0.031
-     - 0.410
+     - 0.500
+     - 0.038
+     - 0.454
    * - ``clk_lane_q``
      - slow
-     - 1.204
-     - 0.084
-     - 1.097
+     - 1.071
+     - 0.050
+     - 0.984
    * - ``clk_lane_q``
      - fast
-     - 0.531
-     - 0.036
-     - 0.481
+     - 0.451
+     - 0.023
+     - 0.408
 
 
 Clock gates stop the core clock of registers that have nothing to take. All
@@ -453,6 +453,8 @@ MAC
   raise it in the cycle in which ``cir_last`` is taken.
 - Polarity bytes may be sent from the cycle after ``sts_start`` and must stay
   ahead of the pulses that use them, as the interface description states.
+  A byte offered from that cycle on is taken as the new STS's, so a byte of
+  an earlier STS is not offered then.
 - The CIR of an STS during which STATUS.CIR_BAD was set must be discarded.
   The host reads STATUS after ``cir_last``.
 - From release 1.2, STATUS.LOCK_LOST tells that the loop lost lock during an
@@ -628,16 +630,16 @@ the block.
      - Run
    * - static drop, worst rail
      - 3% of the supply
-     - 0.145% (1.74 mV)
-     - sign-off, r47
+     - 0.136% (1.63 mV)
+     - sign-off, r49
    * - power at the workload, typical corner
      - 40.0 mW (goal)
-     - 39.22 mW
-     - sign-off, r47
+     - 39.12 mW
+     - sign-off, r49
 
 The workload is the ``workload`` run of the top-level testbench, 297.4 us
-with an STS of four full segments at +50 ppm, which takes 11,664 nJ. By unit,
-from sign-off's instance power (``scripts/power_breakdown.py``, run r47):
+with an STS of four full segments at +50 ppm, which takes 11,635 nJ. By unit,
+from sign-off's instance power (``scripts/power_breakdown.py``, run r49):
 
 .. list-table::
    :header-rows: 1
@@ -646,41 +648,41 @@ from sign-off's instance power (``scripts/power_breakdown.py``, run r47):
      - Power (mW)
      - Of which flops' clock pins
    * - correlator
-     - 7.60
-     - 3.04
+     - 7.54
+     - 3.05
    * - resampler
-     - 7.45
+     - 7.54
      - 2.48
    * - rotator
-     - 5.98
+     - 6.01
      - 2.04
    * - lanes I and Q, with their FIFOs
-     - 5.41
+     - 5.03
      - 1.25
    * - lane reader
-     - 1.40
+     - 1.45
      - 0.77
    * - snapshot and phase memories
-     - 0.97
+     - 1.05
      - 0.27
    * - combiner, tracker, sequencer and registers
      - 1.97
-     - 1.21
+     - 1.20
    * - tree shared by several units
-     - 3.86
+     - 3.89
      - 
    * - port, repair and hold buffers outside the units, and the top's
        registers
-     - 4.57
-     - 1.34
+     - 4.65
+     - 1.39
 
 Each unit's row includes its own gates and the tree cells that clock only
-its registers. The clock network as a whole (1,369 tree cells and 175 clock
-gates) draws 7.86 mW.
+its registers. The clock network as a whole (1,427 tree cells and 187 clock
+gates) draws 7.63 mW.
 
 The derivative ``havel_trk32`` has a goal of at most 43.0 mW at the same
-workload run (305.6 us at 32 taps). Its release 2.2 layout reads 41.72 mW
-(sign-off, r47), by unit from sign-off's instance power:
+workload run (305.6 us at 32 taps). Its release 2.3 layout reads 41.37 mW
+(sign-off, r49), by unit from sign-off's instance power:
 
 .. list-table::
    :header-rows: 1
@@ -689,33 +691,33 @@ workload run (305.6 us at 32 taps). Its release 2.2 layout reads 41.72 mW
      - Power (mW)
      - Of which flops' clock pins
    * - correlator
-     - 8.98
-     - 3.58
+     - 9.10
+     - 3.57
    * - resampler
-     - 7.48
-     - 2.48
+     - 7.50
+     - 2.47
    * - rotator
-     - 6.08
-     - 2.05
+     - 6.16
+     - 2.03
    * - lanes I and Q, with their FIFOs
-     - 5.26
-     - 1.25
+     - 5.00
+     - 1.24
    * - lane reader
-     - 1.44
+     - 1.42
      - 0.77
    * - snapshot and phase memories
-     - 1.65
+     - 1.47
      - 0.34
    * - combiner, tracker, sequencer and registers
-     - 2.17
-     - 1.27
+     - 2.23
+     - 1.25
    * - tree shared by several units
-     - 4.25
+     - 4.05
      - 
    * - port, repair and hold buffers outside the units, and the top's
        registers
-     - 4.42
-     - 1.55
+     - 4.46
+     - 1.53
 
 Scan test
 ---------
@@ -739,28 +741,28 @@ and lead the core chains, as in release 1.0.
      - Ports
    * - 0
      - ``clk_core``
-     - 1,041 (96)
+     - 1,042 (96)
      - 1,209 (127)
      - ``scan_in[0]``, ``scan_out[0]``
    * - 1
      - ``clk_core``
-     - 1,042 (97)
-     - 1,210 (127)
+     - 1,043 (97)
+     - 1,209 (127)
      - ``scan_in[1]``, ``scan_out[1]``
    * - 2
      - ``clk_core``
-     - 1,042 (96)
-     - 1,210 (127)
+     - 1,043 (96)
+     - 1,209 (127)
      - ``scan_in[2]``, ``scan_out[2]``
    * - 3
      - ``clk_core``
-     - 1,042 (97)
-     - 1,210 (127)
+     - 1,043 (97)
+     - 1,209 (127)
      - ``scan_in[3]``, ``scan_out[3]``
    * - 4
      - ``clk_core``
-     - 1,043 (97)
-     - 1,210 (127)
+     - 1,044 (97)
+     - 1,209 (127)
      - ``scan_in[4]``, ``scan_out[4]``
    * - 5
      - ``clk_lane_i``
@@ -779,8 +781,8 @@ and lead the core chains, as in release 1.0.
      - ``scan_in[7]``, ``scan_out[7]``
 
 The lengths come from the stitching reports of the placed designs
-(``2_3_stitch.rpt``, run r47), spare flops included. The longest
-chain needs 1,043 shift cycles on ``havel_trk`` (41.7 us at 25 MHz) and 1,210
+(``2_3_stitch.rpt``, run r49), spare flops included. The longest
+chain needs 1,044 shift cycles on ``havel_trk`` (41.8 us at 25 MHz) and 1,209
 on ``havel_trk32`` (48.4 us).
 
 - In the functional mode ``test_mode`` and ``scan_en`` must both be held
@@ -900,15 +902,15 @@ slow view. It runs in ``make signoff``.
 Spare cells
 -----------
 
-``havel_trk`` holds 270 spare islands for metal-only changes, on a diamond grid
-of 70 um over every region with logic and its pins (``havel_trk32`` 309, on a
+``havel_trk`` holds 275 spare islands for metal-only changes, on a diamond grid
+of 70 um over every region with logic and its pins (``havel_trk32`` 305, on a
 grid of 75 um). Each island has one two-input NAND,
 NOR, AND and OR (drive 2), an ``a21oi_2``, an ``xor2_1``, a ``mux2_1``, an
 ``inv_4``, a ``buf_2``, a ``buf_8`` and a core scan flop
 (``sg13g2_sdfrbpq_1``), with three low and one high tie cell. No island
 stands in the keep-out, a macro halo or the 30 um in front of a spine pin
 edge. Every register or logic gate has a spare of each kind within the
-plan's reach of 92 to 175 um by kind (spare report, r47).
+plan's reach of 92 to 175 um by kind (spare report, r49).
 
 - Cells are named ``spare_<island>_<kind><n>``, with the island as its grid
   column and row (``spare_c13r20_nand0``) and the kinds ``nand``, ``nor``,

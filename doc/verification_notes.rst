@@ -94,10 +94,11 @@ sign-off (run r33). Runs at 28 taps are in the section "28 taps".
 Runs past the twelfth
 ~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's bench takes twelve runs at most, so two more runs of the same
+Sign-off's bench takes twelve runs at most, so three more runs of the same
 bench go through ``tb/run.sh``, which ``make bench`` calls for each product.
-They count for no sign-off check. Both failed on the RTL of release 2.1 and
-pass on release 2.2's (r47).
+They count for no sign-off check. ``overflow_pair`` and ``late_byte``
+failed on the RTL of release 2.1, ``owed_bytes`` on that of release 2.2,
+and all three pass on release 2.3's (r49).
 
 - ``overflow_pair``: both lane clocks within 3 ps of the core clock, with a
   fixed jitter pattern of up to 3 ps, so that either write-pointer sample
@@ -113,6 +114,18 @@ pass on release 2.2's (r47).
   further byte may be taken, UNDERRUN and CIR_BAD must be set, and a model
   STS of case ``short`` must follow exactly. On release 2.1 byte 31 was
   not taken by ``cir_last`` and became the next STS's byte 0.
+- ``owed_bytes``: an STS_CFG 0x2004 STS whose MAC stops sending after byte
+  30, then after byte 29, so that it still owes one or two bytes at
+  ``cir_last``, and in a third round an STS ended in its first sub-block by
+  an STS_CFG write of one sub-block, owing 16. ``sts_ready`` must still be
+  high after ``cir_last``, and UNDERRUN and CIR_BAD set in the first two
+  rounds. After a CLEAR, two model STSs of case ``short`` follow, whose MAC
+  offers byte 0 from ``t0``, the cycle after ``sts_start``, and holds each
+  byte until it moves. Both must be exact, with every byte taken by
+  ``cir_last``, and the second must take no byte before ``t0 + 3``. On
+  release 2.2 the first STS after one owed byte gave a wrong CIR and
+  STATUS 0x00C1 at 24 and 32 taps, and ``sts_ready`` stayed high after its
+  MAC had sent every byte.
 
 A reset of one domain that reaches some of its flops a clock edge before
 the rest cannot be shown in a zero-delay simulation of the top. The register
@@ -292,13 +305,14 @@ the model reached all 768 there in quick mode with the sweeps alone (r34).
 The specification accepts 28 taps, which no product uses. ``make
 bench-taps28`` lints the top with ``HAVEL_TRK_TAPS`` at 28, has the model
 write all thirteen cases at 28 taps into ``build/taps28/tests/cases/taps28``
-and runs the twelve runs there at RTL, through ``RUN_DIR`` in
-``tb/run.sh``. The cases stay in the build folder: they take 3.2 MiB, are
+and runs every run of ``tb/run.sh`` there at RTL, through its ``RUN_DIR``:
+the twelve of sign-off's bench and the three past the twelfth. The cases stay in the build folder: they take 3.2 MiB, are
 written again in about 20 seconds from the committed generator, and belong
 to no product, so they would only be a third set to keep in step. There is
 no synthesis, layout or sign-off at 28 taps.
 
-Lint passes, and all twelve runs pass (r34). ID reads 0x4854521C. The CIR
+Lint passes, and all twelve runs passed in r34. On release 2.3's RTL all
+fifteen pass, and ``owed_bytes`` failed on release 2.2's (r49). ID reads 0x4854521C. The CIR
 latency is 3,631 cycles, 512 more than at 24 taps for two more tap pairs of
 256 reads. Samples per cycle (4.00020) and the update latency (38) are as
 at the other counts. Mutants, coverage and held select bits were not run
@@ -401,10 +415,10 @@ time, and it now proves mutant 5 equivalent at both counts.
        macro 7
      - power only, caught by the memory unit bench
    * - 104 / 105
-     - ``trk_correlator.sv:157``
+     - ``trk_correlator.sv:165``
      - ``bytes_owed`` has no reset
      - proved equivalent by ``tests/mutants/run.sh``
-   * - 106 / 107
+   * - 107 / 108
      - ``trk_tracker.sv:240``
      - ``step == STEP_SUM`` stuck at 1 over the clipping of ``P'``, so
        ``ppm_next`` takes the clipped sum in every active tracker step
@@ -418,11 +432,11 @@ it in a copy of the RTL, mutant 104 of the 32-tap draw in macro 7 alone,
 and requires the bench to pass on the RTL as written and to fail on every
 copy. Sign-off does not count a unit bench, so they stay survivors there.
 
-On the RTL of release 2.2 (r47) the draws catch 28 of 30 and 18 of 20 in
+On the RTL of release 2.3 (r49) the draws catch 28 of 30 and 18 of 20 in
 control logic at 24 taps, and 28 of 30 and 17 of 20 at 32 taps. The
-survivors are the changes of release 2.1's draws, renumbered.
+survivors are the changes of release 2.2's draws, the tracker's renumbered.
 
-.. list-table:: Survivors and their answers (r47)
+.. list-table:: Survivors and their answers (r49)
    :header-rows: 1
 
    * - Mutant, 24 / 32 taps
@@ -434,7 +448,7 @@ survivors are the changes of release 2.1's draws, renumbered.
    * - 104 / 105
      - proved equivalent
      - ``make mutant-proofs``
-   * - 106 / 107
+   * - 107 / 108
      - proved equivalent
      - ``make mutant-proofs``
    * - 8 / 8
@@ -499,7 +513,7 @@ always open and with macro 4 read on every read fail at both counts (r29).
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
-Mutant 106 (107 at 32 taps). ``ppm_next`` is read only in the update cycle,
+Mutant 107 (108 at 32 taps). ``ppm_next`` is read only in the update cycle,
 when ``loop_ppm`` and ``trk_ppm`` take it, 27 steps after the snapshot
 strobe. It is written in STEP_SUM (step 17) with ``P'`` clipped from
 ``loop_ppm`` and ``correction``. ``correction`` changes only in step 16 and
@@ -549,7 +563,7 @@ The script passes only when all six outcomes are as stated, and it reports
 the draw's numbers of the product it runs for. A miter that does not build
 fails the script.
 
-The equivalence checker of the flow, run on mutant 106 against the tracker
+The equivalence checker of the flow, run on mutant 107 against the tracker
 as written with registers free to differ, gave no answer within its budget
 of 900 s, because ``ppm_next`` does differ in the steps where nothing reads
 it. The open tools stand in for that reason.
