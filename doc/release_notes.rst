@@ -13,6 +13,10 @@ signs off.
      - Commit
      - Release run
      - Verdict
+   * - 2.3
+     - ``dd3f0b8``
+     - r50
+     - SIGNOFF PASS ``havel_trk`` (30 passed) and ``havel_trk32`` (30 passed)
    * - 2.2
      - ``84f06bd``
      - r48
@@ -51,6 +55,34 @@ signs off.
      - ``0a46ba9``
      - r09
      - SIGNOFF PASS ``havel_trk`` (30 passed)
+
+Release 2.3
+-----------
+
+Release 2.3 mends one fault in the correlator that both products share, and
+lays both out again from it. An STS that still owed polarity bytes when the
+next ``sts_start`` was accepted kept ``sts_ready`` high in the next STS's
+first cycles and took that STS's first one or two bytes as its own, which
+it dropped. Every later byte of the new STS landed early, its CIR was wrong
+with UNDERRUN and CIR_BAD set, and it owed bytes to the STS after it in
+turn. A byte taken at the edge that starts ``t0 + 1`` or later, which the
+MAC offered from the cycle after ``sts_start``, is now the new STS's first
+byte, and bytes taken up to the edge that starts ``t0`` stay the old STS's
+and are dropped. ``sts_ready`` still rises at the earliest in ``t0 + 3``.
+The bench run ``owed_bytes`` failed on release 2.2's RTL at 24, 28 and 32
+taps and passes on the mended RTL (verification notes, r49). The plan's
+polarity stream and the integration notes' MAC rules state the rule.
+
+Both products were laid out again with release 2.2's flow and settings.
+The recording sign-offs gave SIGNOFF PASS for both: 39.12 mW, +0.195 ns
+setup and +0.107 ns hold at 24 taps, 41.37 mW, +0.138 ns and +0.102 ns at
+32 (r49). Ports, registers, cases, outlines, pins, scan architecture and
+constraints are those of release 2.2.
+
+Release 2.3 is ``dd3f0b8``. ``make signoff`` on a clean checkout with an
+empty HOME and the lock beside it ended in SIGNOFF PASS for both products,
+30 checks passed each, in 27 minutes (r50), with both final DEFs equal to
+those of the recording runs.
 
 Release 2.2
 -----------
