@@ -312,10 +312,10 @@ taken, so none is left with the MAC. The next accepted ``sts_start`` ends
 this at the latest: a byte taken up to the edge that starts ``t0`` is the
 old STS's and is dropped, and a byte taken at a later edge, which the MAC
 offered from ``t0`` on, is the new STS's. While the old STS still owes
-bytes, ``sts_ready`` stays high in ``t0`` and, with two or more owed, in
-``t0 + 1``, and the bytes taken then are the new STS's first; it is low in
-``t0 + 2``. An STS's byte count follows STS_CFG as it was when the STS was
-accepted.
+bytes, counting those taken from ``t0`` on, ``sts_ready`` stays high in
+``t0`` and ``t0 + 1``, and the bytes taken then are the new STS's first; it
+is low in ``t0 + 2``. An STS's byte count follows STS_CFG as it was when
+the STS was accepted.
 
 Lane FIFOs and the read controller
 ----------------------------------
